@@ -101,7 +101,10 @@ accepts one beat every cycle and never stalls the DPU.
 The slice recognises packets by these rules, in this order:
 
 * A beat with ``hdr_first`` starts a new packet. If a packet was open, that
-  packet ends here as a framing punt, with its own tag.
+  packet ends here as a framing punt, with its own tag. A beat with both
+  ``hdr_first`` and ``hdr_last`` that cuts an open packet in this way is
+  dropped without a result of its own, so that one beat never ends two
+  packets.
 * A beat with ``hdr_last`` that is the first, second or third beat of the
   open packet ends it early as a framing punt.
 * The fourth beat of the open packet ends it. With ``hdr_last`` it is a whole
@@ -109,7 +112,12 @@ The slice recognises packets by these rules, in this order:
   and the slice discards the following beats up to and including the next one
   with ``hdr_last``, unless a beat with ``hdr_first`` comes first.
 * A beat that belongs to no packet is dropped without a result. After every
-  reset and after memory BIST, beats are dropped until one with ``hdr_first``.
+  core reset and after memory BIST, beats are dropped until one with
+  ``hdr_first``.
+* A packet that is still open when the slice enters memory BIST ends as a
+  framing punt. Its ending edge is the edge at which ``hdr_ready`` fell, or
+  the next edge if a beat was taken at that edge. This includes a packet
+  whose first beat was taken at the edge at which ``hdr_ready`` fell.
 
 The beat that ends a packet is its *ending beat*. Every packet gives exactly
 one result, and results leave in the order of the ending beats. A framing
@@ -193,7 +201,9 @@ code name      case
 12   depth     the trie needs a fourth level
 ==== ========= ===========================================================
 
-Next header 43 is taken only as the outer next header.
+Next header 43 is taken only as the outer next header. The SRH's next header
+is checked before its other fields, and a Hdr Ext Len large enough to put the
+inner header beyond the window gives the window punt.
 
 Lookup
 ------
@@ -247,8 +257,9 @@ the packet punts. Otherwise:
    next level's address is ``(base + key[p +: stride]) mod 256`` and ``p``
    grows by ``stride``.
 
-The result carries ``best`` and its level. End.DX2 does not walk the trie,
-and its packet keeps its place in the pipeline.
+The result carries ``best`` and its level. End.DX2 reads neither the VRF
+table nor the trie, so it never punts for the VRF or for depth, and its
+packet keeps its place in the pipeline.
 
 Tables
 ------
@@ -271,7 +282,9 @@ table contents      words   word
 ===== ============= ======= ==================================================
 
 Locator control word: bit 63 valid, bits 14:8 length, bits 6:0 function
-offset. The other bits are zero on a read, and offsets above 112 act as 112.
+offset. The other bits are zero on a read. Length and offset read back as
+written, and the match treats lengths above 64 as 64 and offsets above 112
+as 112.
 
 SID entry:
 
@@ -348,7 +361,8 @@ The master sends a request with the target's position on the ring as its
 hop count (slice 0 at position 0, slice 4 at position 7). A node takes a
 request whose hop count is 0 and forwards any other with the count less one.
 It forwards responses unchanged. The node that took a request sends its
-response, with the same table and address, once the access is done. Only one
+response, with hop count 0 and the same table and address, once the access
+is done. Only one
 frame is ever on the ring.
 
 A slice answers with an error when its core domain is in reset, in memory
@@ -414,15 +428,19 @@ ones. "0" is the background and "1" its inverse, and the 28-bit macro uses
 bits 27:0. The March takes 7 x 256 x 10 = 17,920 cycles, and the whole run
 under 18,500.
 
-On entry each slice lowers ``hdr_ready`` at once if no packet is open,
-otherwise after the packet's ending beat, lets its pipeline drain, and raises
+On entry each slice lowers ``hdr_ready`` at once, ends an open packet as a
+framing punt (see Header port), lets its pipeline drain, finishes a ring
+access that it had accepted, clears its locator valid bits and then raises
 ``bist_status_out`` to say that it is idle. The March starts when all eight
 slices are idle. A ring request that reaches a slice in memory BIST gets an
-error, and one accepted earlier is finished first. When the March is done,
-the controller reads every slice's status and sets done. Clearing the run
-request ends memory BIST: the slices raise ``hdr_ready`` again and drop beats
-until one with ``hdr_first``. A new run request after that starts another
-run.
+error. When the March is done, the controller reads every slice's status and
+sets done. Clearing the run request ends memory BIST: the slices raise
+``hdr_ready`` again and drop beats until one with ``hdr_first``. A new run
+request after that starts another run.
+
+Done, pass, the fail flags and the first failing addresses are cleared when a
+run starts and by core reset, and are kept otherwise, also after the run
+request is cleared. Done is 0 while a run is under way.
 
 MBIST_STATUS, in shift order: done, pass (no macro failed), then for each
 macro m = 0 to 47 its fail flag and the first failing address, bit 0 first.
@@ -454,7 +472,8 @@ ring_rst_n 50 ns      the ring master and every ring node, with the ring sides
                       of the crossings. An outstanding request gets no
                       response, and a write in it may or may not land
 jtag_trst_n 10 ns     the TAP and every TCK flop that drives another domain,
-                      with TCK running or stopped. A run request ends MBIST
+                      with TCK running or stopped. It clears the run request,
+                      which ends memory BIST
 ========= =========== ==========================================================
 
 In the core domain ``hdr_ready`` falls within three cycles of ``rst_n``
@@ -468,10 +487,17 @@ result, and any result given is correct and in order.
 
 A core reset alone leaves the ring running. A request that was waiting in
 that slice is answered with an error, or with its normal response if the
-access was done. A core reset during memory BIST stops it, and the run
-request, if still set, starts it again from the beginning. A ring reset alone
-leaves the pipeline running, and a TAP reset alone clears the run request and
+access was done. A write answered with an error in this way may have landed.
+A core reset during memory BIST stops it, and the run request, if still set,
+starts it again from the beginning. ``hdr_ready`` can then be high for a few
+cycles before the slice sees memory BIST again, and beats taken in them are
+handled as at any entry. A ring reset alone and a TAP reset alone leave the
+pipeline and its packets as they are. A TAP reset clears the run request and
 so ends memory BIST.
+
+Test-Logic-Reset, reached by ``jtag_trst_n`` or by five TCK cycles with TMS
+high, clears the run request. ``jtag_trst_n`` must be low at power-up, since
+the run request is otherwise unknown until TCK runs.
 
 Scan
 ----

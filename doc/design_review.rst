@@ -1,0 +1,322 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part
+in writing it and who worked from the requirements and the plan alone. They
+took concrete cases through it step by step (ordinary traffic and table
+writes, then limits, errors and mode changes, then the area, pin, timing,
+clock and power budgets), recomputed its budgets and reported only faults
+that they could show with a failing case. The plan was fixed for each
+finding. A second review then went through the fixed plan in the same way.
+Its findings (S1 to S6) added the capture timing case and brought the
+framing, trie key, TAP reset and MBIST entry rules that the interface
+specification now gives. Any later change to the architecture gets the
+same review.
+
+A finding is high when it gives a wrong result, loses or duplicates a
+packet, hangs a port or leaves the part untestable, and medium when it
+breaks a timing, power or test budget without a wrong result. The lesser
+findings (low) were small enough to take straight into the plan. Testbench
+runs are named by their ``+test`` argument, and sign-off runs by the check
+that they make.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 8 28 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1. Tables read across a stalled header window
+     - VRF 3's root is level-1 word 10. The packet's SID and VRF reads run
+       after beat 1, and the DPU then pauses 400 cycles. Meanwhile the host
+       moves the root to word 20 and reuses word 10 as VRF 7's root, so the
+       packet gets a VRF 7 next hop.
+     - high
+     - All table reads of a packet happen at a fixed offset from its
+       ending beat, and the locator match and hashes are recomputed every
+       cycle. A packet's reads span about ten cycles, against more than 100
+       between two ring writes to one slice.
+     - ``+test=ring``, with pauses between beats 1 and 3 while the ring
+       moves a root and reuses its node, checked against the reference
+       model.
+   * - R2. MBIST and ring selects on the trie's read-to-address cycle
+     - With the collar mux ahead of the SRAM input, the cycle from level 1's
+       read data has 840 - 25 - 240 - 35 = 540 ps for the skip shift, the
+       child add, the leaf select and two selects, about 600 ps at SS.
+     - medium
+     - The select sits in the cycle that ends at the macro's pins. A level
+       registers its read data after the skip compare and forms the child
+       address in its second cycle.
+     - Sign-off timing of the level paths at SS in ``func`` and ``mbist``,
+       and a testbench assertion that each level's address follows the
+       previous one within two cycles.
+   * - R3. ``hdr_ready`` takes a beat on the reset edge
+     - Beats 0 and 1 are taken, beat 2 is offered and ``rst_n`` falls in
+       mid-cycle. The registered ``hdr_ready`` is still high at the next
+       edge, so the DPU counts beat 2 as taken while the capture flops
+       reset.
+     - high
+     - Two reset stages in each domain. The first clears the port
+       handshakes and the second the logic one cycle later, and the ports
+       are released after the logic.
+     - ``+test=resets``, each reset alone at every cycle of a header window
+       and of a ring request, with an access in the first cycle after
+       release.
+   * - R4. Framing recovery hangs the pipe or doubles a result
+     - A five-beat packet has ``hdr_last`` on beat 4. With ``hdr_ready``
+       lowered for recovery, beat 4 waits forever. With recovery on a fixed
+       count, beat 4 starts a new packet and a second punt leaves with a
+       stray tag.
+     - high
+     - ``hdr_ready`` stays high, beats are dropped up to and including the
+       next one with ``hdr_last``, and one punt leaves with the first
+       beat's tag. The padding of early packets in this fix was later
+       removed (S2).
+     - ``+test=mixed``, with missing, early and late ``hdr_last``, checking
+       one result per packet and its tag.
+   * - R5. The TAP has no asynchronous TRST
+     - ``jtag_trst_n`` low with TCK stopped leaves the TAP and the MBIST
+       request unknown, so ``bist_en`` and all ``hdrN_ready`` pins are X after
+       ``rst_n`` is released. A synchronized TRST also swallows two TCK
+       edges, so TMS 0, 1, 1, 0, 0 ends in Run-Test/Idle and not in
+       Shift-IR.
+     - high
+     - The TAP state machine and instruction register are
+       ``DFFASRHQNx1`` flops cleared directly by ``jtag_trst_n``, not
+       scanned, with the release timed as recovery and removal. Extended to
+       other TCK flops in S1.
+     - The four-state simulation with TCK stopped during TRST, and
+       ``+test=tap`` loading an instruction right after TRST is released.
+   * - R6. MBIST entry splits a packet, and nothing drains
+     - ``bist_en`` reaches a slice between beats 1 and 3. Beats 2 and 3 wait
+       upstream for 18,000 cycles and then complete on test patterns or
+       come back as a new packet with a stray tag. A ring access to that
+       slice holds the master for the whole March.
+     - medium
+     - The slice closes the open packet, drains and reports idle, and the
+       March starts when all eight slices are idle. Ring frames to a slice
+       in MBIST get an error. Entry clears the locator valid bits. The
+       entry rule was refined in S6.
+     - ``+test=mbist``, starting MBIST in mid-window and with a ring request
+       outstanding, then checking one result per packet, punts after
+       MBIST, and the reload.
+   * - R7. A test clock mux inside the slice gives the top a wrong clock on
+       the ring pins
+     - The top sees the ring pins through one Liberty per corner, related
+       to ``ring_clk``. In shift mode the ring inputs are then either
+       unclocked or timed against a clock that clocks none of their flops.
+     - medium
+     - The test muxes sit at the top, one ahead of each slice's
+       ``ring_clk`` pin and one for the ring master. The slice's shift
+       constraints create ``ring_clk`` on its pin.
+     - Sign-off timing in ``shift`` at both levels, flat timing in
+       ``shift``, and the chain shift simulation through all 16 chains.
+   * - R8. The slice clock pins have no arrival target
+     - ``hdr_ready`` has 840 - 546 - 25 = 269 ps, of which its flop, two
+       buffers and wire use about 196 ps at SS. Slice registers that run 85
+       to 200 ps late fail by 12 to 127 ps, and at FF header hold needs
+       about 6,600 top-level buffers. Placement with ideal clocks shows
+       neither.
+     - high
+     - The top's tree drives each slice's ``clk`` pin early by the slice's
+       insertion delay at each corner. Header hold is closed inside the
+       slice.
+     - The top's port budgets after the clock tree in sign-off, flat timing
+       at SS and FF, and the hold-buffer share at each level.
+   * - R9. SRAM power in sign-off does not follow the access rate
+     - The fakeram views charge 2.69 pJ for each clock cycle. With free-running
+       macro clocks the line-rate workload shows 48 x 3.2 = 154 mW in the
+       macros instead of the specification's 32 mW, and the top's drop
+       comes to about 1.95% against its 1.9% share.
+     - medium
+     - Each wrapper gates its macro's clock on access, so the Liberty figure
+       follows the access rate and meets or exceeds the estimates. No power
+       is added by hand.
+     - Sign-off power and IR at both levels with the activity of
+       ``+test=workload`` and ``+test=mbist``, the heavier one signed off and
+       both recorded.
+   * - L1. Level 1 holds the VRF roots
+     - The 64 VRF roots take level-1 words, which are then lost to interior
+       nodes.
+     - low
+     - The VRF word is the root node (stride, base in level 1, default
+       next hop), so any level-1 word can hold an interior node.
+     - ``+test=workload`` against the reference model, with interior nodes
+       across level 1.
+   * - L2. Inner header offset taken from Last Entry
+     - An SRH with TLVs puts the inner header further out than Last Entry
+       says, so the wrong bytes are parsed.
+     - low
+     - The offset is 40 + 8 x (Hdr Ext Len + 1). An SRH whose inner header
+       leaves the window punts.
+     - ``+test=mixed``, with SRHs that carry TLVs.
+   * - L3. ``hdr_valid`` fan-out in the header window
+     - As the enable of all capture flops, ``hdr_valid`` needs a wide
+       buffer tree inside the 269 ps header budget.
+     - low
+     - The capture flops load every cycle with no enable, and the valid is
+       registered beside them.
+     - The header port budgets in sign-off at both levels.
+   * - L4. Missing lockup latches
+     - A chain that leaves a slice, or changes clock domain in the top's
+       share, can lose a bit in shift through clock skew.
+     - low
+     - A lockup latch goes at each slice's scan output and at each clock
+       domain change.
+     - The chain shift simulation through all 16 chains on the routed
+       netlist.
+   * - L5. The top's IR share rests on its feed
+     - Feeding all straps makes the top's drop look smaller than the bumps
+       can give.
+     - low
+     - Each rail has bumps on a 50 um pitch and is fed at the M9 points
+       under each landing pad.
+     - Sign-off IR at the top on both workloads.
+   * - L6. Spine height
+     - About 790 nets at the east end of the spine meet about 1,000 usable
+       tracks in 40 um, which leaves a narrower spine no room for the
+       output bank's wiring.
+     - low
+     - The spine is about 50 um high.
+     - Top routing in sign-off (overflow, DRC).
+   * - L7. SRAM input hold
+     - The fakeram inputs need about 50 ps of hold at all corners, which
+       together with shift hold leaves little of the slice's 8% hold-buffer
+       limit.
+     - low
+     - The select in the last cycle before the macro counts towards that
+       hold, and hold is watched from the first clock tree.
+     - The hold-buffer share in sign-off at each level.
+   * - S1. A TCK flop that drives another domain is not cleared by TRST
+     - With ``jtag_trst_n`` low and TCK stopped, the MBIST request flop
+       powers up in a random state and can start MBIST in the field.
+     - high
+     - ``jtag_trst_n`` clears all TCK flops that drive another domain,
+       whether TCK runs or not.
+     - ``+test=tap`` and the four-state simulation, from a random start with
+       ``jtag_trst_n`` low and TCK stopped.
+   * - S2. A short packet follows a whole one by one cycle
+     - The fourth beat of a whole packet is taken at edge 0 and a one-beat
+       packet at edge 1. Padding comes after the short packet, so it enters
+       the pipeline one cycle behind the whole one and not four.
+     - high
+     - A framing punt enters the pipeline at its real ending beat and reads
+       no table. Every stage takes an entry each cycle, and nothing is
+       padded.
+     - ``+test=mixed``, with a one-beat packet directly behind a whole one.
+   * - S3. After a core reset the slice cannot find the next packet
+     - A core reset arrives after beat 1 and the DPU goes on with beats 2
+       and 3. The slice takes beat 2 as the first beat of a new packet.
+     - high
+     - The DPU marks each first beat with ``hdr_first``. After a reset the
+       slice drops beats until one with ``hdr_first``.
+     - ``+test=resets``, with a reset after each beat while the DPU goes on
+       with the packet, and at power-up.
+   * - S4. Scan capture has an untimed hold race
+     - In capture (``scan_en`` 0, ``test_mode`` 1) ``clk`` and ``ring_clk``
+       are one clock, and the crossings between the core and ring domains
+       become paths with a hold race that no mode times.
+     - medium
+     - Capture is timed at both levels with a stated skew between the
+       slice's clock pins, and hold is closed on the crossings.
+     - A capture-mode timing run at both levels, not built yet.
+   * - S5. IPv4 and IPv6 routes of one VRF share one key space
+     - In one VRF the IPv4 route 10.0.0.0/8 and the IPv6 route a00::/8 give
+       the same trie key, so one route answers for the other's packets.
+     - high
+     - An address-family bit goes ahead of the inner destination in the
+       trie key.
+     - ``+test=mixed``, with overlapping IPv4 and IPv6 prefixes in one VRF.
+   * - S6. MBIST never starts while a pipe has no traffic
+     - ``bist_en`` rises while one slice sees no header beats. That slice
+       waits for an ending beat that does not come, so it does not report
+       idle and the March cannot start.
+     - medium
+     - On ``bist_en`` a slice lowers ``hdr_ready`` at once if no packet is
+       open. The interface specification now lowers it at once in every
+       case and ends an open packet as a framing punt.
+     - ``+test=mbist``, with all pipes idle, one pipe idle, and a first beat
+       arriving as ``hdr_ready`` falls.
+
+Review of the interface changes
+-------------------------------
+
+The changes that the second review brought into the interface
+specification (the ``hdr_first`` framing, the end of padding, the
+address-family bit, the TRST clear and the MBIST entry rule) get the same
+review. Its findings follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 8 28 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1. One beat ends two packets
+     - Packet A's first beat is taken, then a beat with both ``hdr_first``
+       and ``hdr_last``. The beat ends A as a framing punt and is also a
+       one-beat packet of its own, so two results are due in one cycle.
+     - high
+     - A beat with both markers that cuts an open packet ends that packet
+       and is dropped without a result of its own.
+     - ``+test=mixed``, with first, first and last, first and last, first
+       beats in a row.
+   * - C2. MBIST entry strands an open packet
+     - ``bist_en`` arrives after beats 0 and 1. Waiting for the ending beat
+       either never ends (the DPU stops sending) or lets a new first beat
+       in as ``hdr_ready`` falls, so the slice never reports idle or a tag
+       never gets a result.
+     - high
+     - ``hdr_ready`` falls at once on entry, and a packet still open then
+       ends as a framing punt.
+     - ``+test=mbist``, entering at each offset around a packet's beats.
+   * - C3. Run request unknown at power-up
+     - With ``jtag_trst_n`` held high and TCK stopped, the run request
+       powers up at 1 and MBIST starts after every core reset.
+     - medium
+     - ``jtag_trst_n`` must be low at power-up, and Test-Logic-Reset also
+       clears the run request.
+     - The four-state simulation with TCK stopped, and ``+test=tap``.
+   * - C4. A write answered with an error may have landed
+     - A ring write lands, and ``rst_n`` falls before the ring side sees the
+       acknowledge. The node answers with an error for a write that was
+       done.
+     - medium
+     - The interface specification says that such a write may have
+       landed, so the host reads the word back after a core reset.
+     - ``+test=resets``, sweeping ``rst_n`` across a ring write.
+   * - C5. A finished write sets a locator valid again during MBIST
+     - A locator write is accepted one cycle before ``bist_en`` and
+       finished after the valid bits were cleared, so a packet after MBIST
+       misses the promised locator punt.
+     - low
+     - The slice clears its locator valid bits after it has finished its
+       accepted ring access, just before it reports idle.
+     - ``+test=mbist``, with a ring request outstanding at entry.
+   * - C6. ``hdr_ready`` rises after a core reset during MBIST
+     - A core reset in mid-March with the run request set lets ``hdr_ready``
+       rise for a few cycles before MBIST starts again.
+     - low
+     - Stated in the interface specification. Beats taken then are handled
+       as at any MBIST entry.
+     - ``+test=resets``, with ``rst_n`` during MBIST.
+   * - C7. The drop-until-first rule after every reset
+     - A ring reset in mid-packet either drops the rest of the packet or
+       not, and a bench cannot tell which is meant.
+     - low
+     - Only a core reset and MBIST start the drop.
+     - ``+test=resets``, with ``ring_rst_n`` and ``jtag_trst_n`` in
+       mid-packet.
+   * - C8. MBIST status outside a finished run
+     - After the run request is cleared, or at the start of a second run,
+       the values of done, pass and the fail flags are not stated.
+     - low
+     - Status is cleared at a run's start and by core reset, and kept
+       otherwise. Done is 0 while a run is under way.
+     - ``+test=mbist``, with two runs in a row.

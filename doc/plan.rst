@@ -1,0 +1,546 @@
+Design plan
+===========
+
+Anhydrite-SRE is the SRv6 endpoint lookup of a 1.6 Tb/s host-edge DPU.
+Eight identical slices each serve one 200 Gb/s pipe. A slice takes the first
+128 bytes of each packet in four 256-bit beats, finds the outer IPv6
+destination, the SRH and the inner destination, looks them up in its tables
+and returns one 64-bit result per packet. The result gives the behavior
+(End.DT4, End.DT6 or End.DX2), the bytes to strip, the VRF or cross-connect
+port and the next-hop index, or the reason why the packet is punted to
+software. The top holds the eight slices, the result staging, per-behavior
+counters, the ring master that writes the tables, the TAP and the MBIST
+controller.
+
+The block is built in ASAP7 with the ORFS platform's cells and fakeram
+views. It runs at 840 ps (1.19 GHz) and is signed off at SS (0.63 V, 100 C)
+and FF, with TT as the typical corner. The ports, the table formats and the
+ring and TAP protocols are given in the interface specification. This page
+describes how the block is built and where its sizes and margins come from.
+
+Slice
+-----
+
+A slice has five units in its lookup path, plus the table access and the
+ring node that let the host write the tables.
+
+===================== ========================== ==========================================
+unit                  module                     work
+===================== ========================== ==========================================
+parser                ``sre_parser``             capture flops, outer destination, SRH,
+                                                 inner destination, strip length, parse
+                                                 punts
+locator match         ``sre_locator_match``      ``LOCATORS`` (8) entries in flops, longest
+                                                 match, locator index and 16-bit function
+SID-function table    ``sre_sid_table``          two hashed ways in two 256x64 SRAMs, gives
+                                                 behavior and VRF or port
+VRF table             ``sre_vrf_table``          one 64x28 SRAM, the trie's root node and
+                                                 default next hop
+trie                  ``sre_trie``,              three levels, one 256x64 node SRAM each,
+                      ``sre_trie_level`` x3      two cycles from address to address
+result formatter      ``sre_result_format``      packs the 64-bit result with the tag
+table access          ``sre_table_access``       core-domain mailbox, puts ring accesses
+                                                 into free SRAM cycles
+ring node             ``sre_ring_node``          forwards frames on ``ring_clk``, takes the
+                                                 one addressed to this slice
+===================== ========================== ==========================================
+
+Packet flow
+~~~~~~~~~~~
+
+A beat is taken on each edge at which ``hdr_valid`` and ``hdr_ready`` are
+both high. The DPU marks the first beat of a packet with ``hdr_first`` and
+the fourth with ``hdr_last``, and it may pause between beats for as long as
+it likes. ``hdr_ready`` is high except in reset and in memory BIST, so the
+slice does not hold up the DPU. Results have no back-pressure either, and a
+packet does not wait once its beats are in.
+
+The capture flops at the outer edge load every cycle with no enable, and
+``hdr_valid`` is registered beside them, so the valid has no wide fan-out in
+the short window that the header beats have to reach the slice. The parser
+builds the window from the captured beats. The outer destination (bytes 24
+to 39) is complete after beat 1. From then on the locator match and both
+SID hashes are recomputed every cycle from the registered destination, so
+they are ready when the last beat arrives, however long the DPU pauses.
+
+The beat that ends a packet is called its ending beat. A whole packet ends
+on its fourth beat, which carries ``hdr_last``. A packet that breaks the
+framing (``hdr_last`` on one of its first three beats, a fourth beat
+without ``hdr_last``, or a new ``hdr_first`` while it is open) ends as a
+framing punt on the beat where the fault shows. A beat with both
+``hdr_first`` and ``hdr_last`` that cuts an open packet gives no result of
+its own, so one beat never ends two packets. Each packet enters the
+pipeline at its ending beat. A whole packet reads its tables at fixed
+offsets from that beat, and a framing punt reads no table and travels down
+the pipeline as a result that is already decided. Every stage takes a new
+entry each cycle and nothing is padded, so results leave in the order of
+the ending beats at one fixed latency.
+
+For example, if the fourth beat of a whole packet is taken at edge 0 and a
+one-beat packet (``hdr_first`` and ``hdr_last`` together) follows at edge
+1, the whole packet's result is sampled at the top pin at edge 15 and the
+framing punt's at edge 16.
+
+Whole packets need four beats, so they are at least four cycles apart, and
+each SRAM is used by lookups at most one cycle in four. The table access
+puts ring reads and writes into the free cycles, and an access waits a few
+cycles at most. All reads of one packet lie within about ten cycles of its
+ending beat. Two ring writes to one slice are at least one ring round trip
+apart (nine hops of 10 ns, about 107 core cycles), so a packet sees a
+make-before-break update either completely or not at all.
+
+After a core reset and after memory BIST, the slice drops beats until one
+with ``hdr_first``. The rest of a packet cut by the reset is therefore not
+taken as a new packet. A ring or TAP reset leaves the pipeline and its
+packets as they are.
+
+Trie key
+~~~~~~~~
+
+The trie key is 129 bits long. It starts with an address-family bit (1 for
+IPv6, 0 for IPv4), and the inner destination follows. The family bit is the
+first bit that the root indexes, so the IPv4 and IPv6 routes of one VRF fall
+into separate subtrees below one root. With a root stride of 8, for example, the
+level-1 index of 10.0.0.0/8 is 0000 0101 (5) and that of 2001:db8::/32 is
+1001 0000 (144), each added to the root's base address.
+
+A walk compares at most 72 key bits, which are 8 indexed at the root, 16
+skipped and 8 indexed at levels 1 and 2, and 16 skipped at level 3. A
+longer route is held as a level-3 node with children, and its packets punt
+(depth). End.DX2
+packets do not walk the trie. They keep their slot and pass through it as a
+bubble, so results stay in order.
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+Latency is counted from the edge that accepts the ending beat at the top pin
+(edge 0) to the edge at which the result is first sampled at the top pin.
+It is the same for all packets.
+
+==== ================================================================
+edge step
+==== ================================================================
+0    ending beat in the capture flops, locator match and hashes
+     already registered
+1    window assembled, trie key aligned
+2    SID ways 0 and 1 sample their addresses
+4    VRF samples its address
+6    trie level 1 samples its address
+8    trie level 2 samples its address
+10   trie level 3 samples its address
+12   leaf resolved, result in the slice's result flop (``res_valid``
+     high after this edge)
+13   first result stage of the top, under the slice
+14   top output flop at the east edge
+15   result first sampled at the top pin
+==== ================================================================
+
+Between the listed edges each unit registers the word it has read and forms
+the next address. The select in front of each macro (lookup, ring access or
+MBIST collar) sits in the cycle that ends at the macro's pins and not in
+the cycle that starts at its read data. A trie level registers its read data
+after the skip compare, forms the child address in its second cycle and
+passes it through the select to the next level's pins. The design needs 15
+cycles against the specification's limit of 18, which leaves three stages
+to add if timing closure needs them.
+
+Top
+---
+
+================= ======================= ==============================================
+unit              module                  work
+================= ======================= ==============================================
+result staging    ``sre_result_stage``    two register stages per slice, one under the
+                                          slice and one at the east edge
+counters          ``sre_counters``        32 counters of 48 bits (8 slices by DT4,
+                                          DT6, DX2 and punt), read over the ring from a
+                                          snapshot
+ring master       ``sre_ring_master``     host request and response on the ``ring_*``
+                                          pins, one request outstanding
+TAP               ``sre_tap``             IEEE 1149.1 state machine and 4-bit
+                                          instruction register, IDCODE, BYPASS,
+                                          MBIST_RUN and MBIST_STATUS
+MBIST controller  ``sre_mbist_ctrl``      March C- on all 48 macros at once, collects
+                                          each slice's serial status
+================= ======================= ==============================================
+
+The counters count a result when it leaves the top's output register, so
+their totals match what the DPU received. The ring runs from the master
+through slices 0, 1, 2, 3, 7, 6, 5 and 4 and back, which keeps each hop
+short in the floorplan below.
+
+Levels and names
+----------------
+
+============ ============== ================================================ ==================
+level        module         instances                                        size (estimate)
+============ ============== ================================================ ==================
+slice        ``sre_slice``  ``u_slice0`` to ``u_slice3`` (north row, west    24,000 cells,
+                            to east), ``u_slice4`` to ``u_slice7`` (south    6 SRAMs
+                            row, west to east)
+top          ``sre_top``    one                                              15,000 cells of
+                                                                             its own
+============ ============== ================================================ ==================
+
+The slice is a hardened partition and both levels are signed off under
+their module names. Its only sizing parameter is ``LOCATORS`` (4 to 16,
+planned at 8), set as the module's default because the top instantiates
+the slice with no parameter override. The whole block comes to about
+8 x 24,000 + 15,000 = 207,000 cells and 48 SRAMs.
+
+SRAM instances in each slice are ``u_sid_way0``, ``u_sid_way1``, ``u_vrf``,
+``u_trie_level1``, ``u_trie_level2`` and ``u_trie_level3``, each with its
+macro as ``u_macro`` inside the wrapper.
+
+Modes and clocks
+----------------
+
+Both levels are timed in three modes: ``func``, ``shift`` and ``mbist``.
+
+============ ============ ========== ======================= ==========
+clock        port         func       shift                   mbist
+============ ============ ========== ======================= ==========
+``clk``      ``clk``      0.840 ns   10.0 ns                 0.840 ns
+``ring_clk`` ``ring_clk`` 10.0 ns    10.0 ns at the slice,   10.0 ns
+                                     ``clk`` at the top
+``jtag_tck`` ``jtag_tck`` 40.0 ns    40.0 ns                 40.0 ns
+============ ============ ========== ======================= ==========
+
+The ring clock (100 MHz) and TCK (25 MHz) are asynchronous to the core
+clock and to each other, and TCK exists only at the top. All clocks have
+25 ps of setup and 8 ps of hold uncertainty, and 5% OCV is applied, with
+10% on the macros because their timing is typical-only.
+
+In test mode a clock mux at the top (``sre_clock_mux``) passes the core
+clock ahead of each slice's ``ring_clk`` pin and ahead of the ring master,
+so all scan flops shift on the core tree at 100 MHz. The slice has no
+clock mux, and its shift constraints create ``ring_clk`` on its pin.
+
+Scan capture (``test_mode`` 1, ``scan_en`` 0) is a fourth timing case. In
+it ``clk`` and ``ring_clk`` are one clock, so the crossings between the
+core and ring domains become ordinary paths with a hold race that none of
+the three modes above times. Capture is therefore timed at both levels
+with a stated skew between the slice's ``clk`` and ``ring_clk`` pins, and
+hold is closed on the crossings.
+
+Clocking of the top
+~~~~~~~~~~~~~~~~~~~
+
+The core clock enters on the west edge at the spine, and its trunk runs
+east along the spine. The top's tree drives each slice's ``clk`` pin early
+by that slice's insertion delay, taken from the slice's timing view at
+each corner, so the slices' registers and the top's registers share one
+mean arrival. Without this the slices' capture and ``hdr_ready`` flops
+would run 85 to 200 ps late against the top, which breaks the ``hdr_ready``
+budget below and turns header hold at FF into thousands of top-level
+buffers. The SRAM clock pins hang on the register tree, and there is no
+separate macro tree.
+
+Resets and crossings
+--------------------
+
+The resets are ``rst_n`` (core), ``ring_rst_n`` and ``jtag_trst_n``, all
+active low and asserted asynchronously at the pins. All core and ring flops
+have a synchronous reset, because no ASAP7 scan flop has an asynchronous
+one. Each domain synchronizes its reset where it is used (``sre_reset_sync``)
+into two stages. The first clears the port handshakes (``hdr_ready``,
+``ring_req_ready``) and the second clears the logic behind them one cycle
+later. On release the logic leaves reset first and the port one cycle
+after it. No port therefore takes a transfer while the logic behind it is
+in reset. In test mode both stages follow the pin, so the scan patterns
+control the resets.
+
+The TAP follows IEEE 1149.1 instead. Its state machine and instruction
+register are ``DFFASRHQNx1`` flops cleared directly by ``jtag_trst_n``,
+with no synchronizer, and their release is timed as recovery and removal
+against ``jtag_tck``. The same clear goes to all TCK flops that drive
+another domain, the MBIST run request among them, so a part powered up with
+``jtag_trst_n`` low and TCK stopped cannot start MBIST by itself. None
+of these flops is scanned.
+
+The least length of each reset and what a reset of one domain alone does
+are given in the interface specification, section Resets. In the ring
+domain an assertion needs up to three ``ring_clk`` cycles to reach the port
+stage and one more to reach the logic, 40 ns in all, which the 50 ns
+minimum covers.
+
+The crossings are listed below. Each is a request and acknowledge on
+two-flop synchronizers (``sre_sync``) with the data held until the
+acknowledge returns.
+
+======================== ================ ==================================
+crossing                 direction        data
+======================== ================ ==================================
+ring node mailbox        ring to core     table, address, write data
+ring node mailbox        core to ring     read data, error flag
+counter snapshot         core to ring     one 48-bit counter
+MBIST start              TCK to core      run request
+MBIST done and status    core to TCK      done, pass, 48 fail flags and
+                                          first failing addresses (static)
+======================== ================ ==================================
+
+Scan
+----
+
+The design has full scan, and its clock gates (``ICGx1`` behind
+``sre_clock_gate``) take ``scan_en`` as their test enable. There are 16
+top-level chains, shifted at 100 MHz. Chain i runs from ``scan_in[i]``
+through an equal share of the top's flops, chosen by placement near slice
+i/2, then a lockup latch, chain i mod 2 of that slice, a lockup latch at
+the slice's scan output, and on to ``scan_out[i]``. The two chains of a
+slice are equal in length within one flop, so the 16 chains stay within 1%
+of each other.
+
+Chains are stitched in placement order. A lockup latch also goes wherever
+a chain changes clock domain, in the slice and in the top's share. The
+lockup latches and chain ends stay at the spine edge of the slice, clear of
+the header capture flops. The TAP, the TCK flops with asynchronous clear
+and the reset synchronizers are not scanned.
+
+Memory BIST
+-----------
+
+The MBIST controller at the top drives ``bist_en``, ``bist_cmd[13:0]`` and
+``bist_status_shift`` to all slices from flops, and each slice registers
+them once at its edge. Each SRAM wrapper (``sre_sram_256x64``,
+``sre_sram_64x28``) holds the macro, its MBIST collar and a clock gate that
+opens only on an access. The collar compares each read with the expected
+word and keeps a fail flag and the first failing address, nine status bits
+per macro. The six collars of a slice form one status chain of 54 bits that
+leaves on ``bist_status_out``, SID way 0 first.
+
+A run goes as follows:
+
+#. The TAP sets the run request, which crosses into the core domain.
+#. Each slice lowers ``hdr_ready`` at once and ends an open packet as a
+   framing punt. It lets its pipeline drain, finishes a ring access that it
+   had accepted, clears its locator valid bits and then reports idle on
+   ``bist_status_out``.
+#. When all eight slices are idle, the controller runs March C- on all 48
+   macros in parallel, once for each of seven data backgrounds.
+#. The controller shifts each slice's 54 status bits in and sets done,
+   which the TAP reads back.
+
+Lowering ``hdr_ready`` at once matters because a slice would otherwise
+wait for an ending beat that may not come, on a pipe with no traffic or
+behind a DPU that pauses inside a window, and the March would not start.
+A ring request that reaches a slice in memory BIST gets an error response,
+so the master is not held for the length of the March. The March destroys
+the tables and the locators are no longer valid, so packets punt until the
+host reloads the tables. The status stays readable after the run request
+is cleared, until the next run or a core reset.
+
+Memories
+--------
+
+================== ==================== ============== ========= ==========================
+use                view                 size (um)      per slice instances
+================== ==================== ============== ========= ==========================
+SID ways 0 and 1   ``fakeram_256x64``   16.72 x 42.0   2         ``u_sid_way0``,
+                                                                 ``u_sid_way1``
+trie levels 1 to 3 ``fakeram_256x64``   16.72 x 42.0   3         ``u_trie_level1`` to
+                                                                 ``u_trie_level3``
+VRF                ``fakeram7_64x28``   14.63 x 6.0    1         ``u_vrf``
+================== ==================== ============== ========= ==========================
+
+All are single-port, one read or write per cycle, with typical-only timing
+(218 ps clock to output, 50 ps setup, about 50 ps input hold at all
+corners). Timing that rests on them is an estimate. Their Liberty charges
+2.69 pJ for each clock cycle whatever the enable, which is why each
+wrapper gates its macro's clock on access. Sign-off power then follows the
+access rate. The ORFS behavioural model ORs a write into the old word and
+the 64x28 view ships no model, so the project writes a model for each.
+Contents after power-up are unknown, and the tables are loaded over the
+ring.
+
+Floorplan
+---------
+
+Slice floorplan
+~~~~~~~~~~~~~~~
+
+The slice is a square of about 118 by 118 um (sizes below). It is drawn in
+the north-row orientation, with the outer (header) edge north and the
+spine edge south. A band about 12 um deep along the outer edge holds the
+header capture flops and the parser's first stage, and no macro enters it,
+so the header beats reach their flops without passing an SRAM.
+
+The two SID ways stand in a column on the west side with their pins facing
+east, and the VRF macro sits below them. Trie levels 1 and 2 stand on the
+east side with their pins facing west. Level 3 stands near the spine edge
+between the two columns, facing level 2. The locator match and hash sit in
+the north centre, the trie logic in the east channel and the formatter
+beside the spine edge. The fakeram views have their pins on M4, so the
+macros are placed unrotated (pins west) or mirrored about the y axis (pins
+east).
+
+The header pins are on the outer edge. The result, ring, MBIST, scan and
+clock pins are on the spine edge. The slice routes on M1 to M6.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The top is about 520 by 300 um. The slices stand in two rows of four, at
+most 12 um apart, with their outer edges a few microns inside the north and
+south edges of the die. The south row is the north row mirrored about the x
+axis. A thin band of rows between each slice row and the die edge holds the
+top's port buffers and taps, and each header pin faces its slice
+pin. The slices of the north row take their headers from the north edge
+and those of the south row from the south edge.
+
+The spine, about 50 um high, runs between the rows. It carries the clock
+trunk, the ring, the result buses on M4 and M6, the first result stage
+under each slice and the counters. The ring master, the TAP and the MBIST
+controller sit at its west end next to their pins on the west edge. The
+output register bank stands along the east edge beside the result pins,
+which spread along that edge as far as routing needs. The top routes on M1
+to M7.
+
+Power grid
+----------
+
+The slice grid uses M1 and M2 rails and M5 and M6 straps, with its supply
+pins on M6. The top adds M7 straps that join the slices' M6 straps, then M8
+and M9 straps fed from VDD and VSS bumps. Each rail has its bumps on a
+50 um pitch, the two rails interleaved, over the whole die. In sign-off each
+rail is fed at the M9 points under each bump's landing pad, not along all
+straps, to avoid an optimistic drop.
+
+Static IR drop is analysed for two workloads, line-rate minimum-size
+End.DT6 traffic and concurrent at-speed MBIST of all 48 macros. Both are
+run, and the heavier one is signed off. The budget is split between the
+levels as derived below.
+
+Sizes and budgets
+-----------------
+
+Figures marked as estimates rest on an assumed cell size or on the
+typical-only SRAM views, and are checked again after the first synthesis
+and the first routed database.
+
+Slice area
+~~~~~~~~~~
+
+The macros take 5 x (16.72 x 42.0) + 14.63 x 6.0 = 5 x 702.2 + 87.8 =
+3,599 um2. For the 24,000 cells we assume about 0.16 um2 each, an estimate
+from the ASAP7 views (a scan flop ``SDFHx1`` is 0.36 um2, ``AO22x1`` is
+0.13 um2 and ``NAND2xp5`` is 0.06 um2), which gives 3,840 um2. Counting the
+macros in the utilization as the floorplan tool does, the core at 53% is
+(3,599 + 3,840) / 0.53 = 14,036 um2, or a square of 118.5 um. We use
+118 x 118 um (13,924 um2, 53.4%) at aspect 1.0. The macros fill 26% of
+that, and the cells sit at 37% in the rest.
+
+The macros fit the columns with room to spare. The west column is
+2 x 42.0 + 6.0 = 90 um high and the east column 2 x 42.0 = 84 um, and with
+the 12 um header band they end 16 and 22 um short of the spine edge.
+
+Top outline
+~~~~~~~~~~~
+
+Four slices and three channels are 4 x 118 + 3 x 12 = 508 um wide, which
+leaves 6 um at the west and east ends in a 520 um die. Two rows and the
+spine are 2 x 118 + 50 = 286 um high, which leaves the 7 um bands at the
+north and south edges in a 300 um die.
+
+Spine tracks
+~~~~~~~~~~~~
+
+At the east end of the spine all eight result buses run side by side, 8 x
+(64 + 16 + 1) = 648 nets, and with the ring, MBIST, scan and counter nets
+about 790 horizontal nets in all. In 40 um the horizontal layers M4 (48 nm
+pitch) and M6 (64 nm pitch) give 40 / 0.048 + 40 / 0.064 = 833 + 625 =
+1,458 tracks. After the M6 power straps and via access about 1,000 are
+usable (an estimate), so the nets fill about 79% of them. The other 10 um
+of the 50 um spine is left for the wiring of the output bank.
+
+Throughput
+~~~~~~~~~~
+
+A minimum-size frame takes 64 + 8 + 12 = 84 bytes on the wire, or 672
+bits, and at 200 Gb/s one arrives every 672 / 200 = 3.36 ns. That is
+297.6 Mpps. One packet every four cycles needs 3.36 / 4 = 0.840 ns per
+cycle, which sets the clock. The 1.19 GHz quoted for the clock is
+1 / 0.840 ns = 1.1905 GHz rounded. At exactly 1.19 GHz a slice would carry
+297.5 Mpps, just short of line rate, so the 840 ps period is the figure
+that counts. The header port runs with no spare cycle at minimum-size
+frames, so ``hdr_ready`` does not fall for a packet's sake.
+
+Header budget
+~~~~~~~~~~~~~
+
+The header inputs arrive 546 ps (65%) after the edge, because the DPU's
+parser ends its extraction stage in logic at its boundary. That leaves
+840 - 546 - 25 = 269 ps from the top pin through one top buffer, the wire
+across the edge band, one slice buffer and the capture flop's setup. The
+12 um band with no macros keeps this wire short.
+
+Ready budget
+~~~~~~~~~~~~
+
+``hdr_ready`` leaves a slice flop and must be at the top pin 546 ps before
+the next edge, so it also has 840 - 546 - 25 = 269 ps. Its flop, two
+buffers and the wire use about 196 ps at SS (an estimate), which leaves
+about 73 ps for the flop's clock to arrive late against the top's mean.
+A slice clock balanced only against the top's flops arrives 85 to
+200 ps late and fails by 196 + 85 - 269 = 12 ps up to 196 + 200 - 269 =
+127 ps. This is the reason for the early slice clock pins.
+
+Result budget
+~~~~~~~~~~~~~
+
+Results leave from the output flops at the east edge with 378 ps (45%) of
+output delay, so 840 - 378 - 25 = 437 ps remain for the flop, its buffer
+and the short wire to the pin beside it. The long run along the spine (up
+to about 450 um from slice 0's stage to the east edge) gets a whole cycle
+between the two stages.
+
+Memory BIST length
+~~~~~~~~~~~~~~~~~~
+
+March C- makes 10 accesses per address (1 + 2 + 2 + 2 + 2 + 1). Seven
+data backgrounds cover the 64-bit words, a solid one and six in which each
+bit follows one of the six bits of the bit's index. The 256-deep macros
+set the length at 7 x 256 x 10 = 17,920 cycles, or 15.1 us at 840 ps, and
+the 64-deep macros run in parallel with them. Entry, drain and the 54-bit
+status read add a few hundred cycles, well inside the specification's
+limit of 50,000.
+
+IR drop
+~~~~~~~
+
+Static drop is linear in current, so 3% per rail at 1.25 times the heavier
+workload is 3 / 1.25 = 2.4% at that workload. The two levels' drops add, so
+the budget is split as 0.5% inside the slice and 1.9% from the bumps to
+the slice pins.
+
+The specification's macro estimates are 3.0 mW per 256x64 and 1.0 mW per
+64x28 at one access a cycle. At line rate each macro is accessed one cycle
+in four, so the macros draw 8 x (5 x 3.0 + 1.0) / 4 = 32 mW. The Liberty
+figure is 2.69 pJ x 1.19 GHz = 3.2 mW for either size at one access a cycle,
+which with clock gating gives 48 x 3.2 / 4 = 38.4 mW at line rate. In
+concurrent MBIST the estimates give 40 x 3.0 + 8 x 1.0 = 128 mW, and the
+Liberty up to 48 x 3.2 = 154 mW. The Liberty figure meets or exceeds the
+estimates in both workloads, so no macro power is added by hand. Concurrent
+MBIST comes to about 2 W/mm2, which the kit's figures put near 1.6% at the
+top against its 1.9% share (an estimate until the routed analysis).
+
+Summary
+~~~~~~~
+
+======================= ======================================== ============
+figure                  arithmetic                               value
+======================= ======================================== ============
+slice core              (3,599 + 24,000 x 0.16) / 0.53           118 x 118 um
+top outline             4 x 118 + 3 x 12, 2 x 118 + 50           520 x 300 um
+spine tracks            40 / 0.048 + 40 / 0.064                  1,458 raw,
+                                                                 about 1,000
+                                                                 usable
+header budget           840 - 546 - 25                           269 ps
+``hdr_ready`` margin    269 - 196                                about 73 ps
+result budget           840 - 378 - 25                           437 ps
+throughput              200 Gb/s / (84 x 8 bits)                 297.6 Mpps
+latency                 edges 0 to 15                            15 of 18
+MBIST March             7 x 256 x 10                             17,920 cycles
+IR at the workload      3% / 1.25, split 0.5% + 1.9%             2.4%
+======================= ======================================== ============
