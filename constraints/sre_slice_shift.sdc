@@ -1,0 +1,3 @@
+# Slice, shift mode
+set sre_mode shift
+source [file join [file dirname [info script]] sre_slice.sdc]

@@ -1,0 +1,3 @@
+# Top, func mode
+set sre_mode func
+source [file join [file dirname [info script]] sre_top.sdc]

@@ -1,0 +1,3 @@
+# Top, shift mode
+set sre_mode shift
+source [file join [file dirname [info script]] sre_top.sdc]

@@ -1,0 +1,29 @@
+{
+  "top": "sre_top",
+  "files": ["rtl/common/*.sv", "rtl/slice/*.sv", "rtl/top/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.84, "target_ns": 0.84},
+    {"port": "ring_clk", "period_ns": 10, "target_ns": 10},
+    {"port": "jtag_tck", "period_ns": 40, "target_ns": 40}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "ring_rst_n", "active": "low", "sync": false},
+    {"port": "jtag_trst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "sre_top_tb",
+    "files": ["model/sre_model_pkg.sv", "tb/sre_top_tb.sv"],
+    "inc": [],
+    "data": [],
+    "plusargs": ["+test=workload", "+test=mixed", "+test=ring", "+test=reset_core", "+test=reset_ring", "+test=reset_all", "+test=mbist", "+test=mbist_idle", "+test=tap"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/sre_model_pkg.sv",
+  "macros": ["sre_slice", "fakeram_256x64", "fakeram7_64x28"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/sre_top_func.sdc"]},
+  "goal": {"figure": "period_ns", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

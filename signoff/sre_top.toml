@@ -1,0 +1,87 @@
+include = "signoff/sre_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/sre_top/synth.v"
+odb = "build/sre_top/final.odb"
+gds = "build/sre_top/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/sre_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sre_top_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/sre_top_mbist.sdc"]
+
+# Macros
+[[macro]]
+name = "sre_slice"
+lef = "build/sre_slice/sre_slice.lef"
+gds = "build/sre_slice/final.gds"
+lib = { slow = "build/sre_slice/sre_slice_ss.lib", typical = "build/sre_slice/sre_slice_tt.lib", fast = "build/sre_slice/sre_slice_ff.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["rtl/macros/fakeram7_64x28.sv"]
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func", "mbist"]
+reason = "raw resets, asserted asynchronously at the pins, each into its own domain's sre_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["snapshot_request"]
+reason = "counter snapshot request from the ring master into the core through sre_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["snapshot_addr"]
+reason = "counter address held by the ring master while its snapshot request is high"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["snapshot_ack", "core_alive"]
+reason = "snapshot acknowledge and core-running flag back to the ring master through sre_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["snapshot_data"]
+reason = "counter snapshot held from before the acknowledge until the next request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["run_request"]
+reason = "MBIST run request from the TAP into the core through sre_sync, cleared by jtag_trst_n"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_done"]
+reason = "MBIST done into TCK through sre_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["mbist_pass", "mbist_status"]
+reason = "pass and status are held from before done rises until the run request is cleared, and Capture-DR reads them only after the synchronized done"
+
+# Scan
+[[inserted]]
+ports = ["scan_in*", "scan_out*"]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after synthesis"
+
+[power]
+workload = "test=workload"
