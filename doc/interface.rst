@@ -211,7 +211,7 @@ Lookup
 Locator match
 ~~~~~~~~~~~~~
 
-The slice holds ``LOCATORS`` entries (8) in flip-flops. An entry matches when
+The slice holds ``LOCATORS`` entries (16) in flip-flops. An entry matches when
 it is valid and the top *length* bits of the outer destination equal the top
 *length* bits of its prefix. A length above 64 matches as 64, and a length of
 0 matches every destination. The longest matching length wins, and the lowest

@@ -6,7 +6,7 @@ package sre_model_pkg;
   // ---------------------------------------------------------------------------
 
   // Sizes
-  localparam int LOCATORS = 8;
+  localparam int LOCATORS = 16;
   localparam int WINDOW_BYTES = 128;
   localparam int COUNTERS = 32;
 

@@ -83,11 +83,11 @@ module sre_model_test;
     check("hash way 1, loc 5 f 0xa5c3", sre_hash_way1(4'd5, 16'hA5C3), 8'hC9);
 
     // Table access ranges and read-back
-    check("locator word 15 accepted", model.write(TABLE_LOCATOR, 15, '1), 1'b0);
-    check("locator word 16 refused", model.write(TABLE_LOCATOR, 16, '0), 1'b1);
-    check("control read-back error", model.read(TABLE_LOCATOR, 15, data), 1'b0);
+    check("locator word 2 x LOCATORS - 1 accepted", model.write(TABLE_LOCATOR, 2 * LOCATORS - 1, '1), 1'b0);
+    check("locator word 2 x LOCATORS refused", model.write(TABLE_LOCATOR, 2 * LOCATORS, '0), 1'b1);
+    check("control read-back error", model.read(TABLE_LOCATOR, 2 * LOCATORS - 1, data), 1'b0);
     check("control read-back format", data, 64'h8000_0000_0000_7F7F);
-    check("locator read 16 refused", model.read(TABLE_LOCATOR, 16, data), 1'b1);
+    check("locator read 2 x LOCATORS refused", model.read(TABLE_LOCATOR, 2 * LOCATORS, data), 1'b1);
     check("refused read gives zero", data, 64'h0);
     check("VRF word 63 accepted", model.write(TABLE_VRF, 63, '1), 1'b0);
     check("VRF word 64 refused", model.write(TABLE_VRF, 64, '1), 1'b1);
@@ -99,7 +99,7 @@ module sre_model_test;
     void'(model.read(TABLE_TRIE_LEVEL3, 255, data));
     check("trie read-back", data, 64'h1234);
     model.reset();
-    void'(model.read(TABLE_LOCATOR, 15, data));
+    void'(model.read(TABLE_LOCATOR, 2 * LOCATORS - 1, data));
     check("reset clears the locator valid bit only", data, 64'h0000_0000_0000_7F7F);
 
     // Locator match

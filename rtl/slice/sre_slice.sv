@@ -7,7 +7,7 @@
 // BIST the slice closes its header port, drains, and only then hands its macros
 // to the collars.
 module sre_slice #(
-  parameter int LOCATORS = 8
+  parameter int LOCATORS = 16
 ) (
   input  logic         clk,
   input  logic         rst_n,
