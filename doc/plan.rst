@@ -30,7 +30,7 @@ unit                  module                     work
 parser                ``sre_parser``             capture flops, outer destination, SRH,
                                                  inner destination, strip length, parse
                                                  punts
-locator match         ``sre_locator_match``      ``LOCATORS`` (8) entries in flops, longest
+locator match         ``sre_locator_match``      ``LOCATORS`` (16) entries in flops, longest
                                                  match, locator index and 16-bit function
 SID-function table    ``sre_sid_table``          two hashed ways in two 256x64 SRAMs, gives
                                                  behavior and VRF or port
@@ -186,7 +186,10 @@ top          ``sre_top``    one                                              15,
 The slice is a hardened partition and both levels are signed off under
 their module names. Its only sizing parameter is ``LOCATORS`` (4 to 16,
 planned at 8), set as the module's default because the top instantiates
-the slice with no parameter override. The whole block comes to about
+the slice with no parameter override. Synthesis put each entry at about 750
+cells and the slice at 18,565 cells with 8 entries and 24,580 with 16, so
+the default is 16, the setting nearest the planned 24,000 (see the run
+record of the locator count). The whole block comes to about
 8 x 24,000 + 15,000 = 207,000 cells and 48 SRAMs.
 
 SRAM instances in each slice are ``u_sid_way0``, ``u_sid_way1``, ``u_vrf``,
