@@ -470,7 +470,8 @@ rst_n     50 ns       the core domain of the top and every slice: pipeline,
                       sides of the crossings. Packets in flight are lost
 ring_rst_n 50 ns      the ring master and every ring node, with the ring sides
                       of the crossings. An outstanding request gets no
-                      response, and a write in it may or may not land
+                      response once the ring logic is in reset, and a write
+                      in it may or may not land
 jtag_trst_n 10 ns     the TAP and every TCK flop that drives another domain,
                       with TCK running or stopped. It clears the run request,
                       which ends memory BIST
@@ -481,7 +482,8 @@ falling at the pin, and the logic enters reset one cycle after that. On release 
 leaves reset first and ``hdr_ready`` rises one cycle after it, so no beat is
 accepted while the logic behind it is in reset. Beats accepted before
 ``hdr_ready`` falls are dropped with their packet. ``ring_req_ready`` behaves
-in the same way in the ring domain. A packet whose ending beat was accepted
+in the same way in the ring domain, counted in ``ring_clk`` cycles, and a
+response can still be given until the ring logic enters reset. A packet whose ending beat was accepted
 within 18 cycles before the logic entered reset may or may not give its
 result, and any result given is correct and in order.
 

@@ -1,0 +1,373 @@
+// Table contents and header windows of one slice for the top-level testbench
+
+package sre_tb_pkg;
+  import sre_model_pkg::*;
+
+  localparam int KEY_DT6 = 0;
+  localparam int KEY_DT4 = 1;
+  localparam int KEY_DX2 = 2;
+  localparam int KEY_DT4_WAY1 = 3;
+  localparam int KEY_DT6_BOTH = 4;
+  localparam int KEY_DT6_B = 5;
+  localparam int KEY_DT4_B = 6;
+  localparam int KEY_DT6_NOVRF = 7;
+  localparam int KEY_DX2_L3 = 8;
+  localparam int KEY_DT6_L4 = 9;
+  localparam int KEY_NONE_BEHAVIOR = 10;
+  localparam int KEY_MISSING = 11;
+  localparam int KEY_DT4_L7 = 12;
+  localparam int KEYS = 13;
+
+  // Faults of the bench itself, counted with the run's errors
+  int bench_errors = 0;
+
+  typedef struct {
+    int locator;
+    logic [15:0] func;
+    int behavior;
+    int vrf;
+  } key_t;
+
+  // Every slice gets its own prefixes, VRF indices and next hops, so a frame that lands in
+  // the wrong slice shows in the results
+  class sre_slice_tables;
+    int slice;
+    sre_slice_model model;
+    int vrf_a;
+    int vrf_b;
+    int vrf_c;
+    int vrf_d;
+    int root_a;
+    key_t keys [KEYS];
+    sre_table_write_t plan [$];
+    bit sid_planned [2][256];
+
+    function new(int slice, sre_slice_model model);
+      this.slice = slice;
+      this.model = model;
+      define_keys();
+    endfunction
+
+    function void error(string message);
+      bench_errors++;
+      $display("BENCH FAIL %0.3f ns: %s", $realtime, message);
+    endfunction
+
+    function bit chance(int percent);
+      return $urandom_range(99, 0) < percent;
+    endfunction
+
+    function logic [127:0] random_bits();
+      return {$urandom, $urandom, $urandom, $urandom};
+    endfunction
+
+    function logic [63:0] locator_prefix(int index);
+      case (index)
+        0: return {32'h2001_0db8, 16'h0100 + 16'(slice), 16'h0001};
+        1: return {32'h2001_0db8, 16'h0100 + 16'(slice), 16'h0000};
+        2: return {16'hfc00 + 16'(slice), 48'd0};
+        3: return {32'h2001_0db8, 16'h0200 + 16'(slice), 16'h0007};
+        4, 5: return {32'h3ffe_0000 + 32'(slice), 32'd0};
+        6: return {32'h2001_0db9, 32'd0};
+        default: return {32'h2002_0000 + 32'(slice), 32'd0};
+      endcase
+    endfunction
+
+    // Length 72 acts as 64, offsets 120 and 127 act as 112; entries 4 and 5 tie and 4 wins; 6 is invalid
+    function logic [63:0] locator_word(int index);
+      case (index)
+        0: return sre_locator_control(1'b1, 64, 64);
+        1: return sre_locator_control(1'b1, 48, 48);
+        2: return sre_locator_control(1'b1, 16, 112);
+        3: return sre_locator_control(1'b1, 72, 100);
+        4: return sre_locator_control(1'b1, 40, 120);
+        5: return sre_locator_control(1'b1, 40, 0);
+        6: return sre_locator_control(1'b0, 32, 0);
+        default: return sre_locator_control(1'b1, 32, 127);
+      endcase
+    endfunction
+
+    // An outer destination that the slice's locator maps to the given function
+    function logic [127:0] segment_id(int locator, logic [15:0] func);
+      logic [63:0] prefix = locator_prefix(locator);
+      logic [127:0] noise = random_bits();
+      case (locator)
+        0: return {prefix, func, noise[47:0]};
+        1: return {prefix[63:16], func, noise[63:0]};
+        2: return {prefix[63:48], noise[95:0], func};
+        3: return {prefix, noise[35:0], func, noise[47:36]};
+        4: return {prefix[63:24], noise[71:0], func};
+        7: return {prefix[63:32], noise[79:0], func};
+        default: return chance(50) ? {32'h2001_0db9, noise[95:0]} : {16'h5555, noise[111:0]};
+      endcase
+    endfunction
+
+    function void plan_write(int table_number, int address, logic [63:0] data);
+      plan.push_back('{table_number, address, data});
+    endfunction
+
+    // A SID entry in the given way; 0 when that word is taken already
+    function bit plan_sid(int way, key_t key, int behavior, int vrf);
+      int address = way == 0 ? int'(sre_hash_way0(4'(key.locator), key.func))
+                             : int'(sre_hash_way1(4'(key.locator), key.func));
+      if (sid_planned[way][address])
+        return 1'b0;
+      sid_planned[way][address] = 1'b1;
+      plan_write(TABLE_SID_WAY0 + way, address, sre_sid_entry(1'b1, key.locator, key.func, behavior, vrf));
+      return 1'b1;
+    endfunction
+
+    // Way 0 if its word is free, else way 1
+    function bit plan_key(key_t key);
+      if (!sid_planned[0][sre_hash_way0(4'(key.locator), key.func)])
+        return plan_sid(0, key, key.behavior, key.vrf);
+      return plan_sid(1, key, key.behavior, key.vrf);
+    endfunction
+
+    // Invalid words where a lookup of the key reads and nothing was planned
+    function void plan_fill(key_t key);
+      int address0 = int'(sre_hash_way0(4'(key.locator), key.func));
+      int address1 = int'(sre_hash_way1(4'(key.locator), key.func));
+      if (!sid_planned[0][address0]) begin
+        sid_planned[0][address0] = 1'b1;
+        plan_write(TABLE_SID_WAY0, address0, '0);
+      end
+      if (!sid_planned[1][address1]) begin
+        sid_planned[1][address1] = 1'b1;
+        plan_write(TABLE_SID_WAY1, address1, '0);
+      end
+    endfunction
+
+    function logic [15:0] hop(int vrf_number, int level, int index);
+      return {4'(vrf_number), 4'(slice), 4'(level), 4'(index)};
+    endfunction
+
+    function logic [63:0] leaf(int skip_length, logic [15:0] skip, logic [15:0] next_hop);
+      return sre_trie_node(1'b1, 1'b0, 0, 0, skip_length, skip, 1'b1, int'(next_hop));
+    endfunction
+
+    function logic [63:0] inner(int stride, int base, int skip_length, logic [15:0] skip,
+                                      bit has_hop, logic [15:0] next_hop);
+          return sre_trie_node(1'b1, 1'b1, stride, base, skip_length, skip, has_hop, int'(next_hop));
+    endfunction
+
+    // VRF A: the root splits by family, and both families share the same leading prefix bits
+    function void plan_trie_a(int root, bit ipv4);
+      if (ipv4) begin
+        plan_write(TABLE_TRIE_LEVEL1, root, inner(2, 8'h20, 2, 16'h0000, 1'b1, hop(10, 1, 0)));
+        plan_write(TABLE_TRIE_LEVEL2, 8'h20, leaf(2, 16'h4000, hop(10, 2, 0)));
+        plan_write(TABLE_TRIE_LEVEL2, 8'h21, '0);
+        plan_write(TABLE_TRIE_LEVEL2, 8'h22, inner(1, 8'h30, 0, 16'h0000, 1'b0, 16'h0));
+        plan_write(TABLE_TRIE_LEVEL3, 8'h30, leaf(3, 16'hA000, hop(10, 3, 0)));
+        plan_write(TABLE_TRIE_LEVEL3, 8'h31, inner(1, 8'h00, 1, 16'h8000, 1'b1, hop(10, 3, 1)));
+        plan_write(TABLE_TRIE_LEVEL2, 8'h23, leaf(0, 16'h0000, hop(10, 2, 3)));
+      end
+      plan_write(TABLE_TRIE_LEVEL1, root + 1, inner(2, 8'h24, 2, 16'h0000, 1'b1, hop(10, 1, 1)));
+      plan_write(TABLE_TRIE_LEVEL2, 8'h24, leaf(0, 16'h0000, hop(10, 2, 4)));
+      plan_write(TABLE_TRIE_LEVEL2, 8'h25, inner(2, 8'h34, 1, 16'h8000, 1'b0, 16'h0));
+      plan_write(TABLE_TRIE_LEVEL3, 8'h34, leaf(0, 16'h0000, hop(10, 3, 4)));
+      plan_write(TABLE_TRIE_LEVEL3, 8'h35, leaf(4, 16'hA000, hop(10, 3, 5)));
+      plan_write(TABLE_TRIE_LEVEL3, 8'h36, '0);
+      plan_write(TABLE_TRIE_LEVEL3, 8'h37, sre_trie_node(1'b1, 1'b0, 0, 0, 0, 16'h0, 1'b0, 0));
+      plan_write(TABLE_TRIE_LEVEL2, 8'h26, '0);
+      plan_write(TABLE_TRIE_LEVEL2, 8'h27, leaf(4, 16'h6000, hop(10, 2, 7)));
+    endfunction
+
+    // VRF B: a three-bit root that wraps from level-1 word 255 to word 0
+    function void plan_trie_b();
+      plan_write(TABLE_TRIE_LEVEL1, 8'hFC, leaf(0, 16'h0000, hop(11, 1, 4)));
+      plan_write(TABLE_TRIE_LEVEL1, 8'hFD, leaf(2, 16'hC000, hop(11, 1, 5)));
+      plan_write(TABLE_TRIE_LEVEL1, 8'hFE, '0);
+      plan_write(TABLE_TRIE_LEVEL1, 8'hFF, inner(1, 8'h40, 0, 16'h0000, 1'b1, hop(11, 1, 7)));
+      plan_write(TABLE_TRIE_LEVEL2, 8'h40, leaf(0, 16'h0000, hop(11, 2, 0)));
+      plan_write(TABLE_TRIE_LEVEL2, 8'h41, leaf(1, 16'h0000, hop(11, 2, 1)));
+      plan_write(TABLE_TRIE_LEVEL1, 8'h00, leaf(0, 16'h0000, hop(11, 1, 0)));
+      plan_write(TABLE_TRIE_LEVEL1, 8'h01, sre_trie_node(1'b1, 1'b0, 0, 0, 0, 16'h0, 1'b0, 0));
+      plan_write(TABLE_TRIE_LEVEL1, 8'h02, inner(1, 8'h42, 0, 16'h0000, 1'b0, 16'h0));
+      plan_write(TABLE_TRIE_LEVEL2, 8'h42, leaf(3, 16'h2000, hop(11, 2, 2)));
+      plan_write(TABLE_TRIE_LEVEL2, 8'h43, inner(1, 8'h38, 0, 16'h0000, 1'b1, hop(11, 2, 3)));
+      plan_write(TABLE_TRIE_LEVEL3, 8'h38, leaf(0, 16'h0000, hop(11, 3, 0)));
+      plan_write(TABLE_TRIE_LEVEL3, 8'h39, leaf(2, 16'h8000, hop(11, 3, 1)));
+      plan_write(TABLE_TRIE_LEVEL1, 8'h03, leaf(3, 16'h0000, hop(11, 1, 3)));
+    endfunction
+
+    function void define_keys(int salt = 0);
+      vrf_a = 8'h40 | (10 + slice);
+      vrf_b = 8'h80 | (20 + slice);
+      vrf_c = 30 + slice;
+      vrf_d = 40 + slice;
+      root_a = 8'h10 + 2 * slice;
+      keys[KEY_DT6] = '{0, 16'h0100 + 16'(slice), BEHAV_DT6, vrf_a};
+      keys[KEY_DT4] = '{0, 16'h0200 + 16'(salt), BEHAV_DT4, vrf_a};
+      keys[KEY_DX2] = '{0, 16'h0300 + 16'(salt), BEHAV_DX2, 8'h80 + slice};
+      keys[KEY_DT6_BOTH] = '{0, 16'h0500 + 16'(salt), BEHAV_DT6, vrf_a};
+      keys[KEY_DT6_B] = '{1, 16'h1234, BEHAV_DT6, vrf_b};
+      keys[KEY_DT4_B] = '{1, 16'h5678 + 16'(salt), BEHAV_DT4, vrf_b};
+      keys[KEY_DT6_NOVRF] = '{2, 16'hBEEF - 16'(salt), BEHAV_DT6, vrf_c};
+      keys[KEY_DX2_L3] = '{3, 16'h0ABC + 16'(salt), BEHAV_DX2, 8'h10 + slice};
+      keys[KEY_DT6_L4] = '{4, 16'h4200 + 16'(salt), BEHAV_DT6, vrf_a};
+      keys[KEY_NONE_BEHAVIOR] = '{7, 16'h7777 + 16'(salt), BEHAV_PUNT, vrf_a};
+      keys[KEY_MISSING] = '{0, 16'h0404 + 16'(salt), BEHAV_PUNT, 0};
+      keys[KEY_DT4_L7] = '{7, 16'h0600 + 16'(slice) + 16'(16 * salt), BEHAV_DT4, vrf_a};
+
+      // A function of locator 1 whose way-0 word is taken by KEY_DT6_B, so it must sit in way 1
+      keys[KEY_DT4_WAY1] = '{1, 16'h0000, BEHAV_DT4, vrf_b};
+      for (int f = 16'h2000; f < 16'h3000; f++)
+        if (sre_hash_way0(4'd1, 16'(f)) == sre_hash_way0(4'd1, 16'h1234)
+            && sre_hash_way1(4'd1, 16'(f)) != sre_hash_way1(4'd1, 16'h1234)) begin
+          keys[KEY_DT4_WAY1].func = 16'(f);
+          break;
+        end
+    endfunction
+
+    // The small set for line-rate End.DT6, or every table for the mixed traffic
+    // The small set for line-rate End.DT6, or every table for the mixed traffic. Functions
+    // are moved until no two keys need the same SID word.
+    function void plan_tables(bit full);
+      for (int salt = 0; salt < 32; salt++) begin
+        define_keys(salt);
+        if (try_plan(full))
+          return;
+      end
+      error($sformatf("bench: no collision-free SID placement for slice %0d", slice));
+    endfunction
+
+    function bit try_plan(bit full);
+      bit placed = 1'b1;
+      plan.delete();
+      for (int way = 0; way < 2; way++)
+        for (int address = 0; address < 256; address++)
+          sid_planned[way][address] = 1'b0;
+
+      plan_write(TABLE_LOCATOR, 0, locator_prefix(0));
+      plan_write(TABLE_LOCATOR, 1, locator_word(0));
+      placed &= plan_key(keys[KEY_DT6]);
+      plan_trie_a(root_a, full);
+      plan_write(TABLE_VRF, vrf_a % 64, sre_vrf_entry(1'b1, 1, root_a, 16'hD000 + slice));
+      if (!full)
+        return placed;
+
+      for (int index = 1; index < LOCATORS; index++) begin
+        plan_write(TABLE_LOCATOR, 2 * index, locator_prefix(index));
+        plan_write(TABLE_LOCATOR, 2 * index + 1, locator_word(index));
+      end
+      // KEY_DT6_B goes first, so KEY_DT4_WAY1 finds its way-0 word taken
+      placed &= plan_key(keys[KEY_DT6_B]);
+      foreach (keys[k])
+        if (k != KEY_DT6 && k != KEY_DT6_B && k != KEY_DT6_BOTH && k != KEY_MISSING)
+          placed &= plan_key(keys[k]);
+
+      // The same key in both ways with different VRFs: way 0 must win
+      placed &= plan_sid(0, keys[KEY_DT6_BOTH], BEHAV_DT6, vrf_a);
+      placed &= plan_sid(1, keys[KEY_DT6_BOTH], BEHAV_DT6, vrf_b);
+
+      for (int k = 0; k < KEYS; k++)
+        plan_fill(keys[k]);
+
+      plan_trie_b();
+      plan_write(TABLE_VRF, vrf_b % 64, sre_vrf_entry(1'b1, 3, 8'hFC, 16'hB000 + slice));
+      plan_write(TABLE_VRF, vrf_c, {36'd0, 1'b0, 27'($urandom)});
+      return placed;
+    endfunction
+
+    // Inner destinations near the trie's prefixes, with IPv6 ones that share an IPv4 one's bits
+    function logic [127:0] inner_ipv4();
+      logic [31:0] address = $urandom;
+      if (chance(80))
+        address[31:30] = 2'b00;
+      return {96'd0, address};
+    endfunction
+
+    function logic [127:0] inner_ipv6();
+      logic [127:0] address = random_bits();
+      if (chance(80))
+        address[127:126] = 2'b00;
+      if (chance(25))
+        address[127:96] = inner_ipv4()[31:0];
+      return address;
+    endfunction
+
+    // A window for a key; reason is a punt reason from 2 to 7 to malform it, or 0
+    function logic [1023:0] key_window(key_t key, int inner_type, int reason = 0,
+                                             int variant = 0, int segments = -1);
+          sre_packet_builder builder = new();
+      logic [127:0] sid = segment_id(key.locator, key.func);
+      int segment_count = segments >= 0 ? segments : int'($urandom_range(2, 0));
+      int index;
+      logic [15:0] func;
+
+      if (key.locator != 5 && key.locator != 6 && reason == 0) begin
+        if (model.match_locator(sid, index, func) && (index != key.locator || func != key.func))
+          error($sformatf("bench: destination %h does not give locator %0d function %h", sid, key.locator, key.func));
+      end
+      case (inner_type)
+        NEXT_IPV4: builder.end_dt4(sid, inner_ipv4()[31:0], segment_count);
+        NEXT_IPV6: builder.end_dt6(sid, inner_ipv6(), segment_count);
+        default: builder.end_dx2(sid, 48'(random_bits()), segment_count);
+      endcase
+      if (reason != 0)
+        builder.malform(reason, variant);
+      builder.random_fill = 1'b1;
+      return builder.build();
+    endfunction
+
+    function int natural_type(key_t key);
+      case (key.behavior)
+        BEHAV_DT4: return NEXT_IPV4;
+        BEHAV_DX2: return NEXT_ETHERNET;
+        default: return NEXT_IPV6;
+      endcase
+    endfunction
+
+    // A window of every kind the mixed traffic uses
+    function logic [1023:0] mixed_window(int kind);
+      key_t key;
+      case (kind)
+        0, 1, 2, 3, 4, 5, 6: begin
+          int choices [9] = '{KEY_DT6, KEY_DT4, KEY_DX2, KEY_DT4_WAY1, KEY_DT6_BOTH, KEY_DT6_B,
+                              KEY_DT4_B, KEY_DX2_L3, KEY_DT6_L4};
+          key = keys[choices[int'($urandom_range(8, 0))]];
+          if (chance(15))
+            key = keys[KEY_DT4_L7];
+          return key_window(key, natural_type(key));
+        end
+        7: begin
+          // Depth: IPv4 10xx... down VRF A to level-3 word 0x31, whose skip bit is 1
+          sre_packet_builder builder = new();
+          logic [31:0] address = {6'b001011, 26'($urandom)};
+          builder.end_dt4(segment_id(0, keys[KEY_DT4].func), address, int'($urandom_range(2, 0)));
+          builder.random_fill = 1'b1;
+          return builder.build();
+        end
+        8: begin
+          int reason = int'($urandom_range(PUNT_INNER, PUNT_OUTER));
+          int variant = reason == PUNT_SRH ? int'($urandom_range(2, 0)) : reason == PUNT_NEXTHDR ? int'($urandom_range(1, 0)) : 0;
+          key = keys[int'($urandom_range(2, 0))];
+          return key_window(key, natural_type(key), reason, variant);
+        end
+        9: begin
+          key = keys[KEY_DT6];
+          key.locator = 6;
+          return key_window(key, NEXT_IPV6);
+        end
+        10: return key_window(keys[chance(50) ? KEY_MISSING : KEY_NONE_BEHAVIOR], NEXT_IPV6);
+        11: begin
+          key = keys[int'($urandom_range(2, 0))];
+          return key_window(key, key.behavior == BEHAV_DT6 ? NEXT_ETHERNET
+                                         : key.behavior == BEHAV_DT4 ? NEXT_IPV6 : NEXT_IPV4);
+        end
+        default: return key_window(keys[KEY_DT6_NOVRF], NEXT_IPV6);
+      endcase
+    endfunction
+
+    // A scratch word of SID way 1 that no lookup of the bench reads
+    function int scratch_address();
+      int address;
+      do
+        address = int'($urandom_range(255, 0));
+      while (sid_planned[1][address]);
+      return address;
+    endfunction
+  endclass
+
+endpackage
