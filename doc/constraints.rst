@@ -165,3 +165,44 @@ The top-buffer and broadcast delays above are estimates from the SS
 library tables, to be replaced by the placed top's figures. Every figure that
 rests on the fakeram views is an estimate, since those views are typical
 only.
+
+Capture
+-------
+
+Scan capture (``test_mode`` = 1, ``scan_en`` = 0) is timed outside sign-off,
+by ``flow/capture_timing.tcl`` with ``sre_slice_capture.sdc`` and
+``sre_top_capture.sdc``. In capture the top's clock muxes feed ``clk`` to the
+ring master and to every slice's ``ring_clk`` pin, so the ring and core
+domains run on one clock. The mailbox and synchronizer paths between them
+then launch and capture on the same edge and have a real hold check, which
+the lockup latches do not cover and none of the three modes times. For
+example, a core flop that reaches a ring synchronizer in 80 ps is captured
+with its new value if the ring flops are clocked 200 ps after the core flops.
+
+The core clock runs at the shift period (10 ns) and every port has its shift
+budget. The files set no exception between ``clk`` and ``ring_clk``, so each
+crossing is timed for setup and hold. The resets keep their shift bounds.
+
+At the slice ``ring_clk`` is a second clock with the waveform of ``clk``, and
+its source latency gives the skew between the two pins. The top drives a
+slice's ``clk`` pin early by the slice's insertion delay (85 to 200 ps at SS)
+and brings the ``ring_clk`` pins to its own mean arrival, like any register.
+The ``ring_clk`` pin therefore arrives up to 200 ps after the ``clk`` pin.
+The file gives ``ring_clk`` a source latency of 200 ps, and the script times
+a lag of 0 ps as well, since the larger lag is the worst case for hold into
+the ring registers and no lag the worst case for hold out of them. The lag is
+a single figure rather than an early and late pair, which would also skew
+``ring_clk`` against itself. The top must keep every slice's ``ring_clk`` pin
+within 0 to 200 ps after its ``clk`` pin at both corners.
+
+At the top no second clock is needed, since ``clk`` reaches the ring master
+through its mux and the trees are the top's own. The script takes the ring
+registers to be those in the fanout of the mux outputs.
+
+The script reports the worst setup and hold of every crossing in both
+directions at SS and FF, and the worst hold of any path. It fails when a
+crossing has negative slack, or when it finds no crossing path in a
+direction. Before the clock tree the clocks are ideal, so the figure holds
+the stated pin skew but neither tree's insertion or skew. The check counts
+after clock tree synthesis (``CLOCK_TREE_BUILT=1``), where the crossings'
+hold must also be repaired with the capture file loaded.

@@ -1,0 +1,88 @@
+# Top, scan capture, in ps and fF
+source /opt/signoff/sdc.tcl
+
+set clk_period 10000.0
+set tck_period 40000.0
+
+# Clocks
+# In capture the test clock muxes pass clk to the ring master and to every slice's ring_clk pin, so the ring
+# domain runs on clk and its crossings with the core are ordinary same-edge paths. The ring_clk pin reaches no
+# register and gets no clock.
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name jtag_tck -period $tck_period [get_ports jtag_tck]
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Test mode
+# Capture holds test_mode high and scan_en low, so the flops load their functional data on the core clock and the
+# reset synchronizers pass the pins through.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Drive and load
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {clk ring_clk jtag_tck}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 4.0 [all_outputs]
+
+# Headers, on clk
+set clk_outside [at_mean_arrival clk]
+set header_inputs [get_ports {hdr*_valid hdr*_first hdr*_last hdr*_data[*] hdr*_tag[*]}]
+set_input_delay {*}$clk_outside -max [expr {0.65 * $clk_period}] $header_inputs
+set_input_delay {*}$clk_outside -min 0 $header_inputs
+set_output_delay {*}$clk_outside -max [expr {0.65 * $clk_period}] [get_ports hdr*_ready]
+set_output_delay {*}$clk_outside -min 0 [get_ports hdr*_ready]
+
+# Results, on clk
+set result_outputs [get_ports {res*_valid res*_data[*] res*_tag[*]}]
+set_output_delay {*}$clk_outside -max [expr {0.45 * $clk_period}] $result_outputs
+set_output_delay {*}$clk_outside -min 0 $result_outputs
+
+# Scan, on clk
+set scan_inputs [get_ports {scan_in[*] scan_en test_mode}]
+set_input_delay {*}$clk_outside -max [expr {0.40 * $clk_period}] $scan_inputs
+set_input_delay {*}$clk_outside -min 0 $scan_inputs
+set_output_delay {*}$clk_outside -max [expr {0.40 * $clk_period}] [get_ports {scan_out[*]}]
+set_output_delay {*}$clk_outside -min 0 [get_ports {scan_out[*]}]
+
+# Ring host interface, on clk
+set ring_inputs [get_ports {ring_req_valid ring_req_write ring_req_target[*] ring_req_table[*] ring_req_addr[*] ring_req_data[*]}]
+set ring_outputs [get_ports {ring_req_ready ring_rsp_valid ring_rsp_error ring_rsp_data[*]}]
+set_input_delay {*}$clk_outside -max [expr {0.40 * $clk_period}] $ring_inputs
+set_input_delay {*}$clk_outside -min 0 $ring_inputs
+set_output_delay {*}$clk_outside -max [expr {0.40 * $clk_period}] $ring_outputs
+set_output_delay {*}$clk_outside -min 0 $ring_outputs
+
+# TAP, on jtag_tck
+# jtag_trst_n is timed here as well, so its release is checked as recovery and removal at the TAP flops.
+set tck_outside [at_mean_arrival jtag_tck]
+set tap_inputs [get_ports {jtag_tms jtag_tdi jtag_trst_n}]
+set_input_delay {*}$tck_outside -max [expr {0.40 * $tck_period}] $tap_inputs
+set_input_delay {*}$tck_outside -min 0 $tap_inputs
+set_output_delay {*}$tck_outside -max [expr {0.40 * $tck_period}] [get_ports jtag_tdo]
+set_output_delay {*}$tck_outside -min 0 [get_ports jtag_tdo]
+
+# Resets
+# In capture rst_n and ring_rst_n reach the logic resets straight through the bypassed synchronizers, and the
+# patterns hold them steady around the capture edge. Bound each to one period, and leave hold untimed as in shift.
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports ring_rst_n]
+set_false_path -hold -from [get_ports ring_rst_n]
+
+# Crossings
+# TAP to core: the MBIST run request, cleared by jtag_trst_n, reaches the controller through sre_sync.
+# Bound it to one core period, and leave hold to the synchronizer.
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks jtag_tck] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks jtag_tck] -to [get_clocks clk]
+
+# Core to TAP: done reaches TCK through sre_sync, and the status it qualifies is held from then on, so Capture-DR
+# reads it only after the synchronized done. Bound both to one core period, so the status settles first.
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks jtag_tck]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks jtag_tck]
