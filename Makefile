@@ -28,10 +28,10 @@ SLICE_SDC := constraints/sre_slice_func.sdc
 TOP_SDC := constraints/sre_top_func.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: all ci-flow clean-slice clean-top FORCE
+.PHONY: all ci ci-flow ci-function ci-early model clean-slice clean-top FORCE
 .PHONY: slice-synth slice-floorplan slice-scan slice-pdn slice-taps slice-global-place slice-place slice-image
-.PHONY: slice-check-floorplan slice-check-floorplan-negative slice-check-constraints slice-abstract
-.PHONY: top-synth top-floorplan top-scan top-pdn top-taps top-global-place top-place top-image top-check-floorplan top-check-constraints
+.PHONY: slice-check-floorplan slice-check-floorplan-negative slice-abstract
+.PHONY: top-synth top-floorplan top-scan top-pdn top-taps top-global-place top-place top-image top-check-floorplan
 
 all: slice-place slice-image slice-check-floorplan
 
@@ -148,23 +148,15 @@ build/%/check_floorplan.log: build/%/check_floorplan.inputs
 	@mv $@.new $@
 	@grep -E "^(Utilization|Scan flops|check_floorplan)" $@
 
-# Constraint coverage on the placed level: no unconstrained endpoint and no constraint that matches nothing
-build/%/check_constraints.inputs: build/%/placed.odb FORCE
-	$(call stamp,flow/check_constraints.tcl flow/libraries.tcl $(@D)/placed.odb $(SDC_FILES) $(BLOCK_LIBS),$(SETTINGS))
-build/%/check_constraints.log: build/%/check_constraints.inputs
-	CHECK_DB=$(OUT_DIR)/placed.odb $(OPENROAD) flow/check_constraints.tcl > $@.new 2>&1 || { cat $@.new; rm $@.new; exit 1; }
-	@if grep -E "\[WARNING STA-[0-9]+\].* not found" $@.new; then rm $@.new; echo "a constraint matches nothing"; exit 1; fi
-	@mv $@.new $@
-	@grep -E "^check_constraints" $@
-
-# The check must fail on a slice whose macro is rotated
+# The check must fail on a slice with a rotated macro and a cell without supply
 $(SLICE)/check_floorplan_negative.inputs: $(SLICE)/placed.odb FORCE
-	$(call stamp,flow/check_floorplan.tcl flow/rotate_macro.tcl $(SLICE)/placed.odb $(SLICE)/unscanned_flops.txt,$(SETTINGS))
+	$(call stamp,flow/check_floorplan.tcl flow/damage_floorplan.tcl $(SLICE)/placed.odb $(SLICE)/unscanned_flops.txt,$(SETTINGS))
 $(SLICE)/check_floorplan_negative.log: $(SLICE)/check_floorplan_negative.inputs
-	$(OPENROAD) flow/rotate_macro.tcl > $@.new 2>&1
-	if CHECK_DB=$(OUT_DIR)/rotated.odb $(OPENROAD) flow/check_floorplan.tcl >> $@.new 2>&1; then \
-	  cat $@.new; rm $@.new; echo "check_floorplan passed a rotated macro"; exit 1; fi
-	grep -q "is oriented R90" $@.new || { cat $@.new; rm $@.new; exit 1; }
+	$(OPENROAD) flow/damage_floorplan.tcl > $@.new 2>&1
+	if CHECK_DB=$(OUT_DIR)/damaged.odb $(OPENROAD) flow/check_floorplan.tcl >> $@.new 2>&1; then \
+	  cat $@.new; rm $@.new; echo "check_floorplan passed a damaged floorplan"; exit 1; fi
+	grep -q "is oriented R90" $@.new || { cat $@.new; rm $@.new; echo "the rotated macro was not found"; exit 1; }
+	grep -q "is not on VDD" $@.new || { cat $@.new; rm $@.new; echo "the cut supply was not found"; exit 1; }
 	@mv $@.new $@
 	@grep -E "^(FAIL|check_floorplan)" $@
 
@@ -188,7 +180,6 @@ slice-place: $(SLICE)/placed.odb
 slice-image: $(SLICE)/placed.png
 slice-check-floorplan: $(SLICE)/check_floorplan.log
 slice-check-floorplan-negative: $(SLICE)/check_floorplan_negative.log
-slice-check-constraints: $(SLICE)/check_constraints.log
 slice-abstract: $(SLICE)/sre_slice.lef $(SLICE)/sre_slice_ss.lib $(SLICE)/sre_slice_ff.lib
 
 top-synth: $(TOP)/synth.v
@@ -200,10 +191,38 @@ top-global-place: $(TOP)/global_place.odb
 top-place: $(TOP)/placed.odb
 top-image: $(TOP)/placed.png
 top-check-floorplan: $(TOP)/check_floorplan.log
-top-check-constraints: $(TOP)/check_constraints.log
 
 # Landing checks on the flow: the slice through global placement and its floorplan targets
-ci-flow: slice-global-place slice-place slice-check-floorplan slice-check-floorplan-negative slice-check-constraints
+ci-flow: slice-global-place slice-place slice-check-floorplan slice-check-floorplan-negative
+
+# Reference model self-tests
+model:
+	$(MAKE) -C model test
+
+# Sign-off of the sources at both levels, each --only run in its own folder
+SIGNOFF_FUNCTION := lock,design,bench,mutants
+
+ci-function:
+	signoff run signoff/sre_slice.toml --only $(SIGNOFF_FUNCTION) -j $(NUM_THREADS) --out build/ci/slice-function
+	signoff run signoff/sre_top.toml --only $(SIGNOFF_FUNCTION) -j $(NUM_THREADS) --out build/ci/top-function
+
+# Constraints and taps of every level: the placed slice, and the top's synthesized netlist
+ci-early: ci-flow top-synth
+	signoff run signoff/sre_slice.toml --early $(SLICE)/placed.odb -j $(NUM_THREADS) --out build/ci/slice-early
+	signoff run signoff/sre_top.toml --early $(TOP)/synth.v -j $(NUM_THREADS) --out build/ci/top-early
+
+# Every landing check, counted
+CI_STEPS := model ci-function ci-flow ci-early
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean-slice:
 	rm -rf $(SLICE)/*

@@ -196,6 +196,28 @@ foreach inst [$block getInsts] {
 }
 puts "Scan flops $scan_flops, listed unscanned [dict size $listed]"
 
+# Supplies: every power and ground pin of every instance on VDD or VSS
+set unsupplied 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+    if {$net eq "NULL" || [$net getName] ne $expected} {
+      if {$unsupplied < 10} {
+        fail "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on $expected"
+      }
+      incr unsupplied
+    }
+  }
+}
+if {$unsupplied > 10} {
+  fail "$unsupplied supply pins are not on their supply net"
+}
+
 if {[llength $failures] > 0} {
   puts "check_floorplan: [llength $failures] violations"
   exit 1

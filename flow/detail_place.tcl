@@ -11,6 +11,8 @@ set_wire_rc -clock -layer M5
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+# Buffers from repair get their supplies
+global_connect
 write_db $out/placed.odb
 
 # Placed timing: slow corner, ideal clocks, the SDC's derates and uncertainty

@@ -30,10 +30,12 @@ global_placement -timing_driven {*}$routability -density 0.60
 estimate_parasitics -placement
 
 # Electrical and setup repair at the slow corner
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0
 estimate_parasitics -placement
 
 report_worst_slack -max
 report_tns -max
+# Buffers from repair get their supplies
+global_connect
 write_db $out/global_place.odb
