@@ -28,7 +28,7 @@ SLICE_SDC := constraints/sre_slice_func.sdc
 TOP_SDC := constraints/sre_top_func.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: all ci ci-flow ci-function ci-early model clean-slice clean-top FORCE
+.PHONY: all ci ci-flow ci-function ci-early model pictures clean-slice clean-top FORCE
 .PHONY: slice-synth slice-floorplan slice-scan slice-pdn slice-taps slice-global-place slice-place slice-image
 .PHONY: slice-check-floorplan slice-check-floorplan-negative slice-abstract
 .PHONY: top-synth top-floorplan top-scan top-pdn top-taps top-global-place top-place top-image top-check-floorplan
@@ -194,6 +194,12 @@ top-check-floorplan: $(TOP)/check_floorplan.log
 
 # Landing checks on the flow: the slice through global placement and its floorplan targets
 ci-flow: slice-global-place slice-place slice-check-floorplan slice-check-floorplan-negative
+
+# Layout pictures for the run records, scaled from the flow's own pictures
+pictures: slice-image top-image
+	@mkdir -p runs/pictures
+	convert $(SLICE)/placed.png -resize 800x800 runs/pictures/sre_slice_placed.png
+	convert $(TOP)/placed.png -resize 1000x1000 runs/pictures/sre_top_placed.png
 
 # Reference model self-tests
 model:

@@ -30,7 +30,11 @@ global_placement -timing_driven {*}$routability -density 0.60
 estimate_parasitics -placement
 
 # Electrical and setup repair at the slow corner
+# Test mode is freed for the electrical repair alone, because the nets behind the reset bypass and the clock
+# muxes are constant under its case analysis and would otherwise stay unbuffered.
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 0
 estimate_parasitics -placement
 

@@ -1,0 +1,30 @@
+Runs
+====
+
+Every run that decided something, with the stage it reached. Slack is at SS
+with the sign-off derates and uncertainty, ideal clocks and placement
+parasitics (``flow/detail_place.tcl``). Hold before the clock tree is only
+indicative. Overflow is the global placer's final overflow. DRC is not run
+before routing.
+
+============================ ======= ============ ======== ========= ========= ======== ====== ============
+run                          level   stage        WNS (ps) TNS (ps)  hold (ps) overflow DRC    area (um2)
+============================ ======= ============ ======== ========= ========= ======== ====== ============
+locator count                slice   synthesis    n/a      n/a       n/a       n/a      n/a    5,652-6,821
+slice, 8 locators            slice   placed       +23.3    0         -2.1      n/r      n/r    n/r
+slice, 16 locators           slice   placed       +37.2    0         -5.1      0.10     n/r    7,293
+top, first                   top     global place -3,399   -1,253,459 n/r      n/r      n/r    n/r
+top, slew repair held        top     placed       +4.0     0         +14.1     n/r      n/r    n/r
+top, test mode freed         top     placed       +12.1    0         +14.1     n/r      n/r    116,651
+capture check                slice   placed       n/a      n/a       -171.3    n/a      n/a    n/a
+============================ ======= ============ ======== ========= ========= ======== ====== ============
+
+n/r means not recorded in the run's logs, and n/a not applicable. The area
+is the placed design area with the macros, 53% of the slice's core and 72%
+of the top's. The records:
+
+* ``locators.rst``: the cell count at 4 to 16 locators.
+* ``placement.rst``: the placements of both levels, the supply fault the
+  floorplan check found, and the top's slew repair.
+* ``capture.rst``: the scan capture timing between ``clk`` and
+  ``ring_clk``.

@@ -1,0 +1,84 @@
+# Anhydrite-SRE
+
+Anhydrite-SRE is the SRv6 endpoint lookup of a 1.6 Tb/s DPU, built in ASAP7
+at 1.19 GHz (840 ps). Eight identical slices each serve one 200 Gb/s pipe:
+a slice takes a 128-byte header window in four 256-bit beats, parses the
+outer IPv6 header, an SRH of up to two segments and the inner destination,
+matches the locator, looks up the SID function (End.DT4, End.DT6, End.DX2),
+the VRF and a three-level trie, and returns one 64-bit result per packet at
+one packet every four cycles. The top holds the slices, the result staging,
+48-bit per-behavior counters, the table-write ring master, an IEEE 1149.1
+TAP and the at-speed March C- MBIST controller for all 48 SRAMs. The design
+has full scan.
+
+![The top after placement: two rows of four slices facing the spine](runs/pictures/sre_top_placed.png)
+
+The interface specification is [doc/interface.rst](doc/interface.rst), the
+plan with its floorplan, clocking and budgets is [doc/plan.rst](doc/plan.rst),
+and the review of the plan is [doc/design_review.rst](doc/design_review.rst).
+
+## Status
+
+The block is **not signed off**. Both levels are placed at full size, timing
+at placement meets the period at SS at both levels, and the testbench runs
+on the RTL. Clock trees, scan stitching, routing, GDS, the hand-off views and
+the whole `signoff` run at each level are not done yet, so no SIGNOFF PASS
+exists. Figures below come from commit `FIGURES_COMMIT` and the runs named in
+[runs/README.rst](runs/README.rst).
+
+| target | specification | measured | run |
+|---|---|---|---|
+| slice cells | about 24,000 (ceiling 48,000) | 24,580 synthesized, LOCATORS = 16 | runs/locators.rst |
+| top cells of its own | about 15,000 (ceiling 30,000) | 18,352 synthesized | runs/placement.rst |
+| placed WNS at SS, slice | no worse than -42 ps at placement | SLICE_WNS | runs/placement.rst |
+| placed WNS at SS, top | no worse than -42 ps at placement | TOP_WNS | runs/placement.rst |
+| slice utilization | 53% | 53.5% after placement | runs/placement.rst |
+| throughput | 4.0 cycles per packet | BENCH_CPP | bench `+test=workload` |
+| latency | at most 18 cycles | BENCH_LATENCY | bench `+test=workload` |
+| MBIST | under 50,000 cycles | BENCH_MBIST | bench `+test=mbist_idle` |
+| trie level address to address | at most two cycles | asserted in `sre_trie` on every run | bench |
+| SLVT share | at most 25% of cells | 23.4% of the slice at synthesis | runs/placement.rst |
+| timing in func, shift, mbist at SS and FF | closed | not run (needs the routed database) | open |
+| hold buffers | under 8% of cell area | not measured (no clock tree yet) | open |
+| chain lengths | within 1% | not measured (chains not stitched) | open |
+| static IR | 3% per rail at 1.25x the heavier workload | not measured | open |
+
+What is open is listed in [signoff/pending](signoff/pending) with its
+figure and cause.
+
+## Tools
+
+The project needs the machine's `signoff` command, which is its sign-off:
+only its SIGNOFF PASS counts as signed off. It also uses Yosys (with
+`read_slang`), OpenROAD, Verilator, KLayout's Python, ImageMagick's
+`convert`, GNU make and the ASAP7 platform of OpenROAD-flow-scripts as
+installed in `$FLOW_HOME/platforms/asap7`. No file of the kit is copied into
+the repository.
+
+## Building and testing
+
+`build/` holds every output. It may be a link to a larger disk.
+
+| command | what it does |
+|---|---|
+| `make ci` | the landing checks: model self-tests, `signoff run --only lock,design,bench,mutants` at both levels, the slice's flow through placement with its floorplan check, and `signoff run --early` on both levels |
+| `make model` | the reference model's self-tests |
+| `make slice-place`, `make top-place` | synthesis, scan flop swap, floorplan, power grid, taps, global and detailed placement of a level |
+| `make slice-check-floorplan` | holds the placed slice to its floorplan and scan targets |
+| `make pictures` | the layout pictures in runs/pictures |
+
+The test command is `make ci`, which `.ci/run` calls.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| rtl/slice, rtl/top, rtl/common | the RTL, one module per file |
+| rtl/macros | behavioural models of the two SRAM macros |
+| model | the reference model and its self-tests |
+| tb | the top-level testbench |
+| constraints | SDC by level and mode (func, shift, mbist, and capture for the project's own check) |
+| flow | Yosys and OpenROAD scripts, one per stage |
+| signoff | the specification's limits and the sign-off configurations |
+| doc | the specification, plan, review, constraints and integration notes |
+| runs | the table of runs, their records and the layout pictures |
