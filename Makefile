@@ -169,6 +169,8 @@ $(SLICE)/sre_slice.lef: $(SLICE)/sre_slice_ss.lib
 	@test -f $@
 $(SLICE)/sre_slice_ff.lib: $(SLICE)/abstract.inputs
 	$(call run,abstract_ff,CORNERS=ff $(OPENROAD) flow/abstract.tcl)
+$(SLICE)/sre_slice_tt.lib: $(SLICE)/abstract.inputs
+	$(call run,abstract_tt,CORNERS=tt $(OPENROAD) flow/abstract.tcl)
 
 slice-synth: $(SLICE)/synth.v
 slice-floorplan: $(SLICE)/floorplan.odb
@@ -180,7 +182,7 @@ slice-place: $(SLICE)/placed.odb
 slice-image: $(SLICE)/placed.png
 slice-check-floorplan: $(SLICE)/check_floorplan.log
 slice-check-floorplan-negative: $(SLICE)/check_floorplan_negative.log
-slice-abstract: $(SLICE)/sre_slice.lef $(SLICE)/sre_slice_ss.lib $(SLICE)/sre_slice_ff.lib
+slice-abstract: $(SLICE)/sre_slice.lef $(SLICE)/sre_slice_ss.lib $(SLICE)/sre_slice_tt.lib $(SLICE)/sre_slice_ff.lib
 
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
@@ -213,7 +215,7 @@ ci-function:
 	signoff run signoff/sre_top.toml --only $(SIGNOFF_FUNCTION) -j $(NUM_THREADS) --out build/ci/top-function
 
 # Constraints and taps of every level: the placed slice, and the top's synthesized netlist
-ci-early: ci-flow top-synth
+ci-early: ci-flow slice-abstract top-synth
 	signoff run signoff/sre_slice.toml --early $(SLICE)/placed.odb -j $(NUM_THREADS) --out build/ci/slice-early
 	signoff run signoff/sre_top.toml --early $(TOP)/synth.v -j $(NUM_THREADS) --out build/ci/top-early
 

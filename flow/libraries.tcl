@@ -35,7 +35,7 @@ foreach corner $corners {
 
 # Hardened blocks, one view per corner
 foreach block_lib $::env(BLOCK_LIBS) {
-  regexp {_(ss|ff)\.lib$} $block_lib -> corner
+  regexp {_(ss|tt|ff)\.lib$} $block_lib -> corner
   if {$corner in $corners} {
     read_liberty -corner $corner $block_lib
   }
