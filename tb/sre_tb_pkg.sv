@@ -1,5 +1,8 @@
 // Table contents and header windows of one slice for the top-level testbench
 
+`ifndef SRE_TB_PKG_SV
+`define SRE_TB_PKG_SV
+
 package sre_tb_pkg;
   import sre_model_pkg::*;
 
@@ -371,3 +374,5 @@ package sre_tb_pkg;
   endclass
 
 endpackage
+
+`endif

@@ -1,5 +1,7 @@
 `timescale 1ns/1ps
 
+`include "sre_tb_pkg.sv"
+
 // Self-checking top-level testbench of Anhydrite-SRE, scored by the reference model
 module sre_top_tb;
   import sre_model_pkg::*;
@@ -198,12 +200,16 @@ module sre_top_tb;
     end
   end
 
-  // TCK runs only while tck_running is set, so it can be held stopped
+  // TCK runs only while tck_running is set, so it can be held stopped; tck_hold stops it in its
+  // low phase, which lets a test place the next rising edge to a fraction of a core cycle
+  bit tck_hold = 1'b0;
+
   initial begin
     #(7.7);
     forever begin
       if (tck_running) begin
         #(TCK_PERIOD / 2.0 - 1.0);
+        wait (!tck_hold);
         tck_sample = 1'b1;
         #(1.0);
         jtag_tck = 1'b1;
@@ -308,9 +314,7 @@ module sre_top_tb;
 
   // Packets that end near a core reset may or may not give their result
   bit core_reset_window = 1'b0;
-
-  // Packets that end while memory BIST is entered may see their locators cleared
-  bit mbist_entry_window = 1'b0;
+  bit packets_lost = 1'b0;
 
   initial begin
     counters = new();
@@ -339,6 +343,13 @@ module sre_top_tb;
       last_accept_cycle[s] = -1;
       accepted_beats[s] = 0;
       ready_required[s] = 1'b0;
+      open_packet[s] = 1'b0;
+      open_beats[s] = 0;
+      open_tag[s] = '0;
+      taken_index[s] = -1;
+      taken_cut[s] = 1'b0;
+      taken_single[s] = 1'b0;
+      first_beats[s] = 0;
     end
   end
 
@@ -363,13 +374,6 @@ module sre_top_tb;
     entry.alternate = '0;
     if (whole) begin
       entry.result = lookup(models[slice], window, !core_reset_window);
-      if (mbist_entry_window) begin
-        sre_slice_model cleared;
-        cleared = new models[slice];
-        cleared.reset();
-        entry.alternate = lookup(cleared, window, 1'b0);
-        entry.has_alternate = entry.alternate != entry.result;
-      end
       alternate_for_pending(slice, entry);
       whole_packets[slice]++;
     end else begin
@@ -378,10 +382,47 @@ module sre_top_tb;
     expected[slice].push_back(entry);
   endfunction
 
+  // The open packet as the DPU sees it, kept beside the model's framer so that memory BIST
+  // entry can end it; taken_index is the place of the last taken beat, -1 when it was dropped
+  bit open_packet [SLICES];
+  int open_beats [SLICES];
+  logic [15:0] open_tag [SLICES];
+  int taken_index [SLICES];
+  bit taken_cut [SLICES];
+  bit taken_single [SLICES];
+  longint first_beats [SLICES];
+
+  function automatic void forget_packets(int slice);
+    framers[slice].reset();
+    open_packet[slice] = 1'b0;
+    open_beats[slice] = 0;
+  endfunction
+
+  function automatic void track_beat(int slice, beat_t beat);
+    taken_cut[slice] = beat.first && open_packet[slice];
+    taken_single[slice] = beat.first && beat.last;
+    taken_index[slice] = -1;
+    if (beat.first) begin
+      open_packet[slice] = !beat.last;
+      open_beats[slice] = 1;
+      open_tag[slice] = beat.tag;
+      if (!(taken_cut[slice] && beat.last)) begin
+        taken_index[slice] = 0;
+        first_beats[slice]++;
+      end
+    end else if (open_packet[slice]) begin
+      taken_index[slice] = open_beats[slice];
+      open_beats[slice]++;
+      if (beat.last || open_beats[slice] == 4)
+        open_packet[slice] = 1'b0;
+    end
+  endfunction
+
   // Framing rules of the header port, from the model, applied to every accepted beat
   function automatic void accept_beat(int slice, beat_t beat);
     last_accept_cycle[slice] = cycle;
     accepted_beats[slice]++;
+    track_beat(slice, beat);
     framers[slice].beat(beat.first, beat.last, beat.data, beat.tag);
     while (framers[slice].ended.size() > 0) begin
       sre_packet_t packet;
@@ -498,6 +539,7 @@ module sre_top_tb;
       end else if (have && !beat.valid && epoch == queue_epoch[s]) begin
         void'(beats[s].pop_front());
       end
+      watch_port(s);
       if (ready_required[s] && !hdr_ready[s])
         fail($sformatf("slice %0d: hdr_ready low outside reset and memory BIST", s));
       check_result(s);
@@ -858,8 +900,11 @@ module sre_top_tb;
       fail($sformatf("jtag_tdo is %b in TAP state %s", jtag_tdo, tap_state.name()));
 
   // One TCK cycle: TMS and TDI change after the falling edge, TDO is read before the rising edge
+  longint tck_fall_cycle = 0;
+
   task automatic tap_step(logic tms, logic tdi, output logic tdo);
     @(negedge jtag_tck);
+    tck_fall_cycle = cycle;
     jtag_tms = tms;
     jtag_tdi = tdi;
     @(posedge tck_sample);
@@ -922,21 +967,8 @@ module sre_top_tb;
       fail($sformatf("IDCODE reads %h, expected %h", data_out[31:0], IDCODE));
   endtask
 
-  // Set the run request; the edge that enters Update-DR is recorded
+  // The core cycle of the falling TCK edge in Update-DR of the last MBIST_RUN write
   longint mbist_request_cycle = 0;
-
-  task automatic tap_set_run(bit run);
-    logic [511:0] data_out;
-    logic tdo;
-    tap_instruction(IR_MBIST_RUN);
-    tap_move(1'b1);
-    tap_move(1'b0);
-    tap_move(1'b0);
-    tap_step(1'b1, run, tdo);
-    tap_move(1'b1);
-    mbist_request_cycle = cycle;
-    tap_move(1'b0);
-  endtask
 
   // Read the run request back; the same value is shifted in, since Update-DR writes it
   task automatic tap_check_run(bit run);
@@ -947,28 +979,35 @@ module sre_top_tb;
       fail($sformatf("MBIST_RUN captures %b, expected %b", data_out[0], run));
   endtask
 
-  // Poll the done bit of MBIST_STATUS; done_cycle is the core cycle of the capturing TCK edge
-  task automatic tap_wait_done(int limit_cycles, output bit done, output longint done_cycle);
+  // Poll the done bit of MBIST_STATUS, five TCK cycles a poll. done_cycle is the core cycle of
+  // the Capture-DR edge that first saw done, so it is late by up to one poll and the crossing.
+  task automatic tap_wait_done(longint from_cycle, int limit_cycles, output bit done,
+                               output longint done_cycle, output int polls);
     logic tdo;
     longint capture_cycle;
     done = 1'b0;
     done_cycle = 0;
+    polls = 0;
     tap_instruction(IR_MBIST_STATUS);
-    while (!done) begin
-      tap_move(1'b1);
-      tap_move(1'b0);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    forever begin
       tap_move(1'b0);
       capture_cycle = cycle;
       tap_step(1'b1, 1'b0, tdo);
+      polls++;
       tap_move(1'b1);
-      tap_move(1'b0);
       if (tdo) begin
         done = 1'b1;
         done_cycle = capture_cycle;
-      end else if (cycle - mbist_request_cycle > limit_cycles) begin
         break;
       end
+      if (cycle - from_cycle > limit_cycles)
+        break;
+      tap_move(1'b1);
+      tap_move(1'b0);
     end
+    tap_move(1'b0);
   endtask
 
   task automatic tap_read_status(output logic [511:0] status);
@@ -991,26 +1030,6 @@ module sre_top_tb;
                  tables[slice].plan[i].data);
   endtask
 
-  // Packet state as the DPU sees it, for the memory BIST checks
-  bit dpu_open [SLICES];
-  int dpu_count [SLICES];
-  bit mbist_closed = 1'b0;
-
-  always @(posedge clk_sample)
-    for (int s = 0; s < SLICES; s++)
-      if (hdr_valid[s] && hdr_ready[s]) begin
-        if (mbist_closed && !dpu_open[s] && outputs_checked)
-          fail($sformatf("slice %0d: beat accepted in memory BIST with no packet open", s));
-        if (hdr_first[s]) begin
-          dpu_open[s] = !hdr_last[s];
-          dpu_count[s] = 1;
-        end else if (dpu_open[s]) begin
-          dpu_count[s]++;
-          if (hdr_last[s] || dpu_count[s] == 4)
-            dpu_open[s] = 1'b0;
-        end
-      end
-
   // Traffic patterns
 
   function automatic void queue_beats_of(int slice, logic [1023:0] window, logic [15:0] tag, int count,
@@ -1019,6 +1038,16 @@ module sre_top_tb;
       queue_beat(slice, first && b == 0, last_on_final && b == count - 1,
                  b < 4 ? sre_window_beat(sre_window_t'(window), b) : random256(),
                  b == 0 ? tag : 16'(random32()));
+  endfunction
+
+  // First, first and last, first and last, first, first and last: two cuts whose cutting beats
+  // are dropped, and a one-beat packet between them
+  function automatic void queue_cut_burst(int slice);
+    queue_beat(slice, 1'b1, 1'b0, random256(), 16'(random32()));
+    queue_beat(slice, 1'b1, 1'b1, random256(), 16'(random32()));
+    queue_beat(slice, 1'b1, 1'b1, random256(), 16'(random32()));
+    queue_beat(slice, 1'b1, 1'b0, random256(), 16'(random32()));
+    queue_beat(slice, 1'b1, 1'b1, random256(), 16'(random32()));
   endfunction
 
   // Mixed traffic: every behavior and punt, pauses, and every framing case
@@ -1055,10 +1084,12 @@ module sre_top_tb;
         queue_beats_of(slice, window, tag, random_range(1, 3), 1'b0);
         queue_idle(slice, gap1);
         after_cut = 1'b1;
-      end else if (pattern < 96) begin
+      end else if (pattern < 94) begin
         // A one-beat packet right behind a whole one
         queue_packet(slice, window, tag);
         queue_beats_of(slice, tables[slice].mixed_window(0), 16'(random32()), 1, 1'b1);
+      end else if (pattern < 97) begin
+        queue_cut_burst(slice);
       end else begin
         // Beats of no packet
         queue_beats_of(slice, window, tag, random_range(1, 3), chance(50), 1'b0);
@@ -1132,6 +1163,12 @@ module sre_top_tb;
       foreach (expected[s][i])
         if (!expected[s][i].optional)
           fail($sformatf("slice %0d: result for tag %h never came", s, expected[s][i].tag));
+
+    // Every first beat taken opens exactly one packet; core resets lose some of them
+    if (!packets_lost)
+      for (int s = 0; s < SLICES; s++)
+        if (results_seen[s] != first_beats[s])
+          fail($sformatf("slice %0d: %0d results for %0d first beats taken", s, results_seen[s], first_beats[s]));
     $display("run %s: %0d core cycles, %0d whole packets, %0d results, latency %0d, ring latency up to %0d ring cycles",
              test_name, cycle, whole_packets.sum(), results_seen.sum(), latency, ring_max_latency);
     errors += bench_errors;
@@ -1207,6 +1244,17 @@ module sre_top_tb;
   // Every behavior, punt reason and framing case, with pauses
   task automatic test_mixed(int packets);
     load_all(1'b1);
+
+    // Two cuts and a one-beat packet in five beats give three punts, then a whole packet
+    for (int s = 0; s < SLICES; s++) begin
+      queue_cut_burst(s);
+      queue_packet(s, tables[s].mixed_window(0), 16'(random32()));
+    end
+    drain();
+    for (int s = 0; s < SLICES; s++)
+      if (results_seen[s] != 4)
+        fail($sformatf("slice %0d: %0d results for three framing punts and a whole packet", s, results_seen[s]));
+
     for (int s = 0; s < SLICES; s++)
       queue_mixed(s, packets, s < 4 ? 40 : 10);
     drain();
@@ -1237,8 +1285,6 @@ module sre_top_tb;
   initial
     for (int s = 0; s < SLICES; s++) begin
       traffic_mode[s] = 0;
-      dpu_open[s] = 1'b0;
-      dpu_count[s] = 0;
     end
 
   always @(posedge clk_sample)
@@ -1281,14 +1327,14 @@ module sre_top_tb;
           expected[s][i].optional = 1'b1;
     end
     core_reset_window = 1'b1;
+    packets_lost = 1'b1;
     if (debug)
       $display("%0.1f ns: core reset", $realtime);
     rst_n = 1'b0;
     #(length_ns);
     rst_n = 1'b1;
     for (int s = 0; s < SLICES; s++) begin
-      framers[s].reset();
-      dpu_open[s] = 1'b0;
+      forget_packets(s);
       models[s].reset();
     end
     counters.reset();
@@ -1296,7 +1342,7 @@ module sre_top_tb;
       wait_ready(s, 16, "core reset release");
     core_reset_window = 1'b0;
     for (int s = 0; s < SLICES; s++)
-      ready_required[s] = !mbist_closed;
+      ready_required[s] = 1'b1;
   endtask
 
   task automatic pulse_ring_reset(real length_ns);
@@ -1402,8 +1448,38 @@ module sre_top_tb;
     reset_through_request(1, 16, 0);
     reload_locators();
     check_counter(0 + BEHAV_PUNT, 1'b0);
+    counter_read_through_reset();
+    reload_locators();
     stop_traffic();
     check_counter(4 + BEHAV_DT6, 1'b1);
+  endtask
+
+  // A counter read that a core reset cuts is refused, or answered from its snapshot
+  task automatic counter_read_through_reset();
+    for (int step = 0; step < 6; step++) begin
+      int index = 4 * step + BEHAV_DT6;
+      bit responded;
+      bit error;
+      logic [63:0] read_data;
+      logic [47:0] count_at_request = counters.count[index];
+      logic [47:0] count_at_reset;
+      fork
+        ring_request(1'b0, TARGET_COUNTERS, 3'd0, 8'(index), '0, responded, error, read_data);
+        begin
+          wait (ring_outstanding);
+          #(4.0 * step + 0.001 * random_range(0, 999));
+          count_at_reset = counters.count[index];
+          pulse_core_reset(50.0);
+        end
+      join
+      if (!responded)
+        fail($sformatf("counter %0d read cut by a core reset got no response", index));
+      else if (!error && (read_data[47:0] < count_at_request || read_data[47:0] > count_at_reset))
+        fail($sformatf("counter %0d read cut by a core reset gave %0d, expected %0d to %0d", index,
+                       read_data[47:0], count_at_request, count_at_reset));
+      if (debug)
+        $display("counter read with a core reset %0d ns after it: error %b", 4 * step, error);
+    end
   endtask
 
   task automatic test_reset_ring();
@@ -1457,7 +1533,8 @@ module sre_top_tb;
       if (ring_last_latency > 4)
         fail($sformatf("target %0d answered after %0d ring cycles", target, ring_last_latency));
     end
-    ring_expect_error(1'b1, 3, 3'd7, 8'd0);
+    for (int target = 0; target < SLICES; target++)
+      ring_expect_error(random32() % 2 == 0, target, 3'd7, 8'(random32()));
     ring_expect_error(1'b0, 6, 3'd7, 8'd5);
     ring_expect_error(1'b1, 1, TABLE_LOCATOR, 8'(2 * LOCATORS + 1));
     ring_expect_error(1'b0, 1, TABLE_LOCATOR, 8'd255);
@@ -1546,67 +1623,364 @@ module sre_top_tb;
       fail($sformatf("MBIST_STATUS: pass is %b", status[1]));
   endfunction
 
-  // Last TCK step of setting the run request: Exit1-DR to Update-DR
-  task automatic tap_prepare_run(bit run);
+  // Memory BIST at the header port, as each slice's port is seen: open, closing after the run
+  // request, closed, briefly open again after a core reset, and opening after the request is
+  // cleared. Entry must lower hdr_ready within ENTRY_LIMIT cycles of the request, a bound of
+  // the bench, and a core reset may reopen the port for at most REOPEN_LIMIT cycles.
+  localparam int ENTRY_LIMIT = 64;
+  localparam int REOPEN_LIMIT = 16;
+  localparam int MARCH_CYCLES = 17920;
+  localparam int RUN_LIMIT = 18500;
+
+  typedef enum int {PORT_OPEN, PORT_ENTERING, PORT_CLOSED, PORT_REOPEN, PORT_EXITING} port_state_t;
+
+  // Entry cases, by what the slice had taken at the edge where hdr_ready fell
+  localparam int ENTRY_FIRST = 0;
+  localparam int ENTRY_SECOND = 1;
+  localparam int ENTRY_THIRD = 2;
+  localparam int ENTRY_ENDING = 3;
+  localparam int ENTRY_OPEN1 = 4;
+  localparam int ENTRY_OPEN2 = 5;
+  localparam int ENTRY_OPEN3 = 6;
+  localparam int ENTRY_IDLE = 7;
+  localparam int ENTRY_SINGLE = 8;
+  localparam int ENTRY_CUT = 9;
+  localparam int ENTRY_CUTTER = 10;
+  localparam int ENTRY_CASES = 11;
+
+  string entry_case_names [ENTRY_CASES] = '{
+    "first beat taken at that edge", "second beat taken at that edge", "third beat taken at that edge",
+    "ending beat taken at that edge", "one beat open", "two beats open", "three beats open",
+    "no packet open", "one-beat packet at that edge", "first beat cutting a packet at that edge",
+    "cutting first-and-last beat dropped at that edge"};
+
+  port_state_t port_state [SLICES];
+  bit ready_before [SLICES];
+  longint port_fall_edge [SLICES];
+  int reopen_high [SLICES];
+  bit entry_seen [ENTRY_CASES];
+  longint entry_deadline = -1;
+  longint reopen_cycle = 0;
+  bit run_held = 1'b0;
+
+  initial begin
+    for (int s = 0; s < SLICES; s++) begin
+      port_state[s] = PORT_OPEN;
+      ready_before[s] = 1'b0;
+      port_fall_edge[s] = -1;
+      reopen_high[s] = 0;
+    end
+    foreach (entry_seen[i])
+      entry_seen[i] = 1'b0;
+  end
+
+  // The edge where hdr_ready fell ends an open packet; with a beat taken at that edge, the next
+  // edge does
+  function automatic void enter_mbist(int slice);
+    longint fall_edge = cycle - 1;
+    bit took = last_accept_cycle[slice] == fall_edge;
+    int entry_case;
+
+    if (!took)
+      entry_case = open_packet[slice] ? ENTRY_OPEN1 + open_beats[slice] - 1 : ENTRY_IDLE;
+    else if (taken_index[slice] < 0)
+      entry_case = taken_cut[slice] ? ENTRY_CUTTER : ENTRY_IDLE;
+    else if (taken_cut[slice])
+      entry_case = ENTRY_CUT;
+    else if (taken_single[slice])
+      entry_case = ENTRY_SINGLE;
+    else if (!open_packet[slice])
+      entry_case = ENTRY_ENDING;
+    else
+      entry_case = ENTRY_FIRST + taken_index[slice];
+    entry_seen[entry_case] = 1'b1;
+    if (debug)
+      $display("%0.1f ns: slice %0d closes at edge %0d, %s", $realtime, slice, fall_edge,
+               entry_case_names[entry_case]);
+
+    if (open_packet[slice]) begin
+      expect_t entry;
+      entry.tag = open_tag[slice];
+      entry.result = FRAMING_RESULT;
+      entry.alternate = '0;
+      entry.has_alternate = 1'b0;
+      entry.optional = 1'b0;
+      entry.ending_cycle = took ? fall_edge + 1 : fall_edge;
+      entry.window = '0;
+      expected[slice].push_back(entry);
+    end
+    forget_packets(slice);
+    port_fall_edge[slice] = fall_edge;
+    port_state[slice] = PORT_CLOSED;
+  endfunction
+
+  function automatic void watch_port(int slice);
+    bit fell = ready_before[slice] && !hdr_ready[slice];
+    ready_before[slice] = hdr_ready[slice];
+    case (port_state[slice])
+      PORT_ENTERING: begin
+        if (fell && !core_reset_window) begin
+          enter_mbist(slice);
+        end else if (hdr_ready[slice] && entry_deadline >= 0 && cycle > entry_deadline) begin
+          fail($sformatf("slice %0d: hdr_ready still high %0d cycles after the run request", slice, ENTRY_LIMIT));
+          port_state[slice] = PORT_CLOSED;
+        end
+      end
+      PORT_REOPEN: begin
+        if (hdr_ready[slice])
+          reopen_high[slice]++;
+        if (fell) begin
+          enter_mbist(slice);
+        end else if (cycle > reopen_cycle + REOPEN_LIMIT) begin
+          if (hdr_ready[slice])
+            fail($sformatf("slice %0d: hdr_ready high %0d cycles after a core reset in memory BIST",
+                           slice, REOPEN_LIMIT));
+          port_state[slice] = PORT_CLOSED;
+        end
+      end
+      PORT_CLOSED:
+        if (hdr_ready[slice] && !core_reset_window)
+          fail($sformatf("slice %0d: hdr_ready high in memory BIST", slice));
+      PORT_EXITING:
+        if (hdr_ready[slice])
+          port_state[slice] = PORT_OPEN;
+      default: ;
+    endcase
+  endfunction
+
+  // Before the run request is set, and when it is cleared; after memory BIST beats are dropped
+  // until one with hdr_first, and the tables are unknown
+  function automatic void expect_entry();
+    run_held = 1'b1;
+    entry_deadline = -1;
+    for (int s = 0; s < SLICES; s++) begin
+      ready_required[s] = 1'b0;
+      port_state[s] = PORT_ENTERING;
+    end
+  endfunction
+
+  function automatic void expect_exit();
+    run_held = 1'b0;
+    entry_deadline = -1;
+    for (int s = 0; s < SLICES; s++) begin
+      ready_required[s] = 1'b0;
+      port_state[s] = PORT_EXITING;
+      forget_packets(s);
+      models[s].mbist();
+    end
+  endfunction
+
+  // MBIST_RUN from Run-Test/Idle up to Exit1-DR, with the new value shifted in
+  task automatic tap_prepare_run(bit run, bit select = 1'b1);
     logic tdo;
-    if (run)
-      for (int s = 0; s < SLICES; s++)
-        ready_required[s] = 1'b0;
-    tap_instruction(IR_MBIST_RUN);
+    if (select)
+      tap_instruction(IR_MBIST_RUN);
     tap_move(1'b1);
     tap_move(1'b0);
     tap_move(1'b0);
     tap_step(1'b1, run, tdo);
   endtask
 
-  task automatic tap_finish_run();
+  // Update-DR and back to Run-Test/Idle
+  task automatic tap_finish_run(bit run);
+    if (run)
+      expect_entry();
     tap_move(1'b1);
-    mbist_request_cycle = cycle;
-    if (debug)
-      $display("%0.1f ns: Update-DR of MBIST_RUN at edge %0d", $realtime, cycle);
+    if (!run)
+      expect_exit();
     tap_move(1'b0);
+    mbist_request_cycle = tck_fall_cycle;
+    if (run)
+      entry_deadline = mbist_request_cycle + ENTRY_LIMIT;
+    if (debug)
+      $display("%0.1f ns: run request %b at edge %0d", $realtime, run, mbist_request_cycle);
   endtask
 
-  // Slices with no packet open must close at once; the others after their ending beat
-  task automatic check_closed(int settle);
-    wait_cycles(settle);
-    mbist_closed = 1'b1;
-    for (int s = 0; s < SLICES; s++) begin
-      ready_required[s] = 1'b0;
-      if (!dpu_open[s] && hdr_ready[s])
-        fail($sformatf("slice %0d: hdr_ready high %0d cycles after the run request", s, settle));
+  // Every port closes at the same edge, since entry does not wait for any packet
+  task automatic wait_closed(string what);
+    bit closed = 1'b0;
+    int waited = 0;
+    while (!closed) begin
+      @(posedge clk_sample);
+      waited++;
+      closed = 1'b1;
+      for (int s = 0; s < SLICES; s++)
+        if (port_state[s] != PORT_CLOSED)
+          closed = 1'b0;
+      if (waited > 4 * ENTRY_LIMIT + 400) begin
+        fail($sformatf("%s: hdr_ready not low on every slice", what));
+        return;
+      end
     end
+    for (int s = 1; s < SLICES; s++)
+      if (port_fall_edge[s] != port_fall_edge[0])
+        fail($sformatf("%s: hdr_ready fell at edge %0d on slice %0d and at edge %0d on slice 0",
+                       what, port_fall_edge[s], s, port_fall_edge[0]));
+    $display("%s: hdr_ready fell %0d cycles after the run request", what, port_fall_edge[0] - mbist_request_cycle);
   endtask
 
-  task automatic end_mbist();
-    tap_prepare_run(1'b0);
-    tap_finish_run();
-    mbist_closed = 1'b0;
-    mbist_entry_window = 1'b0;
+  task automatic end_mbist(string what, bit select = 1'b1);
+    tap_prepare_run(1'b0, select);
+    tap_finish_run(1'b0);
     for (int s = 0; s < SLICES; s++) begin
-      framers[s].reset();
-      models[s].mbist();
-    end
-    wait_cycles(200);
-    for (int s = 0; s < SLICES; s++) begin
-      wait_ready(s, 200, "the run request was cleared");
+      wait_ready(s, 200, what);
       ready_required[s] = 1'b1;
     end
   endtask
 
-  task automatic wait_mbist_done(longint from_cycle, output longint cycles);
+  // Done is 0 at the first poll, and sets after the March but within the run's limit
+  task automatic wait_mbist_done(longint from_cycle, string what);
     bit done;
     longint done_cycle;
-    tap_wait_done(60000, done, done_cycle);
-    cycles = done_cycle - from_cycle;
-    if (!done)
-      fail($sformatf("MBIST not done %0d cycles after the run request", cycle - from_cycle));
+    int polls;
+    tap_wait_done(from_cycle, 3 * RUN_LIMIT, done, done_cycle, polls);
+    if (!done) begin
+      fail($sformatf("%s: MBIST not done %0d cycles after the run request", what, cycle - from_cycle));
+      return;
+    end
+    if (polls < 2)
+      fail($sformatf("%s: done already set at the first poll", what));
+    if (done_cycle - from_cycle > RUN_LIMIT)
+      fail($sformatf("%s: done seen %0d cycles after the run request, over %0d", what, done_cycle - from_cycle, RUN_LIMIT));
+    if (done_cycle - from_cycle < MARCH_CYCLES)
+      fail($sformatf("%s: done seen %0d cycles after the run request, before the March can end", what,
+                     done_cycle - from_cycle));
+    $display("%s: done seen %0d cycles after the run request", what, done_cycle - from_cycle);
+    mbist_run_cycles = done_cycle - from_cycle;
   endtask
 
-  // Entry in mid-window and with a ring read outstanding, slice 7 idle
+  longint mbist_run_cycles = 0;
+
+  // While a run is under way, done, pass and the fields of slices 0 and 1 up to their last macro
+  // with a stuck bit read 0; a shorter shift leaves time to see done rise
+  int status_start_bits = 2;
+
+  task automatic tap_read_status_start(output logic [511:0] status);
+    status_start_bits = 2;
+    for (int m = 0; m < 12; m++)
+      if (stuck_macro[m])
+        status_start_bits = 11 + 9 * m;
+    tap_instruction(IR_MBIST_STATUS);
+    tap_shift_dr(status_start_bits, '0, status);
+  endtask
+
+  function automatic void check_status_clear(logic [511:0] status, string what);
+    logic [511:0] mask = ~('1 << status_start_bits);
+    if ((status & mask) != '0)
+      fail($sformatf("%s: MBIST_STATUS not cleared at run start (%h)", what, status & mask));
+  endfunction
+
+  // Header traffic around an entry; whatever the edge at which hdr_ready falls, each slice then
+  // stands at another place in its packets
+  function automatic logic [1023:0] dt6_window(int slice);
+    return tables[slice].key_window(tables[slice].keys[KEY_DT6], NEXT_IPV6);
+  endfunction
+
+  function automatic void queue_entry_traffic(int pattern);
+    for (int s = 0; s < SLICES; s++) begin
+      int role = 8 * pattern + s;
+      case (role)
+        0, 1, 2, 3, 15: begin
+          queue_idle(s, role % 4);
+          for (int n = 0; n < 60; n++)
+            queue_packet(s, dt6_window(s), 16'(random32()));
+        end
+        4: queue_packet(s, dt6_window(s), 16'(random32()), 3000, 0, 0);
+        5: queue_packet(s, dt6_window(s), 16'(random32()), 0, 0, 3000);
+        14: queue_packet(s, dt6_window(s), 16'(random32()), 0, 3000, 0);
+        6:
+          for (int n = 0; n < 50; n++)
+            queue_cut_burst(s);
+        8, 9, 10, 11: begin
+          queue_idle(s, role % 2);
+          for (int n = 0; n < 120; n++) begin
+            queue_beat(s, 1'b1, 1'b0, random256(), 16'(random32()));
+            queue_beat(s, role < 10, role < 10, random256(), 16'(random32()));
+          end
+        end
+        13:
+          for (int n = 0; n < 30; n++) begin
+            queue_packet(s, dt6_window(s), 16'(random32()), 1, 1, 1);
+            queue_idle(s, 1);
+          end
+        12:
+          for (int n = 0; n < 240; n++)
+            queue_beat(s, 1'b1, 1'b1, random256(), 16'(random32()));
+        default: ;
+      endcase
+    end
+  endfunction
+
+  // A locator write that the slice takes just before memory BIST entry must still be cleared by
+  // it. TCK is held before Update-DR and released a chosen time after the write is offered, and
+  // the sweep closes in on the shortest delay at which the write still lands.
+  localparam int PROBE_SLICE = 4;
+  localparam int PROBE_LOCATOR = 9;
+
+  task automatic entry_probe(real delay_ns, output bit landed);
+    bit responded;
+    bit error;
+    logic [63:0] read_data;
+    logic [63:0] control = sre_locator_control(1'b1, 40, 40);
+    logic [127:0] segment = {32'h2001_0db8, 16'h0900 + 16'(PROBE_SLICE), 16'h0042, random32(), random32()};
+    sre_packet_builder builder = new();
+
+    tap_prepare_run(1'b1, 1'b0);
+    tck_hold = 1'b1;
+    fork
+      ring_request(1'b1, 4'(PROBE_SLICE), TABLE_LOCATOR, 8'(2 * PROBE_LOCATOR + 1), control,
+                   responded, error, read_data);
+      begin
+        wait (ring_req_valid);
+        #(delay_ns);
+        tck_hold = 1'b0;
+      end
+      tap_finish_run(1'b1);
+    join
+    landed = responded && !error;
+    if (!responded)
+      fail("locator write at memory BIST entry got no response");
+    wait_closed($sformatf("locator write, TCK released %0.2f ns after it", delay_ns));
+    wait_cycles(100);
+    end_mbist("memory BIST after a locator write", 1'b0);
+
+    ring_check_word(PROBE_SLICE, TABLE_LOCATOR, 8'(2 * PROBE_LOCATOR + 1));
+    builder.end_dt6(segment, random128(), 0);
+    queue_packet(PROBE_SLICE, builder.build(), 16'(random32()));
+    drain();
+  endtask
+
+  task automatic locator_write_at_entry();
+    real early = 0.0;
+    real late = 240.0;
+    bit landed_early;
+    bit landed_late;
+    bit landed;
+
+    ring_write(PROBE_SLICE, TABLE_LOCATOR, 8'(2 * PROBE_LOCATOR), {32'h2001_0db8, 16'h0900 + 16'(PROBE_SLICE), 16'h0000});
+    tap_instruction(IR_MBIST_RUN);
+    entry_probe(early, landed_early);
+    entry_probe(late, landed_late);
+    if (landed_early || !landed_late) begin
+      fail($sformatf("bench: locator writes with TCK released %0.0f and %0.0f ns after them land %b and %b",
+                     early, late, landed_early, landed_late));
+      return;
+    end
+    repeat (9) begin
+      real middle = (early + late) / 2.0;
+      entry_probe(middle, landed);
+      if (landed)
+        late = middle;
+      else
+        early = middle;
+    end
+    $display("locator write: lands with TCK released %0.2f ns after it, refused at %0.2f ns", late, early);
+  endtask
+
+  // Two runs in a row with header traffic at entry, a ring read outstanding at the first, and the
+  // locator write sweep
   task automatic test_mbist();
     logic [511:0] status;
-    longint cycles;
     logic [63:0] read_data;
     bit responded;
     bit error;
@@ -1619,15 +1993,9 @@ module sre_top_tb;
     for (int s = 0; s < 7; s++)
       traffic_mode[s] = 0;
 
-    // Slices 1 and 3 pause between beats 1 and 2 across the run request, the others run at line rate
-    for (int s = 0; s < 7; s++) begin
-      if (s == 1 || s == 3)
-        queue_packet(s, tables[s].key_window(tables[s].keys[KEY_DT6], NEXT_IPV6), 16'(random32()), 0, 1500, 0);
-      queue_line_rate(s, 200);
-    end
-
+    // First run: the pipelines drain on loaded tables while the ring read finishes or is refused
     tap_prepare_run(1'b1);
-    mbist_entry_window = 1'b1;
+    queue_entry_traffic(0);
     fork
       begin
         ring_request(1'b0, 4'd4, TABLE_VRF, 8'(tables[4].vrf_a % 64), '0, responded, error, read_data);
@@ -1638,29 +2006,49 @@ module sre_top_tb;
       end
       begin
         wait (ring_outstanding);
-        tap_finish_run();
+        tap_finish_run(1'b1);
       end
     join
-    check_closed(300);
+    wait_closed("first run");
 
-    // The March runs; ring requests to slices are refused, the counters still answer
+    // Ring requests to slices are refused during the March, the counters still answer
     ring_expect_error(1'b0, 2, TABLE_SID_WAY0, 8'd7);
     ring_expect_error(1'b1, 6, TABLE_TRIE_LEVEL2, 8'd9);
+    ring_expect_error(1'b0, 7, TABLE_LOCATOR, 8'd1);
     check_counter(4 * 0 + BEHAV_DT6, 1'b1);
-    wait_mbist_done(mbist_request_cycle, cycles);
-    $display("FIGURE mbist_cycles %0d", cycles);
-    if (cycles >= 50000)
-      fail($sformatf("MBIST took %0d cycles", cycles));
-    tap_read_status(status);
-    check_status(status);
+    wait_mbist_done(mbist_request_cycle, "first run");
+    $display("FIGURE mbist_cycles %0d", mbist_run_cycles);
     tap_check_run(1'b1);
 
-    // Afterwards packets punt (locator) until the tables are loaded again
-    end_mbist();
+    // The status stays after the request is cleared; packets then punt (locator)
+    end_mbist("the run request was cleared");
+    tap_read_status(status);
+    check_status(status);
     drain();
     for (int s = 0; s < SLICES; s++)
       queue_line_rate(s, 4);
     drain();
+
+    // Second run: the status is cleared as it starts
+    tap_prepare_run(1'b1);
+    queue_entry_traffic(1);
+    tap_finish_run(1'b1);
+    wait_closed("second run");
+    tap_read_status_start(status);
+    check_status_clear(status, "second run");
+    wait_mbist_done(mbist_request_cycle, "second run");
+    end_mbist("the second run request was cleared");
+    tap_read_status(status);
+    check_status(status);
+    drain();
+
+    locator_write_at_entry();
+
+    for (int c = 0; c < ENTRY_CASES; c++)
+      if (!entry_seen[c])
+        fail($sformatf("memory BIST entry never met the case: %s", entry_case_names[c]));
+
+    // Tables loaded again give lookups
     for (int s = 0; s < SLICES; s++)
       if (s == 0 || s == 5) begin
         tables[s].plan_tables(1'b0);
@@ -1670,46 +2058,104 @@ module sre_top_tb;
       queue_line_rate(s, 8);
   endtask
 
-  // All pipes idle; a stuck bit if the plusargs give one; a core reset restarts the March
-  // and a TAP reset ends it
+  // Core reset with the run request held. Every DPU offers beats through the release, and the
+  // beats taken while hdr_ready is briefly high are handled as at any entry.
+  task automatic core_reset_in_mbist();
+    int longest = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      clear_queue(s);
+      case (s)
+        0, 6:
+          for (int n = 0; n < 8; n++)
+            queue_packet(s, dt6_window(s), 16'(random32()), s == 6, 0, 0);
+        1: begin
+          queue_beat(s, 1'b0, 1'b0, random256(), 16'(random32()));
+          queue_beat(s, 1'b0, 1'b1, random256(), 16'(random32()));
+          for (int n = 0; n < 8; n++)
+            queue_packet(s, dt6_window(s), 16'(random32()));
+        end
+        2:
+          for (int n = 0; n < 8; n++)
+            queue_cut_burst(s);
+        3:
+          for (int n = 0; n < 32; n++)
+            queue_beat(s, 1'b1, 1'b1, random256(), 16'(random32()));
+        4: queue_packet(s, dt6_window(s), 16'(random32()), 0, 1, 3000);
+        7: begin
+          queue_beat(s, 1'b1, 1'b0, random256(), 16'(random32()));
+          queue_beat(s, 1'b1, 1'b0, random256(), 16'(random32()));
+          queue_packet(s, dt6_window(s), 16'(random32()));
+        end
+        default: ;
+      endcase
+    end
+
+    core_reset_window = 1'b1;
+    rst_n = 1'b0;
+    #(50.0 + 0.001 * random_range(0, 5000));
+    rst_n = 1'b1;
+    for (int s = 0; s < SLICES; s++) begin
+      forget_packets(s);
+      models[s].reset();
+      reopen_high[s] = 0;
+    end
+    counters.reset();
+    core_reset_window = 1'b0;
+    reopen_cycle = cycle;
+    for (int s = 0; s < SLICES; s++)
+      port_state[s] = PORT_REOPEN;
+    wait_cycles(REOPEN_LIMIT + 2);
+    for (int s = 0; s < SLICES; s++)
+      if (reopen_high[s] > longest)
+        longest = reopen_high[s];
+    $display("core reset in memory BIST: hdr_ready high for up to %0d cycles after the release", longest);
+  endtask
+
+  // All pipes idle at entry and a stuck bit if the plusargs give one. A second run clears the
+  // status as it starts, a core reset in its March starts it again, and after that run a core
+  // reset clears the status and a TAP reset ends memory BIST.
   task automatic test_mbist_idle();
     logic [511:0] status;
-    longint cycles;
     longint release_cycle;
-    bit done;
-    longint done_cycle;
 
     find_stuck();
-    load_all(1'b0);
+    for (int s = 0; s < SLICES; s++) begin
+      ring_write(s, TABLE_LOCATOR, 8'd0, tables[s].locator_prefix(0));
+      ring_write(s, TABLE_LOCATOR, 8'd1, tables[s].locator_word(0));
+    end
     tap_prepare_run(1'b1);
-    tap_finish_run();
-    check_closed(300);
-    wait_mbist_done(mbist_request_cycle, cycles);
-    $display("FIGURE mbist_cycles %0d", cycles);
+    tap_finish_run(1'b1);
+    wait_closed("idle run");
+    wait_mbist_done(mbist_request_cycle, "idle run");
+    $display("FIGURE mbist_cycles %0d", mbist_run_cycles);
+    end_mbist("the run request was cleared");
     tap_read_status(status);
     check_status(status);
 
-    pulse_core_reset(50.0);
+    tap_prepare_run(1'b1);
+    tap_finish_run(1'b1);
+    wait_closed("second run");
+    tap_read_status_start(status);
+    check_status_clear(status, "second run");
+    wait_cycles(random_range(2000, 12000));
+    core_reset_in_mbist();
     release_cycle = cycle;
+    wait_mbist_done(release_cycle, "run restarted by a core reset");
+    tap_read_status(status);
+    check_status(status);
+
+    core_reset_in_mbist();
     tap_instruction(IR_MBIST_STATUS);
     tap_shift_dr(2, '0, status);
-    if (status[0])
-      fail("MBIST_STATUS done still set after a core reset");
-    mbist_request_cycle = release_cycle;
-    wait_mbist_done(release_cycle, cycles);
-    if (cycles < 17920)
-      fail($sformatf("MBIST after a core reset done in %0d cycles, shorter than the March", cycles));
-    tap_read_status(status);
-    check_status(status);
+    if (status[1:0] != 2'b00)
+      fail("MBIST_STATUS done or pass still set after a core reset");
 
+    // TRST clears the run request
+    expect_exit();
     pulse_tap_reset(10.0);
-    wait_cycles(200);
-    mbist_closed = 1'b0;
     for (int s = 0; s < SLICES; s++) begin
       wait_ready(s, 200, "TRST ended memory BIST");
       ready_required[s] = 1'b1;
-      framers[s].reset();
-      models[s].mbist();
     end
     tap_logic_reset();
     tap_check_run(1'b0);
@@ -1789,10 +2235,9 @@ module sre_top_tb;
     // TAP reset at each core cycle after the run request; memory BIST must end every time
     for (int step = 0; step < 8; step++) begin
       tap_prepare_run(1'b1);
-      tap_finish_run();
-      for (int s = 0; s < SLICES; s++)
-        ready_required[s] = 1'b0;
+      tap_finish_run(1'b1);
       #(0.84 * step + 0.001 * random_range(0, 800));
+      expect_exit();
       pulse_tap_reset(10.0);
       wait_cycles(200);
       for (int s = 0; s < SLICES; s++)
@@ -1804,10 +2249,6 @@ module sre_top_tb;
     end
 
     // The March may have started, so only slice 0 is loaded again and used
-    for (int s = 0; s < SLICES; s++) begin
-      framers[s].reset();
-      models[s].mbist();
-    end
     tables[0].plan_tables(1'b0);
     load_plan(0);
     queue_line_rate(0, 16);
@@ -1870,6 +2311,49 @@ module sre_top_tb;
       fail($sformatf("IDCODE after Test-Logic-Reset reads %h", data_out[31:0]));
     tap_check_run(1'b0);
     tap_check_run(1'b0);
+
+    // Capture-DR straight to Exit1-DR still captures, and Pause-IR goes on shifting
+    tap_instruction(IR_IDCODE);
+    begin
+      logic [31:0] value;
+      logic [3:0] captured;
+      logic tdo;
+      tap_move(1'b1);
+      tap_move(1'b0);
+      tap_move(1'b1);
+      tap_move(1'b0);
+      tap_move(1'b1);
+      tap_move(1'b0);
+      for (int i = 0; i < 32; i++) begin
+        tap_step(i == 31, 1'b0, tdo);
+        value[i] = tdo;
+      end
+      tap_move(1'b1);
+      tap_move(1'b0);
+      if (value != IDCODE)
+        fail($sformatf("IDCODE captured before Exit1-DR reads %h", value));
+
+      tap_move(1'b1);
+      tap_move(1'b1);
+      tap_move(1'b0);
+      tap_move(1'b0);
+      for (int i = 0; i < 4; i++) begin
+        tap_step(i == 1 || i == 3, IR_BYPASS[i], tdo);
+        captured[i] = tdo;
+        if (i == 1) begin
+          tap_move(1'b0);
+          tap_move(1'b1);
+          tap_move(1'b0);
+        end
+      end
+      tap_move(1'b1);
+      tap_move(1'b0);
+      if (captured != 4'b0001)
+        fail($sformatf("Capture-IR through Pause-IR gave %b", captured));
+      tap_shift_dr(33, {480'd0, IDCODE}, data_out);
+      if (data_out[32:1] != IDCODE)
+        fail($sformatf("BYPASS loaded through Pause-IR gave %h", data_out[32:0]));
+    end
 
     // Pause-DR keeps the shift going
     tap_instruction(IR_IDCODE);
