@@ -62,9 +62,9 @@ that they make.
      - Two reset stages in each domain. The first clears the port
        handshakes and the second the logic one cycle later, and the ports
        are released after the logic.
-     - ``+test=resets``, each reset alone at every cycle of a header window
-       and of a ring request, with an access in the first cycle after
-       release.
+     - ``+test=reset_core``, ``+test=reset_ring`` and ``+test=reset_all``:
+       each reset alone at every cycle of a header window and of a ring
+       request, with an access in the first cycle after release.
    * - R4. Framing recovery hangs the pipe or doubles a result
      - A five-beat packet has ``hdr_last`` on beat 4. With ``hdr_ready``
        lowered for recovery, beat 4 waits forever. With recovery on a fixed
@@ -213,7 +213,7 @@ that they make.
      - high
      - The DPU marks each first beat with ``hdr_first``. After a reset the
        slice drops beats until one with ``hdr_first``.
-     - ``+test=resets``, with a reset after each beat while the DPU goes on
+     - ``+test=reset_core``, with a reset after each beat while the DPU goes on
        with the packet, and at power-up.
    * - S4. Scan capture has an untimed hold race
      - In capture (``scan_en`` 0, ``test_mode`` 1) ``clk`` and ``ring_clk``
@@ -222,7 +222,8 @@ that they make.
      - medium
      - Capture is timed at both levels with a stated skew between the
        slice's clock pins, and hold is closed on the crossings.
-     - A capture-mode timing run at both levels, not built yet.
+     - The capture timing check (flow/capture_timing.tcl). On the placed
+       slice it fails hold by 171 ps at FF, so the case is still open.
    * - S5. IPv4 and IPv6 routes of one VRF share one key space
      - In one VRF the IPv4 route 10.0.0.0/8 and the IPv6 route a00::/8 give
        the same trie key, so one route answers for the other's packets.
@@ -290,7 +291,7 @@ review. Its findings follow.
      - medium
      - The interface specification says that such a write may have
        landed, so the host reads the word back after a core reset.
-     - ``+test=resets``, sweeping ``rst_n`` across a ring write.
+     - ``+test=reset_core``, sweeping ``rst_n`` across a ring write.
    * - C5. A finished write sets a locator valid again during MBIST
      - A locator write is accepted one cycle before ``bist_en`` and
        finished after the valid bits were cleared, so a packet after MBIST
@@ -305,14 +306,14 @@ review. Its findings follow.
      - low
      - Stated in the interface specification. Beats taken then are handled
        as at any MBIST entry.
-     - ``+test=resets``, with ``rst_n`` during MBIST.
+     - ``+test=mbist``, with ``rst_n`` during MBIST and the run request held.
    * - C7. The drop-until-first rule after every reset
      - A ring reset in mid-packet either drops the rest of the packet or
        not, and a bench cannot tell which is meant.
      - low
      - Only a core reset and MBIST start the drop.
-     - ``+test=resets``, with ``ring_rst_n`` and ``jtag_trst_n`` in
-       mid-packet.
+     - ``+test=reset_ring`` and ``+test=reset_all``, with ``ring_rst_n``
+       and ``jtag_trst_n`` in mid-packet.
    * - C8. MBIST status outside a finished run
      - After the run request is cleared, or at the start of a second run,
        the values of done, pass and the fail flags are not stated.

@@ -23,25 +23,30 @@ The block is **not signed off**. Both levels are placed at full size, timing
 at placement meets the period at SS at both levels, and the testbench runs
 on the RTL. Clock trees, scan stitching, routing, GDS, the hand-off views and
 the whole `signoff` run at each level are not done yet, so no SIGNOFF PASS
-exists. Figures below come from commit `FIGURES_COMMIT` and the runs named in
-[runs/README.rst](runs/README.rst).
+exists. Figures below come from commit `7e0b17a` (the slice's flow and the bench
+rerun from a clean checkout of it; the top placed with the same scripts) and
+the runs named in [runs/README.rst](runs/README.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | slice cells | about 24,000 (ceiling 48,000) | 24,580 synthesized, LOCATORS = 16 | runs/locators.rst |
 | top cells of its own | about 15,000 (ceiling 30,000) | 18,352 synthesized | runs/placement.rst |
-| placed WNS at SS, slice | no worse than -42 ps at placement | SLICE_WNS | runs/placement.rst |
-| placed WNS at SS, top | no worse than -42 ps at placement | TOP_WNS | runs/placement.rst |
+| placed WNS at SS, slice | no worse than -42 ps at placement | +37.2 ps, TNS 0 | runs/placement.rst |
+| placed WNS at SS, top | no worse than -42 ps at placement | +12.1 ps, TNS 0, no slew or load violation | runs/placement.rst |
 | slice utilization | 53% | 53.5% after placement | runs/placement.rst |
-| throughput | 4.0 cycles per packet | BENCH_CPP | bench `+test=workload` |
-| latency | at most 18 cycles | BENCH_LATENCY | bench `+test=workload` |
-| MBIST | under 50,000 cycles | BENCH_MBIST | bench `+test=mbist_idle` |
+| throughput | 4.0 cycles per packet | 4.00 (worst slice, steady state) | bench `+test=workload` |
+| latency | at most 18 cycles | 15 cycles, the same for every packet | bench `+test=workload` |
+| MBIST | under 50,000 cycles | 18,166 to 18,357 cycles to done as first seen by the TAP's poll | bench `+test=mbist`, `+test=mbist_idle` |
 | trie level address to address | at most two cycles | asserted in `sre_trie` on every run | bench |
 | SLVT share | at most 25% of cells | 23.4% of the slice at synthesis | runs/placement.rst |
 | timing in func, shift, mbist at SS and FF | closed | not run (needs the routed database) | open |
 | hold buffers | under 8% of cell area | not measured (no clock tree yet) | open |
 | chain lengths | within 1% | not measured (chains not stitched) | open |
 | static IR | 3% per rail at 1.25x the heavier workload | not measured | open |
+| testbench | every run passes on the RTL | 11 of 11 at both levels | `signoff run --only bench` |
+| coverage | 90% of lines and branches | top 99.4% and 98.0%, slice 100% and 98.8% | `signoff run --only coverage` |
+| mutants | 26 of 30, and 14 of 20 in control logic | MUTANTS | `signoff run --only mutants` |
+| scan capture hold between `clk` and `ring_clk` (own check) | no negative slack | -171 ps at FF on the placed slice, ideal clocks | runs/capture.rst |
 
 What is open is listed in [signoff/pending](signoff/pending) with its
 figure and cause.
