@@ -30,7 +30,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 
 .PHONY: all ci ci-flow ci-function ci-early model pictures clean-slice clean-top FORCE
 .PHONY: slice-synth slice-floorplan slice-scan slice-pdn slice-taps slice-global-place slice-place slice-image
-.PHONY: slice-check-floorplan slice-check-floorplan-negative slice-abstract
+.PHONY: slice-check-floorplan slice-check-floorplan-negative slice-abstract slice-cts
 .PHONY: top-synth top-floorplan top-scan top-pdn top-taps top-global-place top-place top-image top-check-floorplan
 
 all: slice-place slice-image slice-check-floorplan
@@ -134,6 +134,13 @@ build/%/placed.odb: build/%/placed.inputs
 	$(call run,detail_place,$(OPENROAD) flow/detail_place.tcl)
 	@grep -E "^(worst slack|tns)" $(@D)/placed_timing.rpt
 
+# Clock tree and post-tree repair
+build/%/cts.inputs: build/%/placed.odb FORCE
+	$(call stamp,flow/cts.tcl flow/libraries.tcl $(@D)/placed.odb $(SDC_FILES) $(BLOCK_LIBS),$(SETTINGS))
+build/%/cts.odb: build/%/cts.inputs
+	$(call run,cts,$(OPENROAD) flow/cts.tcl)
+	@grep -E "^(ss|ff|hold buffers|SLVT)" $(@D)/cts_timing.rpt
+
 # Picture of the placed level
 build/%/image.inputs: build/%/placed.odb FORCE
 	$(call stamp,flow/image.tcl $(@D)/placed.odb,$(SETTINGS))
@@ -179,6 +186,7 @@ slice-pdn: $(SLICE)/pdn.odb
 slice-taps: $(SLICE)/taps.odb
 slice-global-place: $(SLICE)/global_place.odb
 slice-place: $(SLICE)/placed.odb
+slice-cts: $(SLICE)/cts.odb
 slice-image: $(SLICE)/placed.png
 slice-check-floorplan: $(SLICE)/check_floorplan.log
 slice-check-floorplan-negative: $(SLICE)/check_floorplan_negative.log
