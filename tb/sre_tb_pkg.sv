@@ -19,7 +19,8 @@ package sre_tb_pkg;
   localparam int KEY_NONE_BEHAVIOR = 10;
   localparam int KEY_MISSING = 11;
   localparam int KEY_DT4_L7 = 12;
-  localparam int KEYS = 13;
+  localparam int KEY_LOC8 = 13;
+  localparam int KEYS = 21;
 
   // Faults of the bench itself, counted with the run's errors
   int bench_errors = 0;
@@ -41,6 +42,7 @@ package sre_tb_pkg;
     int vrf_c;
     int vrf_d;
     int root_a;
+    bit alternate_offsets = 1'b0;
     key_t keys [KEYS];
     sre_table_write_t plan [$];
     bit sid_planned [2][256];
@@ -72,12 +74,33 @@ package sre_tb_pkg;
         3: return {32'h2001_0db8, 16'h0200 + 16'(slice), 16'h0007};
         4, 5: return {32'h3ffe_0000 + 32'(slice), 32'd0};
         6: return {32'h2001_0db9, 32'd0};
-        default: return {32'h2002_0000 + 32'(slice), 32'd0};
+        7: return {32'h2002_0000 + 32'(slice), 32'd0};
+        9: return {32'h2001_0db8, 16'h0200 + 16'(slice), 16'h0000};
+        default: return {32'h2002_0000 + 32'(slice), 8'(index << 4), 24'd0};
       endcase
     endfunction
 
-    // Length 72 acts as 64, offsets 120 and 127 act as 112; entries 4 and 5 tie and 4 wins; 6 is invalid
+    // Length 72 acts as 64, offsets 120 and 127 act as 112; entries 4 and 5 tie and 4 wins; 6 is
+    // invalid. Entries 8 and 10 to 15 lie inside entry 7 and entry 3 lies inside entry 9, so the
+    // longer entry must win there. The alternate offsets flip the top offset bit of most entries
+    // and put half of entry 3's function inside its prefix.
     function logic [63:0] locator_word(int index);
+      if (alternate_offsets)
+        case (index)
+          2: return sre_locator_control(1'b1, 16, 40);
+          3: return sre_locator_control(1'b1, 72, 56);
+          4: return sre_locator_control(1'b1, 40, 48);
+          7: return sre_locator_control(1'b1, 32, 36);
+          8: return sre_locator_control(1'b1, 40, 104);
+          9: return sre_locator_control(1'b1, 48, 100);
+          10: return sre_locator_control(1'b1, 40, 112);
+          11: return sre_locator_control(1'b1, 40, 40);
+          12: return sre_locator_control(1'b1, 40, 56);
+          13: return sre_locator_control(1'b1, 40, 48);
+          14: return sre_locator_control(1'b1, 40, 120);
+          15: return sre_locator_control(1'b1, 40, 64);
+          default: ;
+        endcase
       case (index)
         0: return sre_locator_control(1'b1, 64, 64);
         1: return sre_locator_control(1'b1, 48, 48);
@@ -86,7 +109,15 @@ package sre_tb_pkg;
         4: return sre_locator_control(1'b1, 40, 120);
         5: return sre_locator_control(1'b1, 40, 0);
         6: return sre_locator_control(1'b0, 32, 0);
-        default: return sre_locator_control(1'b1, 32, 127);
+        7: return sre_locator_control(1'b1, 32, 127);
+        8: return sre_locator_control(1'b1, 40, 40);
+        9: return sre_locator_control(1'b1, 48, 63);
+        10: return sre_locator_control(1'b1, 40, 48);
+        11: return sre_locator_control(1'b1, 40, 72);
+        12: return sre_locator_control(1'b1, 40, 88);
+        13: return sre_locator_control(1'b1, 40, 104);
+        14: return sre_locator_control(1'b1, 40, 56);
+        default: return sre_locator_control(1'b1, 40, 120);
       endcase
     endfunction
 
@@ -97,11 +128,19 @@ package sre_tb_pkg;
       case (locator)
         0: return {prefix, func, noise[47:0]};
         1: return {prefix[63:16], func, noise[63:0]};
-        2: return {prefix[63:48], noise[95:0], func};
-        3: return {prefix, noise[35:0], func, noise[47:36]};
-        4: return {prefix[63:24], noise[71:0], func};
-        7: return {prefix[63:32], noise[79:0], func};
-        default: return chance(50) ? {32'h2001_0db9, noise[95:0]} : {16'h5555, noise[111:0]};
+        5, 6: return chance(50) ? {32'h2001_0db9, noise[95:0]} : {16'h5555, noise[111:0]};
+        default: begin
+          logic [127:0] value = {prefix, noise[63:0]};
+          int offset = int'(locator_word(locator)[6:0]);
+          if (offset > 112)
+            offset = 112;
+          if (locator == 7)
+            value[95] = 1'b0;
+          if (locator == 9)
+            value[79:76] = 4'h1;
+          value[127 - offset -: 16] = func;
+          return value;
+        end
       endcase
     endfunction
 
@@ -207,11 +246,15 @@ package sre_tb_pkg;
       keys[KEY_DT6_B] = '{1, 16'h1234, BEHAV_DT6, vrf_b};
       keys[KEY_DT4_B] = '{1, 16'h5678 + 16'(salt), BEHAV_DT4, vrf_b};
       keys[KEY_DT6_NOVRF] = '{2, 16'hBEEF - 16'(salt), BEHAV_DT6, vrf_c};
-      keys[KEY_DX2_L3] = '{3, 16'h0ABC + 16'(salt), BEHAV_DX2, 8'h10 + slice};
+      keys[KEY_DX2_L3] = '{3, alternate_offsets ? {8'h07, 8'hBC + 8'(salt)} : 16'h0ABC + 16'(salt),
+                           BEHAV_DX2, 8'h10 + slice};
       keys[KEY_DT6_L4] = '{4, 16'h4200 + 16'(salt), BEHAV_DT6, vrf_a};
       keys[KEY_NONE_BEHAVIOR] = '{7, 16'h7777 + 16'(salt), BEHAV_PUNT, vrf_a};
       keys[KEY_MISSING] = '{0, 16'h0404 + 16'(salt), BEHAV_PUNT, 0};
       keys[KEY_DT4_L7] = '{7, 16'h0600 + 16'(slice) + 16'(16 * salt), BEHAV_DT4, vrf_a};
+      for (int index = 8; index < 16; index++)
+        keys[KEY_LOC8 + index - 8] = '{index, 16'h0800 + 16'(index << 4) + 16'(slice) + 16'(salt << 8),
+                                       BEHAV_DT6, vrf_a};
 
       // A function of locator 1 whose way-0 word is taken by KEY_DT6_B, so it must sit in way 1
       keys[KEY_DT4_WAY1] = '{1, 16'h0000, BEHAV_DT4, vrf_b};
@@ -250,10 +293,11 @@ package sre_tb_pkg;
       if (!full)
         return placed;
 
-      for (int index = 1; index < LOCATORS; index++) begin
-        plan_write(TABLE_LOCATOR, 2 * index, locator_prefix(index));
+      // Control words ahead of the prefixes, so the last locator write has bit 63 low
+      for (int index = 1; index < LOCATORS; index++)
         plan_write(TABLE_LOCATOR, 2 * index + 1, locator_word(index));
-      end
+      for (int index = 1; index < LOCATORS; index++)
+        plan_write(TABLE_LOCATOR, 2 * index, locator_prefix(index));
       // KEY_DT6_B goes first, so KEY_DT4_WAY1 finds its way-0 word taken
       placed &= plan_key(keys[KEY_DT6_B]);
       foreach (keys[k])
@@ -271,6 +315,84 @@ package sre_tb_pkg;
       plan_write(TABLE_VRF, vrf_b % 64, sre_vrf_entry(1'b1, 3, 8'hFC, 16'hB000 + slice));
       plan_write(TABLE_VRF, vrf_c, {36'd0, 1'b0, 27'($urandom)});
       return placed;
+    endfunction
+
+    // VRF D: one walk that uses the longest skips and widest strides at every level, so the
+    // 72 key bits that the trie reads are all compared. Beside each node of the walk, every
+    // word one address bit away holds its own leaf, so a wrong address bit shows.
+    key_t deep_keys [2];
+    logic [71:0] deep_key6;
+    logic [71:0] deep_key4;
+
+    function void plan_deep_keys();
+      for (int attempt = 0; attempt < 32; attempt++) begin
+        logic [7:0] address6;
+        logic [7:0] address4;
+        deep_keys[0] = '{0, 16'h0700 + 16'(slice) + 16'(attempt << 8), BEHAV_DT6, vrf_d};
+        deep_keys[1] = '{0, 16'h0780 + 16'(slice) + 16'(attempt << 8), BEHAV_DT4, vrf_d};
+        address6 = sre_hash_way0(4'd0, deep_keys[0].func);
+        address4 = sre_hash_way0(4'd0, deep_keys[1].func);
+        if (!sid_planned[0][address6] && !sid_planned[0][address4] && address6 != address4) begin
+          foreach (deep_keys[k])
+            void'(plan_sid(0, deep_keys[k], deep_keys[k].behavior, deep_keys[k].vrf));
+          foreach (deep_keys[k])
+            plan_fill(deep_keys[k]);
+          return;
+        end
+      end
+      error($sformatf("bench: no SID words for the VRF D keys of slice %0d", slice));
+    endfunction
+
+    function void plan_deep();
+      logic [15:0] skip1 = 16'hA5C3 ^ 16'(slice * 16'h1111);
+      logic [15:0] skip2 = 16'h3C96 ^ 16'(slice * 16'h0101);
+      logic [15:0] skip3 = 16'h5A0F ^ 16'(slice * 16'h1010);
+      logic [15:0] skip1_ipv4 = 16'h6C39 ^ 16'(slice);
+
+      plan_deep_keys();
+      plan_write(TABLE_VRF, vrf_d, sre_vrf_entry(1'b1, 8, 0, 16'hE100 + slice));
+
+      // IPv6 walk through C6, 9A and 6C, IPv4 walk through 46, 1A and 4C
+      deep_key6 = {8'hC6, skip1, 8'h9A, skip2, 8'h6C, skip3};
+      deep_key4 = {8'h46, skip1_ipv4, 8'h1A, 1'b1, 15'd0, 8'h00, 16'h0000};
+      plan_write(TABLE_TRIE_LEVEL1, 8'hC6, inner(8, 0, 16, skip1, 1'b1, hop(13, 1, 0)));
+      plan_write(TABLE_TRIE_LEVEL2, 8'h9A, inner(8, 0, 16, skip2, 1'b1, hop(13, 2, 0)));
+      plan_write(TABLE_TRIE_LEVEL3, 8'h6C, leaf(16, skip3, hop(13, 3, 0)));
+      plan_write(TABLE_TRIE_LEVEL1, 8'h46, inner(8, 0, 16, skip1_ipv4, 1'b1, hop(13, 1, 8)));
+      plan_write(TABLE_TRIE_LEVEL2, 8'h1A, inner(8, 8'h4C, 16, 16'h8000, 1'b1, hop(13, 2, 8)));
+      plan_write(TABLE_TRIE_LEVEL3, 8'h4C, leaf(16, 16'h0000, hop(13, 3, 8)));
+
+      // Neighbours one address bit away
+      for (int bit_index = 0; bit_index < 7; bit_index++) begin
+        plan_write(TABLE_TRIE_LEVEL1, 8'hC6 ^ (8'h01 << bit_index), leaf(0, 16'h0, hop(13, 1, 1 + bit_index)));
+        plan_write(TABLE_TRIE_LEVEL1, 8'h46 ^ (8'h01 << bit_index), leaf(0, 16'h0, hop(13, 1, 9 + bit_index)));
+        plan_write(TABLE_TRIE_LEVEL2, 8'h9A ^ (8'h01 << bit_index), leaf(0, 16'h0, hop(13, 2, 1 + bit_index)));
+      end
+      for (int bit_index = 0; bit_index < 8; bit_index++)
+        if (bit_index != 5)
+          plan_write(TABLE_TRIE_LEVEL3, 8'h6C ^ (8'h01 << bit_index), leaf(0, 16'h0, hop(13, 3, 1 + bit_index)));
+    endfunction
+
+    // A deep-walk window: the key with one bit flipped (position 0 flips nothing), and the
+    // inner header moved by the SRH's Hdr Ext Len, so each inner start byte is used
+    function logic [1023:0] deep_window(bit ipv6, int flip, int hdr_ext_len);
+      sre_packet_builder builder = new();
+      key_t key = deep_keys[ipv6 ? 0 : 1];
+      logic [127:0] sid = segment_id(key.locator, key.func);
+      logic [71:0] bits = ipv6 ? deep_key6 : deep_key4;
+      int segments = hdr_ext_len < 0 ? 0 : 1;
+      logic [127:0] noise = random_bits();
+
+      if (flip > 0)
+        bits[71 - flip] = !bits[71 - flip];
+      if (ipv6)
+        builder.end_dt6(sid, {bits[70:0], noise[56:0]}, segments);
+      else
+        builder.end_dt4(sid, bits[70:39], segments);
+      if (hdr_ext_len >= 0)
+        builder.hdr_ext_len = hdr_ext_len;
+      builder.random_fill = 1'b1;
+      return builder.build();
     endfunction
 
     // Inner destinations near the trie's prefixes, with IPv6 ones that share an IPv4 one's bits
@@ -330,8 +452,8 @@ package sre_tb_pkg;
           int choices [9] = '{KEY_DT6, KEY_DT4, KEY_DX2, KEY_DT4_WAY1, KEY_DT6_BOTH, KEY_DT6_B,
                               KEY_DT4_B, KEY_DX2_L3, KEY_DT6_L4};
           key = keys[choices[int'($urandom_range(8, 0))]];
-          if (chance(15))
-            key = keys[KEY_DT4_L7];
+          if (chance(25))
+            key = keys[chance(30) ? KEY_DT4_L7 : KEY_LOC8 + int'($urandom_range(7, 0))];
           return key_window(key, natural_type(key));
         end
         7: begin

@@ -1243,7 +1243,12 @@ module sre_top_tb;
 
   // Every behavior, punt reason and framing case, with pauses
   task automatic test_mixed(int packets);
+    for (int s = 0; s < SLICES; s++)
+      tables[s].alternate_offsets = run_seed % 2 == 0;
     load_all(1'b1);
+    for (int s = 0; s < SLICES; s++)
+      for (int index = 0; index < LOCATORS; index++)
+        ring_check_word(s, TABLE_LOCATOR, 8'(2 * index + 1));
 
     // Two cuts and a one-beat packet in five beats give three punts, then a whole packet
     for (int s = 0; s < SLICES; s++) begin
@@ -1276,6 +1281,35 @@ module sre_top_tb;
         fail($sformatf("mixed traffic gave no hit in SID way %0d", i - 1));
     end
     $display("mixed traffic: punts by reason %p, forwarded by behavior %p", punts_seen, behaviors_seen);
+  endtask
+
+  // VRF D walks with each key bit that the trie reads flipped in turn, at every inner start byte.
+  // IPv4 flips stop where the stride of level 1 would leave the planned words.
+  task automatic test_lookup();
+    int ipv6_lengths [5] = '{-1, 2, 3, 4, 5};
+    int ipv4_lengths [7] = '{-1, 2, 3, 4, 5, 6, 7};
+
+    for (int s = 0; s < SLICES; s++) begin
+      tables[s].plan_tables(1'b0);
+      tables[s].plan_deep();
+    end
+    for (int s = 0; s < SLICES; s++)
+      load_plan(s);
+
+    for (int s = 0; s < SLICES; s++) begin
+      foreach (ipv6_lengths[i])
+        for (int flip = 0; flip < 72; flip++)
+          queue_packet(s, tables[s].deep_window(1'b1, flip, ipv6_lengths[i]), 16'(random32()));
+      foreach (ipv4_lengths[i])
+        for (int flip = 0; flip <= 32; flip++)
+          if (flip <= 24 || flip == 32)
+            queue_packet(s, tables[s].deep_window(1'b0, flip, ipv4_lengths[i]), 16'(random32()));
+    end
+    drain();
+
+    for (int level = 0; level < 4; level++)
+      if (levels_seen[level] == 0)
+        fail($sformatf("deep walks gave no next hop from trie level %0d", level));
   endtask
 
   // Background traffic, topped up every cycle: 1 line-rate End.DT6, 2 End.DT4 and End.DT6 of
@@ -1977,6 +2011,47 @@ module sre_top_tb;
     $display("locator write: lands with TCK released %0.2f ns after it, refused at %0.2f ns", late, early);
   endtask
 
+  // A whole packet whose last beat is taken around the edge at which hdr_ready falls, with the
+  // rest of slice 0's pipeline empty. The slice must not report idle while the packet is still
+  // in its parser, or the March would start under the packet's table reads.
+  bit behind_at_fall = 1'b0;
+
+  task automatic entry_behind_packet(int lead, output int late);
+    logic [1023:0] window;
+    longint distance;
+    int whole_before;
+
+    tables[0].plan_tables(1'b0);
+    load_plan(0);
+    window = dt6_window(0);
+    whole_before = whole_packets[0];
+    tap_prepare_run(1'b1, 1'b0);
+    fork
+      tap_finish_run(1'b1);
+      begin
+        longint previous_fall;
+        repeat (2) begin
+          previous_fall = tck_fall_cycle;
+          wait (tck_fall_cycle != previous_fall);
+        end
+        queue_idle(0, 20 + lead);
+        queue_packet(0, window, 16'(random32()));
+      end
+    join
+    wait_closed($sformatf("entry behind a packet, lead %0d", lead));
+    distance = port_fall_edge[0] - last_accept_cycle[0];
+    late = whole_packets[0] > whole_before ? -int'(distance) : 1;
+    if (late == 0)
+      behind_at_fall = 1'b1;
+    if (late > 0)
+      $display("entry behind a packet: slice 0 took its last beat %0d cycles before hdr_ready fell, inside the packet", distance);
+    else
+      $display("entry behind a packet: slice 0 took its last beat %0d cycles before hdr_ready fell, the packet's last", distance);
+    wait_cycles(100);
+    end_mbist("memory BIST behind a packet", 1'b0);
+    drain();
+  endtask
+
   // Two runs in a row with header traffic at entry, a ring read outstanding at the first, and the
   // locator write sweep
   task automatic test_mbist();
@@ -2043,6 +2118,17 @@ module sre_top_tb;
     drain();
 
     locator_write_at_entry();
+    // The entry edge moves by a cycle with the phase of TCK, so the lead follows what was seen
+    begin
+      int lead = 2;
+      int late;
+      for (int probe = 0; probe < 12 && !(probe >= 6 && behind_at_fall); probe++) begin
+        entry_behind_packet(lead, late);
+        lead = probe < 5 ? lead + 1 : lead - (late > 0 ? 1 : late < 0 ? -1 : 0);
+      end
+    end
+    if (!behind_at_fall)
+      fail("bench: no whole packet ended at the edge at which hdr_ready fell");
 
     for (int c = 0; c < ENTRY_CASES; c++)
       if (!entry_seen[c])
@@ -2404,12 +2490,15 @@ module sre_top_tb;
       end
     end
 
+  int run_seed = 1;
+
   initial begin : main
     int seed;
     seed = 1;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     void'($value$plusargs("seed=%d", seed));
+    run_seed = seed;
     debug = $test$plusargs("debug");
     void'($urandom(seed));
     rng_state = rng_state ^ (64'(seed) * 64'hD1B54A32D192ED03);
@@ -2433,6 +2522,7 @@ module sre_top_tb;
       "mbist": test_mbist();
       "mbist_idle": test_mbist_idle();
       "tap": test_tap();
+      "lookup": test_lookup();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
