@@ -20,12 +20,15 @@ and the review of the plan is [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 The block is **not signed off**. Both levels are placed at full size, timing
-at placement meets the period at SS at both levels, and the testbench runs
-on the RTL. Clock trees, scan stitching, routing, GDS, the hand-off views and
+at placement meets the period at SS at both levels, and the testbench passes
+on the RTL with coverage and mutants above their bars. Clock trees, scan stitching, routing, GDS, the hand-off views and
 the whole `signoff` run at each level are not done yet, so no SIGNOFF PASS
-exists. Figures below come from commit `7e0b17a` (the slice's flow and the bench
-rerun from a clean checkout of it; the top placed with the same scripts) and
-the runs named in [runs/README.rst](runs/README.rst).
+exists. The slice has a first clock tree, which misses setup by 1.6 ps at SS
+and leaves the scan capture crossings failing hold (runs/cts.rst). Placement figures come from commit `7e0b17a` (the slice's flow rerun from a
+clean checkout of it, the top placed with the same scripts), and the bench,
+coverage and mutant figures from the testbench of the latest commit, with
+the RTL unchanged since `44ac956`. The runs are named in
+[runs/README.rst](runs/README.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -43,9 +46,9 @@ the runs named in [runs/README.rst](runs/README.rst).
 | hold buffers | under 8% of cell area | not measured (no clock tree yet) | open |
 | chain lengths | within 1% | not measured (chains not stitched) | open |
 | static IR | 3% per rail at 1.25x the heavier workload | not measured | open |
-| testbench | every run passes on the RTL | 11 of 11 at both levels | `signoff run --only bench` |
-| coverage | 90% of lines and branches | top 99.4% and 98.0%, slice 100% and 98.8% | `signoff run --only coverage` |
-| mutants | 26 of 30, and 14 of 20 in control logic | MUTANTS | `signoff run --only mutants` |
+| testbench | every run passes on the RTL | 12 of 12 at both levels, 27.9 s of simulation | `signoff run --only bench` |
+| coverage | 90% of lines and branches | top 99.4% and 98.8%, slice 100% and 98.8% | `signoff run --only coverage` |
+| mutants | 26 of 30, and 14 of 20 in control logic | top 27 of 30 and 19 of 20, slice 29 of 30 and 20 of 20 | `signoff run --only mutants` |
 | scan capture hold between `clk` and `ring_clk` (own check) | no negative slack | -171 ps at FF on the placed slice, ideal clocks | runs/capture.rst |
 
 What is open is listed in [signoff/pending](signoff/pending) with its
@@ -69,6 +72,7 @@ the repository.
 | `make ci` | the landing checks: model self-tests, `signoff run --only lock,design,bench,mutants` at both levels, the slice's flow through placement with its floorplan check, and `signoff run --early` on both levels |
 | `make model` | the reference model's self-tests |
 | `make slice-place`, `make top-place` | synthesis, scan flop swap, floorplan, power grid, taps, global and detailed placement of a level |
+| `make slice-cts` | the slice's first clock tree with setup and hold repair (not in CI) |
 | `make slice-check-floorplan` | holds the placed slice to its floorplan and scan targets |
 | `make pictures` | the layout pictures in runs/pictures |
 
