@@ -28,3 +28,14 @@ of the top's. The records:
   floorplan check found, and the top's slew repair.
 * ``capture.rst``: the scan capture timing between ``clk`` and
   ``ring_clk``.
+
+Landing checks
+--------------
+
+``.ci/run`` (``make ci``) was run on a clean clone of commit 42d40ac with
+an empty ``HOME``. It ended ``4 passed, 0 failed`` in 41 minutes: model
+self-tests, bench and mutants at both levels (slice mutants 424 s, top
+860 s), the slice's flow through placement with the floorplan check and its
+negative test, and the early checks of both levels. The bench's runs took
+45 s together there, against 27.9 s on a quiet machine, and signoff noted
+that this is over its 40 s guide.
