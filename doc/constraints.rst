@@ -36,7 +36,7 @@ apart, because a constant would not pass the slice's edge register and
 would only leave the pin untimed.
 
 Every port budget counts from the mean clock arrival at the level's
-registers (``at_mean_arrival`` of the sign-off helper). The files are sourced
+registers (``at_mean_arrival`` from the sign-off tool's ``sdc.tcl``). The files are sourced
 again after clock tree synthesis with ``::clock_tree_built`` set, and the
 clocks are then propagated and the budgets take their reference pins.
 
