@@ -7,11 +7,11 @@ set_dont_use $dont_use
 
 # The capture SDC is read in a session of its own, since the functional one bounds the same crossings with
 # false hold paths that a second read_sdc would not take away.
-set ::clock_tree_built 1
-read_sdc [string map {_func.sdc _capture.sdc} $::env(SDC)]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc [string map {_func.sdc _capture.sdc} $::env(SDC)]
 
 set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
 unset_dont_use $hold_cells

@@ -49,10 +49,10 @@ foreach file [list $database $sdc] {
 # The SDC propagates its clocks only once the tree is built.
 set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
 read_db $database
-read_sdc $sdc
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+read_sdc $sdc
 
 # Ring and core registers
 # The slice has a clock of its own on ring_clk. At the top clk reaches the ring master through its test clock mux,

@@ -70,6 +70,21 @@ foreach iterm [$clock_net getITerms] {
 }
 puts "Tree: [llength $other_clock_pins] other sinks taken off clk"
 
+# At the top the lockup latches on clk stand along the spine by the slices' scan ports, away from the top's
+# registers. The builder gave them leaves of their own over wires of up to 75 um, 60 to 80 ps after the
+# registers' mean at SS and 65 ps of clock slew at TT. They are taken off here, and the top's tree edits hang
+# them on the built tree.
+set ::loose_latches {}
+if {$::env(LEVEL) eq "top"} {
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isInputSignal] && [string match DLL* [[[$iterm getInst] getMaster] getName]]} {
+      lappend ::loose_latches $iterm
+      $iterm disconnect
+    }
+  }
+  puts "Tree: [llength $::loose_latches] lockup latches taken off clk"
+}
+
 # Clock buffers are LVT, as the flops are, so the tree adds no SLVT cell. No dummy loads are added.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
@@ -117,11 +132,16 @@ detailed_placement
 if {$::env(TREE_EDITS) ne ""} {
   source $::env(TREE_EDITS)
 }
+foreach iterm $::loose_latches {
+  if {[$iterm getNet] eq "NULL"} {
+    error "lockup latch pin [$iterm getName] was left off the tree"
+  }
+}
 
-# Constraints with the built tree
+# Constraints with the built tree, read once its wires are estimated (see global_route.tcl)
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 

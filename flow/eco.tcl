@@ -6,13 +6,14 @@ source $::env(FLOW_DIR)/libraries.tcl
 set out $::env(OUT_DIR)
 read_db $out/routed.odb
 set_dont_use $dont_use
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
 
-# Parasitics from the routed wires, extracted in a session of their own (flow/extract.tcl)
+# Parasitics from the routed wires, extracted in a session of their own (flow/extract.tcl), read ahead of the
+# SDC so that its port delays count from the register nearest the mean on these wires (see global_route.tcl)
 foreach corner $corners {
   read_spef -corner $corner $out/routed.spef
 }
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
 
 set block [ord::get_db_block]
 set db [ord::get_db]

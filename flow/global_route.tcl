@@ -4,8 +4,6 @@ source $::env(FLOW_DIR)/libraries.tcl
 set out $::env(OUT_DIR)
 read_db $out/capture.odb
 set_dont_use $dont_use
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
 source $platform/setRC.tcl
 
 # Signals from M2, clocks from M4, both up to the level's top layer. M1 carries the cells' pins alone.
@@ -22,6 +20,13 @@ proc route_incremental {report} {
 global_route -congestion_iterations 50 -congestion_report_iter_step 10 \
   -congestion_report_file $out/congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# The SDC is read once the wires are estimated. Each port delay counts from the register whose clock arrival
+# lies nearest the mean, picked as the SDC is read, and that pick can't be redone in the session. Read without
+# wires, it fell on a lockup latch at the end of a 74 um leaf wire, 11 ps after the mean at FF, and hold repair
+# then passed over header inputs that sign-off found up to 4.7 ps short.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
 puts "Before repair"
 report_worst_slack -max
 report_worst_slack -min

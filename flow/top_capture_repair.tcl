@@ -7,11 +7,11 @@ set_dont_use $dont_use
 
 # The capture SDC is read in a session of its own, since the functional one bounds the same crossings with
 # false hold paths that a second read_sdc would not take away.
-set ::clock_tree_built 1
-read_sdc [string map {_func.sdc _capture.sdc} $::env(SDC)]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc [string map {_func.sdc _capture.sdc} $::env(SDC)]
 
 # Capture holds scan_en low, so no scan input is loaded there. Their hold in shift is repaired with the
 # functional SDC and scan_en free, and at the top the shift hops between the west band and the slices are long

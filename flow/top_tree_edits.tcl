@@ -455,5 +455,111 @@ dict for {name chain} $slice_chains {
     $name [expr {[arrival [lindex $chain 0]] + $slice_insertion}] [lindex $chain 2] $slice_insertion $core_mean]
 }
 
+# Lockup latches
+# The tree stage took the lockup latches on clk off the tree (flow/cts.tcl). Each group at one place hangs on a
+# buffer at the latest tree pin within 60 um, or else 120 um, whose estimated arrival at the latches is not after
+# the core registers' mean. The buffer stands at the tree pin, so the branch above sees one small input.
+estimate_parasitics -placement
+set core_mean [core_register_mean]
+set taps {}
+set pending [list [[$block findBTerm clk] getNet]]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      lappend pending [output_net $inst]
+    }
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lappend taps [list $net $x $y [arrival $iterm]]
+  }
+}
+
+set latch_groups {}
+foreach iterm $::loose_latches {
+  lassign [[$iterm getInst] getLocation] x y
+  set key [format "%d,%d" [expr {round($x / 2000.0)}] [expr {round($y / 2000.0)}]]
+  dict lappend latch_groups $key $iterm
+}
+
+set latch_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+
+# Tree pin whose estimated arrival at the latches, through the buffer and its wire, comes nearest the target
+proc latch_tap {x y delay target} {
+  global taps
+  set best ""
+  set best_error inf
+  foreach reach {60.0 120.0} {
+    foreach tap $taps {
+      lassign $tap net tap_x tap_y tap_arrival
+      set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / 1000.0}]
+      if {$distance > $reach} {
+        continue
+      }
+      set error [expr {abs($tap_arrival + $delay + 0.3 * $distance - $target)}]
+      if {$error < $best_error} {
+        set best $tap
+        set best_error $error
+      }
+    }
+    if {$best_error <= 10.0} {
+      break
+    }
+  }
+  if {$best eq ""} {
+    error "no clock tree pin within 120 um of ($x, $y)"
+  }
+  return $best
+}
+
+# The latches open on the falling edge, whose latency at SS is about 45 ps over the rising edge's down the
+# same buffers, so that is the one aimed at the registers' mean. A second round corrects each group's buffer
+# delay by what the first one measured.
+set clock_fall [expr {[get_property [get_clocks clk] period] / 2.0}]
+proc latch_arrival {iterm} {
+  global clock_fall
+  return [expr {[get_property [get_pins [$iterm getName]] arrival_max_fall] - $clock_fall}]
+}
+set latch_target [expr {$core_mean - 5.0}]
+set latch_buffers {}
+dict for {key pins} $latch_groups {
+  set first [[lindex $pins 0] getInst]
+  lassign [$first getLocation] latch_x latch_y
+  lassign [latch_tap $latch_x $latch_y 65.0 $latch_target] tap_net tap_x tap_y tap_arrival
+  set latch_net [new_buffer [$first getName]_clock_buffer $latch_master $tap_x $tap_y $tap_net]
+  foreach pin $pins {
+    $pin connect $latch_net
+  }
+  dict set latch_buffers $key [list [$block findInst [$first getName]_clock_buffer] [lindex $pins 0] \
+    [expr {$tap_arrival + 0.3 * (abs($tap_x - $latch_x) + abs($tap_y - $latch_y)) / 1000.0}]]
+}
+estimate_parasitics -placement
+dict for {key entry} $latch_buffers {
+  lassign $entry buffer pin base
+  lassign [[$pin getInst] getLocation] latch_x latch_y
+  set delay [expr {[latch_arrival $pin] - $base}]
+  lassign [latch_tap $latch_x $latch_y $delay $latch_target] tap_net tap_x tap_y
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne $tap_net} {
+    $input disconnect
+    $input connect $tap_net
+    $buffer setLocation $tap_x $tap_y
+  }
+}
+
+estimate_parasitics -placement
+set core_mean [core_register_mean]
+foreach iterm $::loose_latches {
+  puts [format "Tree edits: %s falls at %.1f ps in shift at SS, against %.1f" [$iterm getName] [latch_arrival $iterm] \
+    $core_mean]
+}
+
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
