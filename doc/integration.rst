@@ -42,9 +42,12 @@ TAP instruction          ``handoff/sre_top.bsdl``, ``sre_top.icl`` and ``sre_top
 description              (see Test access below)
 ======================== ============================================================
 
-Scan capture (``test_mode`` 1, ``scan_en`` 0) is not covered by the SDC
-files yet. In capture ``clk`` and ``ring_clk`` are one clock, and the hold
-of the crossings between them still has to be timed at both levels.
+Scan capture (``test_mode`` 1, ``scan_en`` 0) has no SDC among the views.
+In capture ``clk`` and ``ring_clk`` are one clock, so the crossings between
+them have a real hold check, which the project times on each final layout
+with ``constraints/sre_slice_capture.sdc`` and ``sre_top_capture.sdc``
+(``make check-capture``). A chip-level capture analysis needs the top's
+capture file as well.
 
 Pins
 ----

@@ -256,6 +256,17 @@ each slice's chain cells one threshold-voltage flavour at a time until its
 registers lie from 3 ps early to 8 ps late on the extracted wires. At up to
 20 ps late the header inputs of two slices missed hold at FF.
 
+The lockup latches on ``clk`` stand along the spine beside the slices'
+scan ports, where the top has few registers of its own. The tree builder
+gave them small leaves at the ends of long branches, 60 to 80 ps after the
+registers' mean at SS, with 65 ps of clock slew at TT on the longest
+leaf wire. They are therefore taken off the clock with the slices, and
+each pair is hung afterwards on a ``BUFx8`` placed at the tree pin within
+60 um (or else 120 um) whose arrival, through the buffer and its wire,
+comes nearest the registers' mean. A latch opens on the falling edge,
+which reaches it about 45 ps after the rising edge down the same buffers
+at SS, so that edge is the one aimed at the mean.
+
 Without this the slices' capture and ``hdr_ready`` flops would run 85 to
 200 ps late against the top, which breaks the ``hdr_ready`` budget below
 and turns header hold at FF into thousands of top-level buffers. The SRAM
@@ -555,6 +566,16 @@ repair, on ``u_parser.beat_data`` and ``beat_tag``. The repair is not
 acting on those input paths, and the wider margins were dropped again
 until we know why. The routed slice meets hold after its ECO.
 
+Every stage reads the SDC only after its wires are estimated or
+extracted. Each port delay counts from the register whose clock arrival
+lies nearest the mean, and that register is picked once, as the SDC is
+read. Read before the wires, the pick at the top fell on a lockup latch at
+the end of a 74 um leaf wire, whose clock came 11 ps after the mean at FF
+on the extracted wires. The flow then gave every input port 11 ps more
+hold than sign-off, which picks its register on the extracted layout, and
+the top's header and scan inputs missed hold by up to 4.7 ps after routing
+although the flow saw them pass.
+
 What no timing view carries falls on the paths across a slice's edge. The
 view gives one insertion for the slice's ``clk`` pin at each corner, while
 flat timing applies the 5% OCV along the whole clock path from the tap on
@@ -564,7 +585,12 @@ at SS after the ECO, and is not set at FF, where the slices' chains of
 cells run ahead of the top's tree. Paths that stay inside the slice keep
 their margin, because both ends share its tree and the pessimism is
 removed. The boundary and port endpoints need a larger hold margin at the
-top's global route than the 10 ps it has, which is open. The flow's
+top's global route than the 10 ps it has. For the paths into the slices'
+ring domains it is given as 20 ps of hold uncertainty on the slices'
+``ring_clk`` pins during the top's second hold repair, because flat timing
+found slice 0's ring registers 75 ps after the ring master's at FF and a
+path into its mailbox 10 ps short. On the fourth top's global route that
+cost 9 buffers. The header and result boundaries keep 10 ps. The flow's
 thread counts are pinned, so a rebuild with the same tools repeats the
 same layout.
 

@@ -6,9 +6,15 @@ source $::env(FLOW_DIR)/global_route.tcl
 # refused (with -allow_setup_violations it took one of these paths from +94 to -18 ps of setup at SS). The
 # delay cells are barred again by now, and plain buffers mended every endpoint on the same global route with
 # +31 ps of setup left on those paths.
+# Paths into the slices' ring domains are repaired to 20 ps more, by hold uncertainty on the slices' ring_clk
+# pins. Flat timing at FF found slice 0's ring registers 75 ps after the ring master's, later than the slice's
+# view tells the top, and a master to mailbox path 10 ps short of hold. The same uncertainty on the whole ring
+# clock took 772 buffers, most on scan hops inside the ring master.
+set_clock_uncertainty -hold 28 [get_pins u_slice*/ring_clk]
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10
 set_case_analysis 0 [get_ports scan_en]
+set_clock_uncertainty -hold 8 [get_pins u_slice*/ring_clk]
 route_incremental $out/congestion_repair_hold.rpt
 
 check_placement -verbose

@@ -147,3 +147,69 @@ FF against a mean of 291 ps, so the likely cause is the spread of the top's
 register tree (97.7 ps at SS in the clock tree check), which is open. The
 flow stays at 10 ps.
 
+
+Port delays counted from a lockup latch
+---------------------------------------
+
+The trial above left the header inputs short as well, for instance
+``hdr1_tag[7]`` into ``u_slice1`` at -3.4 ps at FF, though its global
+route had repaired hold to 15 ps. Both sessions time the same netlist and
+wires, so we timed that path in the flow's own way on the trial's layout
+with sign-off's FF SPEF (sta in openroad, ``report_checks -to
+u_slice1/hdr_tag[7]``). The flow gave +7.7 ps and sign-off -3.4 ps. The
+whole difference is the input delay. The SDC counts each input from the
+register whose clock arrival lies nearest the mean (``at_mean_arrival``),
+and that register is picked when the SDC is read. The flow's stages read
+the SDC before any wires, and the pick fell on ``scan_lockup_15/CLK``,
+a lockup latch at the end of a 74 um leaf wire. Once the wires were read,
+its clock came 266.9 ps after the edge at FF, against 255.7 ps for the
+result register that sign-off picked on the extracted layout:
+
+================ ================================ =============== ===========
+session          reference register               input delay FF  slack FF
+================ ================================ =============== ===========
+flow (SDC first) ``scan_lockup_15/CLK``           266.9 ps        +7.7 ps
+sign-off         ``res0_data[28]/CLK``            255.7 ps        -3.4 ps
+================ ================================ =============== ===========
+
+So every input port had 11 ps more hold in the flow than in sign-off, and
+hold repair passed over the header and scan inputs. This, not the spread
+of the register tree, is why the 20 ps repair did not help. Global route,
+the tree stage, capture repair, the capture check and the ECO now read the
+SDC after the wires are estimated or extracted (commit 420bbee).
+
+The same commit hangs the top's lockup latches on the built tree
+(doc/plan.rst, Clocking of the top). The builder had put them 60 to 80 ps
+after the registers' mean at SS, the largest part of the 97.7 ps skew in
+the clock tree check and the 65.2 ps clock slew at TT.
+
+Both changes were tried on the fourth top's stitched database with the
+fifth slice's views, rebuilt in a scratch folder through global route on
+8 threads (the flow's top runs on 14, so the layout differs from a flow
+build in detail):
+
+=================================== ================= =================
+figure                              before            after
+=================================== ================= =================
+lockup latches, shift at SS         about 60 to 80 ps 7 ps early to
+against the registers' mean         late              26 ps late
+top clk registers, func at SS,      +40.6 (registers) +38.4 ps
+latest against the mean, placement  +80.5 (latches)
+estimate
+second hold repair at global route  --                424 endpoints,
+                                                      151 buffers
+global route, hold at FF            +10.0 ps (wrong   +10.0 ps
+                                    reference)
+global route, setup at SS           -13.0 ps (20 ps   +3.8 ps
+                                    trial)
+=================================== ================= =================
+
+The routed figures come from the closing run (runs/signoff.rst).
+
+A further trial, not committed, repaired the ring paths at the top's global
+route with 20 ps of hold uncertainty over the SDC's, for the ring path into
+slice 0 that flat timing finds 10 ps short at FF. The second hold repair
+then took 716 endpoints and inserted 772 buffers, most on the scan hops
+between the ring master's own registers, and left setup at SS at -7.6 ps on
+``res0_data[31]/SI``. An allowance by clock is too coarse for a fault on
+the slice's ring pins alone, and that path stays open.
