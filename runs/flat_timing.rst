@@ -212,4 +212,10 @@ slice 0 that flat timing finds 10 ps short at FF. The second hold repair
 then took 716 endpoints and inserted 772 buffers, most on the scan hops
 between the ring master's own registers, and left setup at SS at -7.6 ps on
 ``res0_data[31]/SI``. An allowance by clock is too coarse for a fault on
-the slice's ring pins alone, and that path stays open.
+the slices' ring pins alone. The uncertainty was then set on the slices'
+``ring_clk`` pins instead, which OpenSTA applies only to the checks clocked
+through them (commit 4635a24). On the same global route the second hold
+repair took 501 endpoints and 160 buffers (151 without it), setup at SS
+stayed at +3.8 ps, and the worst ring inputs at FF, timed without the
+allowance, went from +15.3 to +30.3 ps (slice 0) and from +10.7 to +27.9 ps
+(slice 3). The other slices' ring inputs had 32 ps or more already.
