@@ -398,3 +398,81 @@ cases at SS and FF. The findings and where each stands:
      - Open. The capture hold check passes at both levels on the final
        layouts, and shift hold passes apart from the port inputs.
      - ``make check-capture``; the top's sign-off, shift FF hold.
+
+Review of the lockup latch clocking and the constraint reading order
+--------------------------------------------------------------------
+
+The top's lockup latches moved onto chains of their own from the built
+tree, and every stage now reads its SDC after the wires (Clocking of the
+top and Timing margins in the plan). A reviewer with only the requirements
+and the changed plan timed the clock tree stage and a global route of the
+change. No timing check failed at any latch. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 8 28 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1. Long clock wires come back
+     - With one buffer at the tree pin, ``scan_lockup_2`` hung 99 um from
+       it and saw 123 to 131 ps of clock slew on global-route parasitics,
+       against the 60 ps limit that the change was meant to meet.
+     - medium
+     - Each chain now has a ``BUFx12`` at the tree pin, a ``BUFx8`` beside
+       the latches and one more midway past 50 um, and early chains get
+       ``BUFx4`` delay buffers beside the latches.
+     - The top's sign-off, clock slew at SS, TT and FF, and ``make
+       check-clocks`` on the extracted top.
+   * - L2. The opening edge is aimed, not the closing one
+     - The half cycle that a lockup latch gives is lost if its rising
+       (closing) edge comes after the launching flop's clock plus its
+       clock-to-output. The plan aims the falling edge at the mean, and the
+       rise to fall difference is 43 to 46 ps at SS but 21 to 24 ps at FF,
+       so the rising edge's place is not stated. The flow aims 5 ps before
+       the mean, not at it. The worst hold into a latch's D was +42.8 ps at
+       FF, and setup into D in ``func`` +75.3 ps at SS.
+     - low
+     - The plan now states the aim and why the opening edge is the one the
+       clock tree check counts. Hold and setup into every latch's D, and
+       from its Q to the next segment, are timed by sign-off in every mode
+       and by the capture check. A report of each latch's closing edge
+       against its launching flop was not written.
+     - The top's sign-off, shift and func hold and setup;
+       ``make check-capture``.
+   * - L3. Latches that the rule leaves out
+     - Three latches (``scan_lockup_1``, ``_10`` and ``_12``) join ring
+       registers to a slice's chain and sit on the ring master's tree, 70
+       to 105 ps after the core mean in shift at SS. They are safe because
+       their launching flops share that tree (hold into D 59 to 80 ps at
+       FF). The plan does not say which clock such a latch takes, and not
+       every latch stands in a pair beside a slice's scan port.
+     - low
+     - The plan now says that a latch takes the clock of the segment that
+       launches into it, and where the latches stand.
+     - The top's sign-off, shift hold; the chain shift bench on the
+       routed top.
+   * - L4. The port reference register depends on the corners loaded
+     - On one database and its wires the pick moved between five
+       registers with the corners loaded (SS, FF, or both), up to 4 ps
+       apart at FF. The flow loads SS and FF and keeps one register for
+       both, while sign-off picks one for each corner.
+     - medium
+     - Accepted as a limit of the flow's two-corner sessions. The 10 ps
+       hold margin at the top's global route covers it. The reviewer's
+       reading that the mean also counts the slices' registers does not
+       hold: the SDC's helper leaves hardened blocks out of the mean and
+       takes each register midway between its early and late latency, so
+       the ECO's trims of the slices' clocks do not move the pick.
+     - The top's sign-off, FF hold on port inputs.
+   * - L5. Statements the plan cannot show
+     - The tree stage reads the SDC twice, and only the second read,
+       after the wires, has reference registers. The figures given for the
+       change (74 um, 11 ps, 4.7 ps) describe the clocking it removed.
+     - low
+     - The plan names both reads, and the closing run's figures are
+       recorded in runs/signoff.rst.
+     - runs/signoff.rst.

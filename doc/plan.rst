@@ -260,12 +260,21 @@ The lockup latches on ``clk`` stand along the spine beside the slices'
 scan ports, where the top has few registers of its own. The tree builder
 gave them small leaves at the ends of long branches, 60 to 80 ps after the
 registers' mean at SS, with 65 ps of clock slew at TT on the longest
-leaf wire. They are therefore taken off the clock with the slices, and
-each pair is hung afterwards on a ``BUFx8`` placed at the tree pin within
-60 um (or else 120 um) whose arrival, through the buffer and its wire,
-comes nearest the registers' mean. A latch opens on the falling edge,
+leaf wire. They are therefore taken off the clock with the slices. Each group
+of latches at one place (a pair at a slice's scan port, or one latch
+where a chain changes domain in the top's share) is hung afterwards on a
+chain of its own: a ``BUFx12`` at the latest tree pin within 60 um (or
+else 120 um) that is early enough, a ``BUFx8`` beside the latches, one
+more midway past 50 um, and ``BUFx4`` delay buffers beside the latches
+until the group lies within 10 ps before its target. The target is 5 ps
+before the registers' mean at SS. A latch opens on the falling edge,
 which reaches it about 45 ps after the rising edge down the same buffers
-at SS, so that edge is the one aimed at the mean.
+at SS and about 22 ps at FF, and the clock tree check counts a latch by
+the edge that opens it, so the falling edge is the one aimed. The rising
+edge, which closes the latch, then comes early, which is the safe side
+for hold into the latch. A lockup latch that joins a ring register to a
+slice's chain stays on the ring master's tree with the register that
+launches into it.
 
 Without this the slices' capture and ``hdr_ready`` flops would run 85 to
 200 ps late against the top, which breaks the ``hdr_ready`` budget below
@@ -567,7 +576,8 @@ acting on those input paths, and the wider margins were dropped again
 until we know why. The routed slice meets hold after its ECO.
 
 Every stage reads the SDC only after its wires are estimated or
-extracted. Each port delay counts from the register whose clock arrival
+extracted (the tree stage also reads it before the tree is built, when
+there are no reference registers yet). Each port delay counts from the register whose clock arrival
 lies nearest the mean, and that register is picked once, as the SDC is
 read. Read before the wires, the pick at the top fell on a lockup latch at
 the end of a 74 um leaf wire, whose clock came 11 ps after the mean at FF

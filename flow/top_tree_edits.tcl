@@ -456,9 +456,11 @@ dict for {name chain} $slice_chains {
 }
 
 # Lockup latches
-# The tree stage took the lockup latches on clk off the tree (flow/cts.tcl). Each group at one place hangs on a
-# buffer at the latest tree pin within 60 um, or else 120 um, whose estimated arrival at the latches is not after
-# the core registers' mean. The buffer stands at the tree pin, so the branch above sees one small input.
+# The tree stage took the lockup latches on clk off the tree (flow/cts.tcl). Each group at one place hangs on the
+# tree pin within 60 um, or else 120 um, whose estimated arrival at the latches comes nearest the core registers'
+# mean, through a buffer at that pin (so the branch above sees one small input), a buffer beside the latches and,
+# past 50 um, one more midway. With the first buffer alone, a latch 99 um away saw 125 ps of clock slew at TT on
+# global-route parasitics.
 estimate_parasitics -placement
 set core_mean [core_register_mean]
 set taps {}
@@ -491,11 +493,14 @@ foreach iterm $::loose_latches {
 
 set latch_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 
-# Tree pin whose estimated arrival at the latches, through the buffer and its wire, comes nearest the target
+# Latest tree pin whose estimated arrival at the latches, through the chain and its wire, is not after the
+# target, else the earliest. Delay buffers make up the rest.
 proc latch_tap {x y delay target} {
   global taps
   set best ""
-  set best_error inf
+  set best_estimate -inf
+  set earliest ""
+  set earliest_estimate inf
   foreach reach {60.0 120.0} {
     foreach tap $taps {
       lassign $tap net tap_x tap_y tap_arrival
@@ -503,15 +508,22 @@ proc latch_tap {x y delay target} {
       if {$distance > $reach} {
         continue
       }
-      set error [expr {abs($tap_arrival + $delay + 0.3 * $distance - $target)}]
-      if {$error < $best_error} {
+      set estimate [expr {$tap_arrival + $delay + 0.3 * $distance}]
+      if {$estimate <= $target && $estimate > $best_estimate} {
         set best $tap
-        set best_error $error
+        set best_estimate $estimate
+      }
+      if {$estimate < $earliest_estimate} {
+        set earliest $tap
+        set earliest_estimate $estimate
       }
     }
-    if {$best_error <= 10.0} {
+    if {$best ne "" && $best_estimate >= $target - 15.0} {
       break
     }
+  }
+  if {$best eq ""} {
+    set best $earliest
   }
   if {$best eq ""} {
     error "no clock tree pin within 120 um of ($x, $y)"
@@ -528,29 +540,70 @@ proc latch_arrival {iterm} {
   return [expr {[get_property [get_pins [$iterm getName]] arrival_max_fall] - $clock_fall}]
 }
 set latch_target [expr {$core_mean - 5.0}]
-set latch_buffers {}
+set tap_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set latch_chains {}
 dict for {key pins} $latch_groups {
   set first [[lindex $pins 0] getInst]
+  set name [$first getName]
   lassign [$first getLocation] latch_x latch_y
-  lassign [latch_tap $latch_x $latch_y 65.0 $latch_target] tap_net tap_x tap_y tap_arrival
-  set latch_net [new_buffer [$first getName]_clock_buffer $latch_master $tap_x $tap_y $tap_net]
-  foreach pin $pins {
-    $pin connect $latch_net
+  lassign [latch_tap $latch_x $latch_y 85.0 $latch_target] tap_net tap_x tap_y tap_arrival
+  set distance [expr {(abs($tap_x - $latch_x) + abs($tap_y - $latch_y)) / 1000.0}]
+  set net [new_buffer ${name}_clock_tap $tap_master $tap_x $tap_y $tap_net]
+  if {$distance > 50.0} {
+    set net [new_buffer ${name}_clock_middle $latch_master [expr {($tap_x + $latch_x) / 2}] \
+      [expr {($tap_y + $latch_y) / 2}] $net]
   }
-  dict set latch_buffers $key [list [$block findInst [$first getName]_clock_buffer] [lindex $pins 0] \
-    [expr {$tap_arrival + 0.3 * (abs($tap_x - $latch_x) + abs($tap_y - $latch_y)) / 1000.0}]]
+  set net [new_buffer ${name}_clock_buffer $latch_master $latch_x $latch_y $net]
+  foreach pin $pins {
+    $pin connect $net
+  }
+  dict set latch_chains $key [list [$block findInst ${name}_clock_tap] [lindex $pins 0] \
+    [expr {$tap_arrival + 0.3 * $distance}]]
 }
+
+# The second round may move a chain's tap buffer, and its middle buffer with it.
 estimate_parasitics -placement
-dict for {key entry} $latch_buffers {
-  lassign $entry buffer pin base
+dict for {key entry} $latch_chains {
+  lassign $entry tap_buffer pin base
   lassign [[$pin getInst] getLocation] latch_x latch_y
   set delay [expr {[latch_arrival $pin] - $base}]
   lassign [latch_tap $latch_x $latch_y $delay $latch_target] tap_net tap_x tap_y
-  set input [$buffer findITerm A]
+  set input [$tap_buffer findITerm A]
   if {[$input getNet] ne $tap_net} {
     $input disconnect
     $input connect $tap_net
-    $buffer setLocation $tap_x $tap_y
+    $tap_buffer setLocation $tap_x $tap_y
+    set middle [$block findInst [[$pin getInst] getName]_clock_middle]
+    if {$middle ne "NULL"} {
+      $middle setLocation [expr {($tap_x + $latch_x) / 2}] [expr {($tap_y + $latch_y) / 2}]
+    }
+  }
+}
+
+# Delay buffers beside the latches bring each early group to within 10 ps of the target.
+for {set round 0} {$round < 6} {incr round} {
+  estimate_parasitics -placement
+  set changed 0
+  dict for {key entry} $latch_chains {
+    lassign $entry tap_buffer pin
+    if {[latch_arrival $pin] - $latch_target >= -10.0} {
+      continue
+    }
+    set name [[$pin getInst] getName]
+    set buffer [$block findInst ${name}_clock_buffer]
+    set input [$buffer findITerm A]
+    set source [$input getNet]
+    $input disconnect
+    lassign [$buffer getLocation] x y
+    set count 0
+    while {[$block findInst ${name}_clock_delay_$count] ne "NULL"} {
+      incr count
+    }
+    $input connect [new_buffer ${name}_clock_delay_$count $delay_master $x $y $source]
+    incr changed
+  }
+  if {$changed == 0} {
+    break
   }
 }
 
