@@ -385,9 +385,13 @@ cases at SS and FF. The findings and where each stands:
        global route, so the repair is not acting on those paths, and the
        budget is not what limits them.
      - medium
-     - Accepted. The plan's sentence is withdrawn, and why the repair
-       passes over those input paths is open. The routed slice meets hold
-       after its ECO.
+     - Accepted. The plan's sentence is withdrawn. On the closing run's
+       global route the worst of those paths (``u_parser.beat_data[91]``,
+       -5.1 ps at FF) had 98.9 ps of setup at SS, so setup does not bar the
+       repair, which stops with RSZ-0064 and gives no reason. The routed
+       slice meets hold after its ECO's threshold-voltage swaps (+2.7 ps
+       at FF in the closing run's sign-off). On that path the repair had
+       put an SLVT ``BUFx4`` after the port, which the swaps can slow.
      - The slice's sign-off, FF hold (+2.3 ps).
    * - K6. The test clock mux is not balanced
      - In shift the ring registers behind the test clock mux land about
@@ -425,8 +429,9 @@ change. No timing check failed at any latch. The findings:
      - Each chain now has a ``BUFx12`` at the tree pin, a ``BUFx8`` beside
        the latches and one more midway past 50 um, and early chains get
        ``BUFx4`` delay buffers beside the latches.
-     - The top's sign-off, clock slew at SS, TT and FF, and ``make
-       check-clocks`` on the extracted top.
+     - The top's sign-off, clock slew at SS, TT and FF (passes in the
+       closing run, 36.5 ps worst at TT), and ``make check-clocks`` on the
+       extracted top (passes, 384.5 to 452.9 ps at SS).
    * - L2. The opening edge is aimed, not the closing one
      - The half cycle that a lockup latch gives is lost if its rising
        (closing) edge comes after the launching flop's clock plus its
@@ -467,7 +472,8 @@ change. No timing check failed at any latch. The findings:
        hold: the SDC's helper leaves hardened blocks out of the mean and
        takes each register midway between its early and late latency, so
        the ECO's trims of the slices' clocks do not move the pick.
-     - The top's sign-off, FF hold on port inputs.
+     - The top's sign-off, FF hold on port inputs (-5.2 ps in the closing
+       run, where the flow's ECO read -5.7 ps).
    * - L5. Statements the plan cannot show
      - The tree stage reads the SDC twice, and only the second read,
        after the wires, has reference registers. The figures given for the

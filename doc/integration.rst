@@ -7,9 +7,11 @@ between the DPU's header parsers and its result consumers, feeds it from
 bumps over its whole area, and reaches it from the host through the table
 ring and from the tester through scan and the TAP.
 
-The views and figures below come from the project's flow. Neither level
-is signed off yet, so timing, power and IR figures can still move, and
-every figure that rests on the typical-only SRAM views is an estimate.
+The views and figures below come from the project's flow, and the
+figures from the ``make signoff`` run of commit 81d39dd. Neither level is
+signed off (see Open items at the end), so timing, power and IR figures
+can still move, and every figure that rests on the typical-only SRAM
+views is an estimate.
 
 Hand-off views
 --------------
@@ -102,8 +104,31 @@ slice's insertion delay at each corner, so the slices' registers and
 the top's share one mean arrival. The top's budgets assume that the chip's
 tree treats the top in the same way and drives its ``clk`` pin early by the
 top's insertion delay, which the top's Liberty gives for each corner.
-``hdr_ready`` has about 73 ps of margin at SS (an estimate), and a late
-clock at the top breaks it first.
+``hdr_ready`` had 59.4 ps of setup left at SS in the closing run (slice 5),
+and a late clock at the top breaks it first.
+
+Clock latency
+-------------
+
+The tables give each level's clock latency from its ``clk`` pin to its
+registers, as sign-off measured it on the routed layouts of commit 81d39dd
+(the mean of each register's early and late arrival), and the minimum and
+maximum clock-tree paths that the Liberty views carry.
+
+===== ====================== ======================= =======================
+level corner                 mean register arrival   view min / max
+===== ====================== ======================= =======================
+slice SS (0.63 V, 100 C)     193.5 ps                163.0 / 204.1 ps
+slice TT                     146.2 ps                125.8 / 161.9 ps
+slice FF                     119.3 ps                103.8 / 137.6 ps
+top   SS                     414.0 ps                336.8 / 520.0 ps
+top   TT                     324.0 ps                262.5 / 407.2 ps
+top   FF                     274.0 ps                219.1 / 341.7 ps
+===== ====================== ======================= =======================
+
+The chip's tree should reach the top's ``clk`` pin earlier than its own
+registers by the top's mean at each corner. The top's registers lie
+within 42 ps of their mean at SS (384.5 to 452.9 ps).
 
 Power
 -----
@@ -120,6 +145,21 @@ strap under each bump's 16 um landing pad (``signoff/sre_top_bumps.toml``,
 written from the grid by ``flow/bump_sources.tcl``). The chip's bump map
 must therefore put a landing pad of the right rail over each of those
 points.
+
+Power by workload, at TT from the routed layouts and gate-level activity
+of the testbench (macro power from the SRAM estimates in the
+specification):
+
+=================================== ============== ==============
+workload                            slice          top
+=================================== ============== ==============
+concurrent memory BIST (signed)     17.85 mW       153.7 mW
+line-rate End.DT6 traffic           12.23 mW       not run
+=================================== ============== ==============
+
+The top's run counts each slice with the power of the slice's recorded
+run, which is the MBIST workload, so the top was not run on traffic.
+Eight slices at the traffic figure come to 97.8 mW.
 
 The static IR budget is 3% per rail at 1.25 times the heavier of two
 workloads (line-rate minimum-size End.DT6 traffic and concurrent memory
@@ -200,6 +240,9 @@ through, so the patterns control the resets. ``scan_en`` high shifts the
 chains and opens all clock gates. Shift runs at 100 MHz on ``clk``. The
 TAP, the TCK flops with asynchronous clear and the reset synchronizers are
 not on the chains. ``test_mode`` and ``scan_en`` must be low in normal use.
+
+The longest chain has 2,397 flops, so a load or unload takes 2,397 shift
+cycles, 24.0 us at 100 MHz. The lockup latches add no cycle.
 
 TAP and resets
 ~~~~~~~~~~~~~~
@@ -376,3 +419,20 @@ selects for its length and capture, then runs the four procedures clean,
 from a random start and with one stuck bit. ``make netsim-tap-negative``
 shows it failing on a BSDL whose MBIST_STATUS opcode is taken by a BYPASS
 code and on a description whose MBIST_STATUS is one bit too long.
+
+Open items
+----------
+
+The block is not signed off. These items are open at commit 81d39dd,
+with their figures from its ``make signoff`` run (``signoff/pending``):
+
+* Top hold at FF: -5.2 ps on 63 endpoints (port inputs into top registers
+  and the header inputs of slices 0 and 1), and -1.1 ps on one at TT.
+* Flat timing across the hierarchy: setup -2.0 ps at SS on a header input
+  of slice 3 and hold -6.1 ps at FF on one of slice 1.
+* The top's Liberty gives one clock-to-output arc an output, the late one,
+  so its minimum clock-to-output lies 6.2 to 26.3 ps over the routed top's.
+  A chip-level hold check on the top's outputs is therefore optimistic by
+  up to that much.
+* The slice's aspect goal reads figures that the sign-off run does not
+  give, though the aspect (1.149) is inside the specification's range.

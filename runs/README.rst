@@ -44,6 +44,16 @@ top, clock trim ECO          top     routed       +8.2     0         +2.1 (FF) n
 top, fourth, after ECO       top     routed       +8.1     0         +2.1 (FF) n/a      0      n/r
 top, fourth, sign-off        top     sign-off     +22.7    0         -4.7 (FF) 0        0      3,400
 top, hold margin 20 (trial)  top     sign-off     n/r      n/r       -5.3 (FF) 0        n/r    n/r
+top, SDC after wires (trial) top     global route +3.8     0         +10.0 (FF) n/r     n/r    n/r
+top, ring by clock (trial)   top     global route -7.6     -7.6      +10.0 (FF) n/r     n/r    n/r
+top, ring by pins (trial)    top     global route +3.8     0         +10.0 (FF) n/r     n/r    n/r
+top, latch chains (trial)    top     global route +1.6     0         +7.2 (FF) n/r      n/r    n/r
+slice, sixth, after ECO      slice   routed       +0.4     0         +2.4 (FF) n/a      0      n/r
+slice, sixth, sign-off       slice   sign-off     +0.4     0         +2.7 (FF) 0        0      3,870
+top, fifth, global route     top     global route +4.1     0         +9.7 (FF) n/r      n/r    n/r
+top, fifth, after ECO        top     routed       +14.4    0         -5.7 (FF) n/a      0      n/r
+top, fifth, sign-off         top     sign-off     +15.0    0         -5.2 (FF) 0        0      3,386
+top, hold-buffer ECO (trial) top     routed       n/r      n/r       n/r       n/a      n/r    n/r
 ============================ ======= ============ ======== ========= ========= ======== ====== ============
 
 n/r means not recorded in the run's logs, and n/a not applicable. The area
@@ -71,8 +81,12 @@ are those of ``make signoff`` on a clean clone, whose flow ended at commit
 slice and fourth top were built stage by stage with make in the project's
 build folder, not by one ``make signoff``: the slice with the flow of
 commit d5f8143, which came out the same layout as the fourth, and the top
-from its floorplan with the flow of commit addab0f. The DRC column of a
-sign-off row gives the deck's judged markers.
+from its floorplan with the flow of commit addab0f. The sixth slice and
+fifth top are those of one ``make signoff`` on a clean clone of commit
+81d39dd. The rows marked trial were built in a scratch folder from the
+fourth top's stitched database with the fifth slice's views, on 6 or 8
+threads, and were not committed as layouts. The DRC column of a sign-off
+row gives the deck's judged markers.
 
 From the clock tree on, slack is at SS with propagated clocks; the area is
 the standard-cell area alone, and the DRC column gives the router's

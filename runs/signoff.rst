@@ -1,6 +1,156 @@
 Sign-off runs
 =============
 
+Clean checkout: sixth slice and fifth top
+-----------------------------------------
+
+``make signoff`` on a clean clone of commit 81d39dd (``git clone``, an
+empty build folder, the clone's tree unchanged while it ran), started at
+01:20 and ended at 04:02 UTC. Its step times, from
+``build/signoff_times.txt``:
+
+============================ ========
+step                         time
+============================ ========
+slice to GDS and views       30.4 min
+slice sign-off (-j 3)        36.3 min, beside the top's build
+top to GDS                   40.9 min
+top sign-off (-j 6)          64.9 min, drc ending last
+hand-off views               6.0 min
+project checks               19.8 min
+============================ ========
+
+The slice's detailed route took 21.3 minutes and the top's 18.7. The run
+ended with make's error, as it must while a check fails that pending does
+not list: the top's hold. The views' manifest calls the tree dirty because
+both ``--record`` runs had renewed ``runs/signoff.csv`` by then, which is
+committed with this record.
+
+.. code-block:: text
+
+   SIGNOFF OPEN sre_slice (not signed off): 26 passed; open: goals
+   FAIL  slack   hold/func/FF: -0.005219 ns (at least 0), scan_in[1] to u_counters.count_high[4][16]$_SDFFCE_PN0P_/SI;
+                 63 of 10725 endpoints miss, by 0.1762 ns in all
+                 hold/shift/FF: -0.004125 ns, 46 of 10735 endpoints; hold/func/TT: -0.001148 ns, 1 endpoint
+   PASS  clocks  30 of 30 items passed
+   OPEN  levels  build/signoff/sre_slice/report.json says OPEN
+   SIGNOFF FAIL sre_top (not signed off): 26 passed; failed: slack; open: levels
+
+=================================== ==================== ==================== =====================
+figure                              slice                top                  fifth slice, fourth top
+=================================== ==================== ==================== =====================
+setup, func and mbist, SS           +0.4 ps              +15.0 ps             +3.1 / +22.7 ps
+setup, shift, SS                    +812.7 ps            +356.4 ps            +812.7 / +396.5 ps
+hold worst                          +2.7 ps (FF)         -5.2 ps (FF)         +2.3 / -4.7 ps
+hold endpoints missing at FF        0                    63 (func), 46 (shift) 0 / 100
+clock slew, worst                   15.7 ps              36.5 ps (TT)         15.8 / 65.2 ps
+port skew                           34.4 ps              56.5 ps              34.7 / 66.5 ps
+power, MBIST workload (TT)          17.85 mW             153.7 mW             17.84 / 153.8 mW
+power, line-rate workload (TT)      12.23 mW             not run              12.23 mW / --
+static IR drop, MBIST               0.17% (1.2 mV)       1.59% (11.2 mV), VSS 0.17 / 0.86%
+DRC, router markers                 0, 0                 0, 0                 0 / 0
+utilization                         55.0%                72.7%                55.0 / 72.7%
+cells at all levels                                      196,531              196,531
+coverage, lines / branches          100% / 98.8%         99.4% / 98.7%        the same
+mutants, all / control              96.7% / 100%         93.3% / 95.0%        the same
+=================================== ==================== ==================== =====================
+
+The slice was rebuilt in full, since global route now reads its SDC after
+the wires. Its own figures barely moved, but its setup margin at SS fell
+from 3.1 to 0.4 ps. The line-rate figure is ``signoff run --only power,ir
+-D workload=test=workload`` with its own ``--out`` on the same layout.
+
+The top's clocks now pass at every corner. The lockup latches' leaves had
+given 65.2 ps of clock slew at TT, and the worst clock pin is now a
+register at 36.5 ps. Its hold still misses, by less on fewer endpoints.
+The misses are port inputs into top registers and the header inputs of
+slices 0 and 1. The ECO found slices 0, 1 and 5 49 to 55 ps late against
+the top registers' mean at SS on the extracted wires, where the tree
+edits had left them 11 to 19 ps late on placement parasitics, and its
+threshold-voltage trim brought them only to 12 to 16 ps late. The flow now
+agrees with sign-off on port inputs: the ECO read -5.7 ps of hold at FF and
+sign-off -5.2 ps.
+
+Slice clocks against the top registers' mean at SS, in ps, on each
+stage's parasitics (``u_sliceN/clk`` arrival plus the view's insertion):
+
+=========================== ====== ====== ====== ====== ====== ====== ====== ======
+parasitics                  0      1      2      3      4      5      6      7
+=========================== ====== ====== ====== ====== ====== ====== ====== ======
+placement (tree stage)      +14.7  +11.2  +8.3   +1.7   +1.6   +18.6  -6.3   +1.8
+global route                -4.0   -6.0   -3.9   -4.3   -17.1  +1.3   -18.7  -4.4
+extracted, before the trim  +53.9  +49.5  +26.0  +1.9   +41.9  +54.9  +5.1   +33.2
+extracted, after the trim   +14.5  +11.7  +4.2   +1.9   +4.7   +15.9  +4.8   +5.5
+=========================== ====== ====== ====== ====== ====== ====== ====== ======
+
+The top registers' mean itself was 510.1, 539.4 and 440.2 ps on the three
+kinds of parasitics. Global route's estimate thus puts the slices early
+and the routed layout puts them late, so global route's hold repair on
+the header inputs works against the wrong offset. The top's IR drop on
+VSS rose from 0.86% to 1.59% (limit 1.9%), at a clock buffer in the spine
+(``clkbuf_4_13_0_clk``); VDD reads 0.84%.
+
+Project checks in the same run (``checks/project_checks.sh``, 19.8
+minutes):
+
+=========================== ======== ====================================================
+check                       result   figure
+=========================== ======== ====================================================
+chain_file, negative        pass
+tap_negative                pass
+slvt_share                  pass     slice 13.42%, top 7.60% (limit 25%)
+hold_buffers                pass     slice 2.02%, top 3.08% of cell area (limit 8%)
+chain_lengths               pass     16 chains of 2,396 to 2,397 flops, 0.04% apart
+clock_tree                  pass     top clk registers 384.5 to 452.9 ps at SS about a
+                                     mean of 414.0 ps (42 ps each side allowed); was
+                                     393.1 to 490.8 ps
+bump_sources, negative      pass
+four_state_sim              pass
+capture_hold                pass     both levels
+scan_shift, negative, top   pass     slice 2 chains, top 16 chains (4,858 shifts)
+mbist_netlist               pass     done 17,990 core cycles after the request; one stuck
+                                     bit fails only macro 34, first address 154
+checks_negative             pass
+views_negative              pass
+flat_timing                 fail     below (in pending)
+views                       fail     minimum clock-to-output 6.2 to 26.3 ps over the
+                                     routed top, one arc an output (in pending)
+=========================== ======== ====================================================
+
+====== ====== ========= ========= ======= ======== ========= ==========
+mode   corner flat WNS  flat hold top WNS top hold slice WNS slice hold
+====== ====== ========= ========= ======= ======== ========= ==========
+func   SS     -2.0      +12.8     +15.4   +2.4     +0.4      +17.8
+func   FF     +113.5    -6.1      +119.9  -5.5     +107.1    +2.8
+shift  SS     +361.6    +18.4     +356.2  +4.9     +812.7    +17.3
+shift  FF     +537.4    -5.0      +533.4  -4.4     +889.0    +2.7
+mbist  SS     -2.0      +12.8     +15.4   +2.4     +0.4      +17.8
+mbist  FF     +113.5    -6.1      +119.9  -5.5     +107.1    +2.8
+====== ====== ========= ========= ======= ======== ========= ==========
+
+The ring path into slice 0 that missed by 10.0 ps at FF no longer
+appears. Every flat miss now lies on a slice's header inputs: setup at SS
+on slice 3 (``u_parser.beat_data[203]``), where the slice alone keeps
+only 0.4 ps, and hold at FF on slice 1, one of the late slices.
+
+Release runs on the same layouts and records (``signoff run --release``,
+each with its own ``--out``):
+
+.. code-block:: text
+
+   SIGNOFF FAIL sre_slice (not signed off): 27 passed; failed: goals
+   RELEASE_TOP_VERDICT
+
+A release bars every open item, so the slice's pending aspect goal fails
+there.
+
+A hold-buffer ECO on a copy of this routed top (not committed) put a
+``BUFx2`` ahead of each of the 186 endpoints within 4 ps of hold at FF
+with 40 ps of setup to spare, legalized them with every other cell
+locked, and routed incrementally. The router stopped in its third pass
+with DRT-1231 (``mbist_status[147]/SE`` has no access point), a pin that
+the ECO had not touched, after about 20 minutes.
+
 Fifth slice and fourth top
 --------------------------
 

@@ -19,36 +19,38 @@ and the review of the plan is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The block is **not signed off**. The slice's whole `signoff run` ends
-SIGNOFF OPEN, with one open item: the locked `slice_aspect` goal names the
+The block is **not signed off**, and release 1.0 is not signed off. One
+`make signoff` on a clean clone of commit `81d39dd` built both levels,
+signed each with a whole `signoff run`, built the hand-off views and ran
+every project check (2 h 42 min, runs/signoff.rst). The slice ends
+SIGNOFF OPEN with one open item: the locked `slice_aspect` goal names the
 figures `height_um` and `width_um`, which no run measures (by the run's
 `die_height_um` and `die_width_um` the aspect is 1.149, inside 1.0 to 1.3).
-The top's whole run ends SIGNOFF FAIL with 26 checks passed: hold misses by
-4.7 ps at FF on port inputs into top registers (worst `scan_in[1]` into a
-counter's scan input), two clock pins reach 65.2 ps of slew at TT against
-60 ps, and `levels` stays open while the slice is. Every open item is in
-[signoff/pending](signoff/pending) with its figure and cause.
+The top ends SIGNOFF FAIL with 26 checks passed: hold misses by 5.2 ps at
+FF on 63 endpoints, port inputs into top registers and the header inputs
+of slices 0 and 1, and `levels` stays open while the slice is. The
+release runs (`signoff run --release`) on the same layouts fail on the
+same items. Every open item is in [signoff/pending](signoff/pending) with
+its figure and cause.
 
-This pass fixed the largest open item of the last one. The slice's timing
-views had been written without their extracted wires, so the top's tree
-clocked the slices' registers 43 to 126 ps late, and flat timing missed by
-68.3 ps of setup and 54.7 ps of hold. The views now carry their SPEF, the
-top's tree hangs each slice's `clk` pin on its own delay chain, and the
-routed top's ECO trims those chains to the top registers' mean
-(runs/flat_timing.rst). Flat timing now passes at SS in every mode and
-misses hold by 10.0 ps at FF, on a ring path into slice 0. The top's
-setup went from +1.0 to +22.7 ps, its slews and result-register clock
-slews are fixed, and its result registers stand beside their pins.
+This pass found why the flow and sign-off disagreed on the top's input
+hold. Every port delay counts from the register nearest the clock mean,
+picked as the SDC is read, and the flow read its SDC before any wires,
+so the pick fell on a lockup latch at the end of a long leaf wire, 11 ps
+late at FF. Each stage now reads the SDC after its wires, and the flow's
+last ECO reads the same hold as sign-off within 0.5 ps. The top's lockup
+latches now hang on chains of their own, which closed the clock tree
+check (skew 97.7 to 68.4 ps) and the clock slew at TT (65.2 to 36.5 ps),
+and the paths into the slices' ring domains get 20 ps more hold at global
+route, which removed the flat ring path miss. What remains is the place
+of the slices' clocks: routing left slices 0, 1 and 5 about 50 ps late
+against the top's registers, and the ECO's threshold-voltage trim brings
+them only to 12 to 16 ps late (runs/signoff.rst).
 
-The figures come from the fifth slice and fourth top, built stage by stage
-in the project's build folder with the flow of commit `edea410` (the slice's
-layout is the same as the fourth's) and signed with whole `signoff run`s of
-each level (runs/signoff.rst). The project checks were run by hand on the
-same build with `checks/project_checks.sh`. `make signoff` now times each
-step and runs the project checks side by side, but it has not yet run
-whole from a clean checkout. Both levels are signed on the concurrent MBIST
-workload, the heavier of the two. The freeze candidate is the RTL of
-commit `6b5a5a2`, unchanged since. The runs are listed in
+The figures below come from that run of commit `81d39dd`, the sixth slice
+and fifth top. Both levels are signed on the concurrent MBIST workload,
+the heavier of the two. The freeze candidate is the RTL of commit
+`6b5a5a2`, unchanged since. The runs are listed in
 [runs/README.rst](runs/README.rst).
 
 | target | specification | measured | run |
@@ -60,24 +62,25 @@ commit `6b5a5a2`, unchanged since. The runs are listed in
 | slice outline goals | die at most 14,200 um2, height over width 1.0 to 1.3 | 14,193 um2; aspect 1.149 by die_height_um / die_width_um, but the locked formula names figures no run gives, in pending | slice sign-off goals |
 | top outline | | die 520 x 313.74 um, core 517.806 x 311.58 um, 72.7% utilization with the slices as macros | top sign-off |
 | top outline goal | die at most 163,200 um2 | 163,145 um2, passes | top sign-off goals |
-| setup at SS, slice | met in func, shift and mbist | +3.1 ps (func, mbist), +813 ps (shift) | slice sign-off |
-| hold, slice | met at every corner | +2.3 ps worst (FF) | slice sign-off |
-| setup at SS, top | met | +22.7 ps (func, mbist), +396.5 ps (shift) | top sign-off |
-| hold, top | met | -4.7 ps at FF (100 endpoints) and -2.7 ps at TT on port inputs into top registers, in pending | top sign-off |
+| setup at SS, slice | met in func, shift and mbist | +0.4 ps (func, mbist), +812.7 ps (shift) | slice sign-off |
+| hold, slice | met at every corner | +2.7 ps worst (FF) | slice sign-off |
+| setup at SS, top | met | +15.0 ps (func, mbist), +356.4 ps (shift) | top sign-off |
+| hold, top | met | -5.2 ps at FF (63 endpoints) and -1.1 ps at TT (1), in pending | top sign-off |
 | slews | under 320 ps | none over at either level | sign-off electrical |
-| clock slew | at most 60 ps | slice 15.8 ps; top 65.2 ps at TT on 2 pins (a lockup latch's leaf), in pending | sign-off clocks |
+| clock slew | at most 60 ps | slice 15.7 ps; top 36.5 ps (TT) | sign-off clocks |
 | routing | no marker | slice 0, top 0 | sign-off routing |
-| DRC | clean | slice 0 in 36 windows; top 0 in 333 windows | sign-off drc |
-| static IR, MBIST workload | 0.5% inside the slice, 1.9% from the bumps | slice 0.17% (1.2 mV); top 0.86% (6.0 mV) | sign-off ir |
-| power, MBIST workload | | slice 17.84 mW; top 153.8 mW | sign-off power |
-| SLVT share | at most 25% of cells | slice 13.40%, top 11.50% | `make check-slvt` |
-| hold buffers | under 8% of cell area | slice 2.02%, top 3.49% | `make check-hold` |
+| DRC | clean | slice 0, top 0 judged markers | sign-off drc |
+| static IR, MBIST workload | 0.5% inside the slice, 1.9% from the bumps | slice 0.17% (1.2 mV); top 1.59% (11.2 mV, VSS) | sign-off ir |
+| power, MBIST workload | | slice 17.85 mW; top 153.7 mW | sign-off power |
+| power, line-rate workload | | slice 12.23 mW | `signoff run --only power,ir -D workload=test=workload` |
+| SLVT share | at most 25% of cells | slice 13.42%, top 7.60% | `make check-slvt` |
+| hold buffers | under 8% of cell area | slice 2.02%, top 3.08% | `make check-hold` |
 | chain lengths | within 1% | 16 chains of 2,396 or 2,397 flops, 0.04% apart | `make check-chains` |
 | chain shift on the routed netlist | every bit | slice: both chains of 2,169 flops pass, and the negative copies fail; assembled top: all 16 chains pass (4,858 shifts) | `make netsim-slice-scan`, `make netsim-top-scan` |
 | MBIST through the TAP, routed top | under 50,000 cycles, a stuck bit found | the bench drives the TAP from handoff/sre_top.bsdl, .icl and .pdl; done 17,990 core cycles after the request with 0 of 48 macros failed; one stuck bit (slice 5, `u_trie_level2`, word 154) fails that macro alone | `make netsim-top-mbist` |
-| clock insertion and skew | registers within 42 ps of the mean | slice passes, port skew 34.7 ps; top port skew 66.5 ps passes sign-off; top clk registers at SS 393.1 to 490.8 ps (skew 97.7 ps), outside the window, in pending | sign-off clocks, `make check-clocks` |
+| clock insertion and skew | registers within 42 ps of the mean | slice 181.3 to 228.0 ps about 193.5 ps at SS; top 384.5 to 452.9 ps about 414.0 ps; port skew slice 34.4 ps, top 56.5 ps | sign-off clocks, `make check-clocks` |
 | scan capture hold (own check) | no negative slack | slice and top pass | `make check-capture` |
-| flat timing, every mode | met | SS passes in every mode (setup +3.1 ps, hold +4.5 ps); hold -10.0 ps at FF in every mode, in pending | `make check-flat` |
+| flat timing, every mode | met | setup -2.0 ps at SS (func, mbist) and hold -6.1 ps at FF, both on slices' header inputs; shift -5.0 ps at FF; in pending | `make check-flat` |
 | throughput | 4.0 cycles per packet | 4.00 | bench `+test=workload` |
 | latency | at most 18 cycles | 15 cycles | bench `+test=workload` |
 | MBIST | under 50,000 cycles | 18,119 to 18,262 cycles | bench `+test=mbist` |
@@ -86,8 +89,8 @@ commit `6b5a5a2`, unchanged since. The runs are listed in
 | coverage | 90% of lines and branches | slice 100% and 98.8%; top 99.4% and 98.7% | sign-off coverage |
 | mutants | 26 of 30, and 14 of 20 in control logic | slice 96.7% and 100%; top 93.3% and 95% | sign-off mutants |
 | four-state simulation | no control output unknown after reset | passes | `make fourstate` |
-| chain and TAP descriptions | traced from the routed netlists, driving the benches | 16 chains of 2,396 to 2,397 flops and 43 lockup latches; check-chain-file passes and fails on three bad inputs; a wrong register length in the TAP description fails the MBIST bench | `make check-chain-file`, `make netsim-tap-negative` |
-| hand-off views | the top's Liberty agrees with the routed top | inputs, hold checks and insertions within 0.01 ps; minimum clock-to-output 8.4 to 27.7 ps over the routed top (one arc an output), ring_rsp maximum 2.6 ps under it; in pending | `make views`, `make check-views` |
+| chain and TAP descriptions | traced from the routed netlists, driving the benches | 16 chains of 2,396 to 2,397 flops; check-chain-file passes and fails on three bad inputs; a wrong register length in the TAP description fails the MBIST bench | `make check-chain-file`, `make netsim-tap-negative` |
+| hand-off views | the top's Liberty agrees with the routed top | maxima, inputs, hold checks and insertions within 2 ps; minimum clock-to-output 6.2 to 26.3 ps over the routed top (one arc an output), in pending | `make views`, `make check-views` |
 
 ## Tools
 
