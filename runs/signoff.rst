@@ -139,10 +139,14 @@ each with its own ``--out``):
 .. code-block:: text
 
    SIGNOFF FAIL sre_slice (not signed off): 27 passed; failed: goals
-   RELEASE_TOP_VERDICT
+   SIGNOFF FAIL sre_top (not signed off): 27 passed; failed: slack, levels
 
 A release bars every open item, so the slice's pending aspect goal fails
-there.
+there, and the top's ``levels`` check with it. Both release runs passed
+their ``record`` check against the figures that the closing run wrote. The
+slice's release run took 39.4 minutes on 3 threads, beside the top's
+sign-off, and the top's 67.0 minutes on 6, beside the views, the project
+checks and the ECO trial below.
 
 A hold-buffer ECO on a copy of this routed top (not committed) put a
 ``BUFx2`` ahead of each of the 186 endpoints within 4 ps of hold at FF
