@@ -28,9 +28,11 @@ figures `height_um` and `width_um`, which no run measures (by the run's
 `die_height_um` and `die_width_um` the aspect is 1.149, inside 1.0 to 1.3).
 The top ends SIGNOFF FAIL with 26 checks passed: hold misses by 5.2 ps at
 FF on 63 endpoints, port inputs into top registers and the header inputs
-of slices 0 and 1, and `levels` stays open while the slice is. The
-release runs (`signoff run --release`) on the same layouts fail on the
-same items. Every open item is in [signoff/pending](signoff/pending) with
+of slices 0 and 1, and `levels` stays open while the slice is. Release
+1.0 is the layout of commit `81d39dd` from that run, and it is not signed
+off: `signoff run --release` gives SIGNOFF FAIL for the slice (goals, 27
+passed) and for the top (slack and levels, 27 passed), and both match the
+run's record. Every open item is in [signoff/pending](signoff/pending) with
 its figure and cause.
 
 This pass found why the flow and sign-off disagreed on the top's input
