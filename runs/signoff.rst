@@ -148,12 +148,26 @@ slice's release run took 39.4 minutes on 3 threads, beside the top's
 sign-off, and the top's 67.0 minutes on 6, beside the views, the project
 checks and the ECO trial below.
 
-A hold-buffer ECO on a copy of this routed top (not committed) put a
-``BUFx2`` ahead of each of the 186 endpoints within 4 ps of hold at FF
-with 40 ps of setup to spare, legalized them with every other cell
-locked, and routed incrementally. The router stopped in its third pass
-with DRT-1231 (``mbist_status[147]/SE`` has no access point), a pin that
-the ECO had not touched, after about 20 minutes.
+A hold-buffer ECO on a copy of this routed top (a script outside the
+repository, not committed) put a ``BUFx2`` ahead of each of the 186
+endpoints within 4 ps of hold at FF with 40 ps of setup to spare,
+legalized them with every other cell locked, and routed incrementally.
+It was run three times, and each time the router stopped in its third
+pass, after about 20 minutes, with DRT-1231 (``mbist_status[147]/SE`` has
+no access point), a pin that the ECO had not touched:
+
+============================================== ===================================
+trial                                          router
+============================================== ===================================
+the new buffers' nets rerouted                 stopped, 54 markers before the stop
+also the 1,848 signal nets of the cells within stopped, 66 markers before the stop
+1.5 um of a new buffer
+also a free site on each side of each buffer   stopped, 58 markers before the stop
+============================================== ===================================
+
+The routed top's hold is therefore still open, and the next step is to
+find why that one pin loses its access point once the layout is read
+back, before the ECO can become a stage of the flow.
 
 Fifth slice and fourth top
 --------------------------
