@@ -95,6 +95,10 @@ markers.
 Landing checks
 --------------
 
+``.ci/run`` on a fresh clone of commit a9bad89 with an empty ``HOME``
+ended ``5 passed, 0 failed`` in 27 min 26 s, beside a 6-thread routing
+run on the same machine.
+
 ``.ci/run`` was run on fresh clones with an empty ``HOME``: on commit
 99e080d it ended ``5 passed, 0 failed`` in 24 min 20 s, on a machine that
 was building the top at the same time, and on commit 00d6e18 in 21 min

@@ -165,9 +165,14 @@ also the 1,848 signal nets of the cells within stopped, 66 markers before the st
 also a free site on each side of each buffer   stopped, 58 markers before the stop
 ============================================== ===================================
 
-The routed top's hold is therefore still open, and the next step is to
-find why that one pin loses its access point once the layout is read
-back, before the ECO can become a stage of the flow.
+A control run read the same routed top and ran the same incremental
+global route and detailed route with no edit at all. Its first passes
+left 52 markers, and it stopped at the same pin with the same DRT-1231.
+The stop therefore comes from routing the layout again after it is read
+back, not from the buffers. The routed top's hold is still open, and the
+next step is to give that pin its access (or take its net's wires out
+before the router's pin access) so that the ECO can become a stage of the
+flow.
 
 Fifth slice and fourth top
 --------------------------
