@@ -21,8 +21,7 @@ who rebuilds the top. ``make views`` builds them from the routed layouts
 into ``build/handoff``, and ``make signoff`` does so at its end.
 ``build/handoff/MANIFEST.txt`` lists each file with its level, corner and
 the commit it was built from. The Liberty models are written one corner to
-a session, without the clock ports' driving cells, and ``make check-views``
-reads the top's model back against the routed top.
+a session, without the clock ports' driving cells.
 
 ======================== ============================================================
 view                     contents
@@ -31,7 +30,8 @@ GDS                      the routed layout of ``sre_slice`` and ``sre_top``
 LEF abstract             outline, pins and routing blockages (slice M1 to M6, top M1
                          to M7 for signals and M8 and M9 for power)
 Liberty                  timing models at SS (0.63 V, 100 C), TT and FF, one file per
-                         corner and level
+                         corner and level, and for the top a second file per corner
+                         for min analysis (``sre_top_ss_min.lib`` and so on)
 netlists                 gate-level Verilog after routing, with scan inserted
 SPEF                     extracted parasitics at the slow and fast corners (the kit
                          has one set of extraction rules, so the two are the same)
@@ -43,6 +43,32 @@ scan chain definitions   the 16 chains of the top (and the two chains of the sli
 TAP instruction          ``handoff/sre_top.bsdl``, ``sre_top.icl`` and ``sre_top.pdl``
 description              (see Test access below)
 ======================== ============================================================
+
+The top's timing model is a pair of files at each corner, and a chip-level
+STA must read both, the first for max and the second for min analysis. In
+OpenSTA that is:
+
+.. code-block:: tcl
+
+   read_liberty -max sre_top_ss.lib
+   read_liberty -min sre_top_ss_min.lib
+
+OpenSTA's ``write_timing_model`` gives each output one clock-to-output arc
+for each clock edge, built from the latest arrival at that output. Read
+alone, the first file makes every output 4 to 28 ps late in a hold check
+(the most at SS). The min file is the same model with each clock-to-output
+table moved down by the gap between the earliest and the latest arrival at
+that output. Both arrivals are measured on the routed top in the session
+that writes the model. Every other group, the hold checks and clock-tree
+paths included, is the same in both files. The arcs from ``test_mode`` to
+``scan_out`` keep their latest delays, because ``test_mode`` is held by
+case analysis in every mode. The slice's models are still single files
+written from the latest arrival, so a hold analysis of the top that reads
+them sees the slices' outputs late.
+
+``make check-views`` reads the pair as above and compares each port's
+setup, hold and clock-to-output figures, and the clock insertion, with the
+routed top at each corner. Every figure must agree within 2 ps.
 
 Scan capture (``test_mode`` 1, ``scan_en`` 0) has no SDC among the views.
 In capture ``clk`` and ``ring_clk`` are one clock, so the crossings between

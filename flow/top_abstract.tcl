@@ -27,6 +27,22 @@ foreach clock {clk ring_clk jtag_tck} {
     }
   }
 }
+
+# Earliest and latest arrival at each output from each clock edge, under the same bare clocks
+# write_timing_model builds every clock-to-output table from the latest arrival alone. The earliest ones go into
+# the min library below.
+set arrivals {}
+foreach port [all_outputs] {
+  with_output_to_variable text "report_arrival -digits 5 $port"
+  foreach line [split $text \n] {
+    if {[regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)\s*$} $line -> clock edge rise_early rise_late \
+           fall_early fall_late]} {
+      set edge [expr {$edge eq "^" ? "rise" : "fall"}]
+      dict set arrivals [get_name $port] $clock $edge rise [list $rise_early $rise_late]
+      dict set arrivals [get_name $port] $clock $edge fall [list $fall_early $fall_late]
+    }
+  }
+}
 delete_clock [all_clocks]
 
 # The clock drivers stay out of the model, which would otherwise count them into every arc. The clocks are
@@ -87,6 +103,60 @@ if {$rewritten < 4} {
 }
 set handle [open $::env(VIEWS_LIB) w]
 puts -nonewline $handle [join $result \n]
+close $handle
+
+# Min library: the model with each clock-to-output table moved by its output's earliest less latest arrival
+# This is the table that write_timing_model would build from the earliest arrival. Every other group is kept as
+# it is, so an STA that reads the pair with read_liberty -max and -min finds the same arcs in both. test_mode's
+# arcs to scan_out keep their latest delays, since test_mode is held by case analysis in every mode.
+set name ""
+set related ""
+set type ""
+set table ""
+set edge_arcs 0
+set moved {}
+set min_lines {}
+foreach line $result {
+  if {[regexp {^library \(} $line]} {
+    set line "library (sre_top_${corner}_min) \{"
+  }
+  regexp {^\s*pin\("([^"]+)"\)} $line -> name
+  if {[regexp {^\s*timing\(\)} $line]} {
+    set related ""
+    set type ""
+    set table ""
+  }
+  regexp {related_pin : "([^"]+)";} $line -> related
+  if {[regexp {timing_type : (\S+);} $line -> type] && $type in {rising_edge falling_edge}} {
+    incr edge_arcs
+  }
+  regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table
+  if {$type in {rising_edge falling_edge} && $table in {cell_rise cell_fall}
+      && [regexp {^(\s*values\(")([^"]+)("\);)$} $line -> head values tail]} {
+    set edge [expr {$type eq "rising_edge" ? "rise" : "fall"}]
+    set transition [expr {$table eq "cell_rise" ? "rise" : "fall"}]
+    if {![dict exists $arrivals $name $related $edge $transition]} {
+      error "report_arrival gives no $transition arrival at $name from the $edge edge of $related"
+    }
+    lassign [dict get $arrivals $name $related $edge $transition] early late
+    set shift [expr {$early - $late}]
+    set shifted {}
+    foreach value [split $values ,] {
+      lappend shifted [format %.5f [expr {$value + $shift}]]
+    }
+    set line $head[join $shifted ,]$tail
+    lappend moved $shift
+  }
+  lappend min_lines $line
+}
+if {![llength $moved] || [llength $moved] != 2 * $edge_arcs} {
+  error "[llength $moved] clock-to-output tables moved for $edge_arcs clock-to-output arcs"
+}
+set moved [lsort -real $moved]
+puts [format "Min library: %d clock-to-output tables moved by %.1f to %.1f ps" [llength $moved] \
+  [lindex $moved 0] [lindex $moved end]]
+set handle [open $::env(VIEWS_MIN_LIB) w]
+puts -nonewline $handle [join $min_lines \n]
 close $handle
 
 if {$::env(VIEWS_LEF) ne ""} {

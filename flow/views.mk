@@ -15,7 +15,8 @@ VIEWS_STA := sta -no_init -no_splash -exit -threads $(VIEWS_THREADS)
 VIEWS_ENV := PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(CURDIR)/flow NUM_THREADS=$(VIEWS_THREADS) BLOCK_LEFS=
 
 VIEWS_FILES := $(foreach level,$(VIEWS_LEVELS),$(addprefix $(VIEWS_OUT)/$(level),.gds .lef .v _ss.spef _ff.spef \
-  $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib) $(foreach mode,$(VIEWS_MODES),_$(mode).sdc)))
+  $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib) $(foreach mode,$(VIEWS_MODES),_$(mode).sdc))) \
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/sre_top_$(corner)_min.lib)
 
 .PHONY: views check-views check-views-negative
 
@@ -81,13 +82,19 @@ $(VIEWS_OUT)/%_ff.spef: $(VIEWS_OUT)/%_ss.spef
 	$(views_copy)
 
 # Top abstract and timing models, one corner a session with the slice's view of that corner
+# Each corner has a second model for min analysis, with the earliest clock-to-output arrivals.
 $(VIEWS_OUT)/sre_top_%.lib: $(VIEWS_TOP)/final.odb $(VIEWS_OUT)/sre_top_ss.spef $(VIEWS_SLICE)/sre_slice_%.lib \
   flow/top_abstract.tcl flow/libraries.tcl $(SDC_FILES)
 	$(call views_run,abstract_sre_top_$*,$(VIEWS_ENV) CORNERS=$* BLOCK_LIBS=$(abspath $(VIEWS_SLICE))/sre_slice_$*.lib \
 	  SDC=$(abspath $(TOP_SDC)) VIEWS_DB=$(abspath $<) VIEWS_SPEF=$(abspath $(VIEWS_OUT))/sre_top_ss.spef \
-	  VIEWS_LIB=$(abspath $@) VIEWS_LEF=$(if $(filter ss,$*),$(abspath $(VIEWS_OUT))/sre_top.lef) \
+	  VIEWS_LIB=$(abspath $@) VIEWS_MIN_LIB=$(abspath $(VIEWS_OUT))/sre_top_$*_min.lib \
+	  VIEWS_LEF=$(if $(filter ss,$*),$(abspath $(VIEWS_OUT))/sre_top.lef) \
 	  $(VIEWS_OPENROAD) flow/top_abstract.tcl)
-	$(call views_commit,$@ $(if $(filter ss,$*),sre_top.lef))
+	@grep "^Min library" $(VIEWS_WORK)/abstract_sre_top_$*.log
+	$(call views_commit,$@ sre_top_$*_min.lib $(if $(filter ss,$*),sre_top.lef))
+$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/sre_top_$(corner)_min.lib): $(VIEWS_OUT)/sre_top_%_min.lib: \
+  $(VIEWS_OUT)/sre_top_%.lib
+	@test -f $@
 $(VIEWS_OUT)/sre_top.lef: $(VIEWS_OUT)/sre_top_ss.lib
 	@test -f $@
 
@@ -113,6 +120,7 @@ $(VIEWS_OUT)/MANIFEST.txt: $(VIEWS_FILES)
 	  echo "# Routed slice from $(abspath $(VIEWS_SLICE)), routed top from $(abspath $(VIEWS_TOP))."; \
 	  echo "# The slow and fast SPEF of a level are one extraction, since the kit has one set of rules."; \
 	  echo "# Times are in ps and capacitances in fF, as in the kit's Liberty."; \
+	  echo "# A corner's timing_model_min file is read with its timing_model for min analysis (read_liberty -min)."; \
 	  echo "# file level view mode corner written_by commit tree sha256"; \
 	  for file in $(notdir $(VIEWS_FILES)); do \
 	    level=sre_top; [[ $$file == sre_slice* ]] && level=sre_slice; \
@@ -122,11 +130,12 @@ $(VIEWS_OUT)/MANIFEST.txt: $(VIEWS_FILES)
 	      *.spef) view=parasitics; script=flow/views_extract.tcl ;; \
 	      *.sdc) view=constraints; script=flow/views_sdc.tcl ;; \
 	      *.lef) view=abstract; script=flow/top_abstract.tcl ;; \
+	      *_min.lib) view=timing_model_min; script=flow/top_abstract.tcl ;; \
 	      *.lib) view=timing_model; script=flow/top_abstract.tcl ;; esac; \
 	    [[ $$file == sre_slice.lef || $$file == sre_slice_*.lib ]] && script=flow/abstract.tcl; \
 	    mode=all; corner=all; \
 	    case $$file in \
-	      *_ss.*) corner=ss ;; *_tt.*) corner=tt ;; *_ff.*) corner=ff ;; \
+	      *_ss.* | *_ss_min.*) corner=ss ;; *_tt.* | *_tt_min.*) corner=tt ;; *_ff.* | *_ff_min.*) corner=ff ;; \
 	      *_func.sdc) mode=func ;; *_shift.sdc) mode=shift ;; *_mbist.sdc) mode=mbist ;; esac; \
 	    [ -f $(VIEWS_WORK)/commits/$$file ] || { echo "views: no commit recorded for $$file" >&2; exit 1; }; \
 	    read commit changed < $(VIEWS_WORK)/commits/$$file; \
@@ -136,10 +145,11 @@ $(VIEWS_OUT)/MANIFEST.txt: $(VIEWS_FILES)
 	@cat $@
 
 # Check of the top's timing models against the routed top: the top's netlist with the slice's views and the
-# hand-off SPEF on one side, and one instance of the model on the other, timed alike in sta at each corner.
-# flow/views_compare.tcl gives the tolerance and its reason.
+# hand-off SPEF on one side, and one instance of the model on the other, read as a max and min pair and timed
+# alike in sta at each corner. flow/views_compare.tcl gives the tolerance and its reason.
 VIEWS_CHECK := $(VIEWS_WORK)/check
 VIEWS_CHECK_LIB ?= $(VIEWS_OUT)/sre_top_CORNER.lib
+VIEWS_CHECK_MIN_LIB ?= $(VIEWS_OUT)/sre_top_CORNER_min.lib
 VIEWS_STA_ENV := PLATFORM_DIR=$(PLATFORM_DIR)
 
 $(VIEWS_CHECK)/routed_%.txt: $(VIEWS_TOP)/final.v $(VIEWS_OUT)/sre_top_ss.spef $(VIEWS_SLICE)/sre_slice_%.lib flow/views_check.tcl
@@ -147,31 +157,42 @@ $(VIEWS_CHECK)/routed_%.txt: $(VIEWS_TOP)/final.v $(VIEWS_OUT)/sre_top_ss.spef $
 	  VIEWS_SLICE_LIB=$(VIEWS_SLICE)/sre_slice_$*.lib VIEWS_NETLIST=$(VIEWS_TOP)/final.v \
 	  VIEWS_SPEF=$(VIEWS_OUT)/sre_top_ss.spef VIEWS_RESULT=$@ $(VIEWS_STA) flow/views_check.tcl)
 
-# One corner: the model's side, then the table. Arguments: corner, Liberty, name of the run.
+# One corner: the model's side, then the table. Arguments: corner, Liberty, min Liberty, name of the run.
 define views_check_corner
-	$(VIEWS_STA_ENV) VIEWS_SIDE=model VIEWS_CORNER=$(1) VIEWS_LIB=$(2) VIEWS_RESULT=$(VIEWS_CHECK)/$(3).txt \
-	  $(VIEWS_STA) flow/views_check.tcl > $(VIEWS_CHECK)/$(3).log 2>&1 && \
-	tclsh flow/views_compare.tcl $(VIEWS_CHECK)/routed_$(1).txt $(VIEWS_CHECK)/$(3).txt $(1) >> $(VIEWS_CHECK)/$(3).log 2>&1
+	$(VIEWS_STA_ENV) VIEWS_SIDE=model VIEWS_CORNER=$(1) VIEWS_LIB=$(2) VIEWS_MIN_LIB=$(3) \
+	  VIEWS_RESULT=$(VIEWS_CHECK)/$(4).txt $(VIEWS_STA) flow/views_check.tcl > $(VIEWS_CHECK)/$(4).log 2>&1 && \
+	tclsh flow/views_compare.tcl $(VIEWS_CHECK)/routed_$(1).txt $(VIEWS_CHECK)/$(4).txt $(1) >> $(VIEWS_CHECK)/$(4).log 2>&1
 endef
 
-check-views: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK)/routed_$(corner).txt $(VIEWS_OUT)/sre_top_$(corner).lib)
+check-views: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK)/routed_$(corner).txt $(VIEWS_OUT)/sre_top_$(corner).lib \
+  $(VIEWS_OUT)/sre_top_$(corner)_min.lib)
 	@failed=0; \
 	for corner in $(VIEWS_CORNERS); do \
-	  $(call views_check_corner,$$corner,$(subst CORNER,$$corner,$(VIEWS_CHECK_LIB)),model_$$corner) || failed=1; \
+	  lib=$(subst CORNER,$${corner},$(VIEWS_CHECK_LIB)); \
+	  min_lib=$(subst CORNER,$${corner},$(VIEWS_CHECK_MIN_LIB)); \
+	  $(call views_check_corner,$$corner,$$lib,$$min_lib,model_$$corner) || failed=1; \
 	  grep -vE "^(Warning|$$)" $(VIEWS_CHECK)/model_$$corner.log; \
 	done; \
 	exit $$failed
 
-# The check must fail on a copy of the slow model whose hdr3_data[7] hold is 20 ps low, at that pin and for that
-# reason, and on a missing model.
-check-views-negative: $(VIEWS_CHECK)/routed_ss.txt $(VIEWS_OUT)/sre_top_ss.lib
-	@mkdir -p $(VIEWS_CHECK)/negative
-	@tclsh flow/views_damage.tcl $(VIEWS_OUT)/sre_top_ss.lib $(VIEWS_CHECK)/negative/sre_top_ss.lib 'hdr3_data[7]' 20
-	@if $(call views_check_corner,ss,$(VIEWS_CHECK)/negative/sre_top_ss.lib,negative/damaged); then \
-	  cat $(VIEWS_CHECK)/negative/damaged.log; echo "check-views passed a damaged model"; exit 1; fi
-	@grep -E "^hold +clk +hdr .*hdr3_data\[7\] FAIL" $(VIEWS_CHECK)/negative/damaged.log || \
-	  { cat $(VIEWS_CHECK)/negative/damaged.log; echo "check-views failed, but not at the damaged pin"; exit 1; }
-	@if $(call views_check_corner,ss,$(VIEWS_CHECK)/negative/missing.lib,negative/missing); then \
-	  cat $(VIEWS_CHECK)/negative/missing.log; echo "check-views passed a missing model"; exit 1; fi
-	@grep -E "FAIL, cannot read" $(VIEWS_CHECK)/negative/missing.log || \
-	  { cat $(VIEWS_CHECK)/negative/missing.log; echo "check-views failed, but not on the missing model"; exit 1; }
+# The check must fail at the damaged pin on copies of the slow min library whose hdr3_data[7] hold is 20 ps low
+# or whose res5_valid clock-to-output is 20 ps high, and on a missing model or min library. Hold checks are min
+# analysis, so they come from the min library.
+VIEWS_NEGATIVE := $(VIEWS_CHECK)/negative
+
+# One negative run. Arguments: name of the run, Liberty, min Liberty, what its log must show.
+define views_negative
+	@if $(call views_check_corner,ss,$(2),$(3),negative/$(1)); then \
+	  cat $(VIEWS_NEGATIVE)/$(1).log; echo "check-views passed negative/$(1)"; exit 1; fi
+	@grep -E "$(4)" $(VIEWS_NEGATIVE)/$(1).log || \
+	  { cat $(VIEWS_NEGATIVE)/$(1).log; echo "check-views failed negative/$(1), but not as expected"; exit 1; }
+endef
+
+check-views-negative: $(VIEWS_CHECK)/routed_ss.txt $(VIEWS_OUT)/sre_top_ss.lib $(VIEWS_OUT)/sre_top_ss_min.lib
+	@mkdir -p $(VIEWS_NEGATIVE)
+	@tclsh flow/views_damage.tcl $(VIEWS_OUT)/sre_top_ss_min.lib $(VIEWS_NEGATIVE)/hold.lib 'hdr3_data[7]' hold_rising -20
+	$(call views_negative,hold,$(VIEWS_OUT)/sre_top_ss.lib,$(VIEWS_NEGATIVE)/hold.lib,^hold +clk +hdr .*hdr3_data\[7\] FAIL)
+	@tclsh flow/views_damage.tcl $(VIEWS_OUT)/sre_top_ss_min.lib $(VIEWS_NEGATIVE)/output.lib res5_valid rising_edge 20
+	$(call views_negative,output,$(VIEWS_OUT)/sre_top_ss.lib,$(VIEWS_NEGATIVE)/output.lib,^clock_to_output_min +clk +res .*res5_valid FAIL)
+	$(call views_negative,missing,$(VIEWS_NEGATIVE)/missing.lib,$(VIEWS_OUT)/sre_top_ss_min.lib,FAIL.+cannot read .*/missing\.lib)
+	$(call views_negative,missing_min,$(VIEWS_OUT)/sre_top_ss.lib,$(VIEWS_NEGATIVE)/missing_min.lib,FAIL.+cannot read .*/missing_min\.lib)

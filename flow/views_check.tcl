@@ -35,12 +35,17 @@ if {$side eq "routed"} {
 }
 
 # Timing model: one instance of it in a wrapper whose ports carry the same names
-# The wrapper is written from the model's own pins, so a pin that the model lost fails the link.
+# The model and its min library are read as a chip's STA reads them, for max and for min analysis. The wrapper is
+# written from the model's own pins, so a pin that the model lost fails the link.
 if {$side eq "model"} {
-  read_liberty [need $::env(VIEWS_LIB)]
+  read_liberty -max [need $::env(VIEWS_LIB)]
   set lib_pins [get_lib_pins -quiet */sre_top/*]
   if {![llength $lib_pins]} {
     fail "$::env(VIEWS_LIB) holds no cell sre_top"
+  }
+  read_liberty -min [need $::env(VIEWS_MIN_LIB)]
+  if {[llength [get_lib_cells -quiet */sre_top]] != 2} {
+    fail "$::env(VIEWS_MIN_LIB) holds no cell sre_top"
   }
   set buses {}
   foreach pin $lib_pins {

@@ -1,32 +1,40 @@
-# A copy of a timing model with one pin's hold requirement lowered, for the check's negative test
-lassign $argv source target pin lowered_ps
+# A copy of a timing model with one pin's arcs of one type moved, for the check's negative test
+lassign $argv source target pin type change_ps
 
 set handle [open $source]
 set lines [split [read $handle] \n]
 close $handle
 
 set inside_pin 0
-set inside_hold 0
+set inside_type 0
+set table ""
 set changed 0
 set result {}
 foreach line $lines {
   if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
     set inside_pin [expr {$name eq $pin}]
-    set inside_hold 0
-  } elseif {$inside_pin && [regexp {timing_type : (\S+);} $line -> type]} {
-    set inside_hold [expr {$type eq "hold_rising"}]
-  } elseif {$inside_hold && [regexp {^(\s*values\(")(-?[0-9.]+)("\);)$} $line -> head value tail]} {
-    set line [format "%s%.5f%s" $head [expr {$value - $lowered_ps}] $tail]
+    set inside_type 0
+  } elseif {$inside_pin && [regexp {timing_type : (\S+);} $line -> found]} {
+    set inside_type [expr {$found eq $type}]
+  }
+  regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\(} $line -> table
+  if {$inside_type && $table in {cell_rise cell_fall rise_constraint fall_constraint}
+      && [regexp {^(\s*values\(")([-0-9., ]+)("\);)$} $line -> head values tail]} {
+    set moved {}
+    foreach value [split $values ,] {
+      lappend moved [format %.5f [expr {$value + $change_ps}]]
+    }
+    set line $head[join $moved ,]$tail
     incr changed
   }
   lappend result $line
 }
 if {$changed != 2} {
-  puts "views_damage: found $changed hold values of $pin in $source, not 2"
+  puts "views_damage: found $changed $type tables of $pin in $source, not 2"
   exit 1
 }
 
 set handle [open $target w]
 puts -nonewline $handle [join $result \n]
 close $handle
-puts "Damaged: hold of $pin lowered by $lowered_ps ps in $target"
+puts "Damaged: $type of $pin moved by $change_ps ps in $target"
