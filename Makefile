@@ -31,9 +31,9 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 .PHONY: all ci ci-flow ci-function ci-early model fourstate pictures clean-slice clean-top FORCE
 .PHONY: slice-synth slice-floorplan slice-scan slice-pdn slice-taps slice-global-place slice-place slice-image
 .PHONY: slice-check-floorplan slice-check-floorplan-negative slice-abstract slice-cts
-.PHONY: slice-stitch slice-capture slice-global-route slice-route slice-eco slice-final slice-gds
+.PHONY: slice-stitch slice-capture slice-global-route slice-route slice-eco slice-hold-eco slice-final slice-gds
 .PHONY: top-synth top-floorplan top-scan top-pdn top-taps top-global-place top-place top-image top-check-floorplan
-.PHONY: top-stitch top-cts top-capture top-global-route top-route top-eco top-final top-gds signoff
+.PHONY: top-stitch top-cts top-capture top-global-route top-route top-eco top-hold-eco top-final top-gds signoff
 
 all: slice-place slice-image slice-check-floorplan
 
@@ -193,9 +193,19 @@ build/%/eco.odb: build/%/eco.inputs
 	$(call run,eco,$(OPENROAD) flow/eco.tcl)
 	@head -2 $(@D)/eco_timing.rpt
 
+# Hold buffers on the routed layout where no swap could mend hold (the top only; the slice keeps its ECO's layout)
+build/%/hold_eco.inputs: build/%/eco.odb FORCE
+	$(call stamp,flow/hold_eco.tcl flow/hold_eco_timing.tcl flow/extract.tcl flow/libraries.tcl $(@D)/eco.odb $(@D)/routed.spef $(SDC_FILES) $(BLOCK_LIBS),$(SETTINGS))
+build/%/hold_eco.odb: build/%/hold_eco.inputs
+	$(call run,hold_eco,$(OPENROAD) flow/hold_eco.tcl)
+	@grep -E "^Hold ECO: (before|[0-9]+ (buffers|endpoints|signal nets))|Number of violations" $(@D)/hold_eco.log | tail -5
+	$(if $(filter top,$(LEVEL)),$(call run,hold_eco_extract,EXTRACT=hold_eco $(OPENROAD) flow/extract.tcl))
+	$(if $(filter top,$(LEVEL)),$(call run,hold_eco_timing,$(OPENROAD) flow/hold_eco_timing.tcl))
+	$(if $(filter top,$(LEVEL)),@head -2 $(@D)/hold_eco_timing.rpt)
+
 # Supplies and the layout's outputs
-build/%/finish.inputs: build/%/eco.odb FORCE
-	$(call stamp,flow/finish.tcl flow/libraries.tcl $(@D)/eco.odb,$(SETTINGS))
+build/%/finish.inputs: build/%/hold_eco.odb FORCE
+	$(call stamp,flow/finish.tcl flow/libraries.tcl $(@D)/hold_eco.odb,$(SETTINGS))
 build/%/final.odb: build/%/finish.inputs
 	$(call run,finish,$(OPENROAD) flow/finish.tcl)
 build/%/final.def build/%/final.v: build/%/final.odb
@@ -275,6 +285,7 @@ slice-capture: $(SLICE)/capture.odb
 slice-global-route: $(SLICE)/global_route.odb
 slice-route: $(SLICE)/routed.odb
 slice-eco: $(SLICE)/eco.odb
+slice-hold-eco: $(SLICE)/hold_eco.odb
 slice-final: $(SLICE)/final.odb
 slice-gds: $(SLICE)/final.gds
 slice-image: $(SLICE)/placed.png
@@ -295,6 +306,7 @@ top-capture: $(TOP)/capture.odb
 top-global-route: $(TOP)/global_route.odb
 top-route: $(TOP)/routed.odb
 top-eco: $(TOP)/eco.odb
+top-hold-eco: $(TOP)/hold_eco.odb
 top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
 top-image: $(TOP)/placed.png

@@ -218,6 +218,49 @@ for {set pass 0} {$pass < 20} {incr pass} {
   }
 }
 
+# Setup into the slices at the top
+# A slice's view gives one clock insertion for its clk pin, so the top's view of a path into a slice leaves out
+# the 5% OCV on the slice's own clock and data paths, which flat timing applies. Flat timing of the closing run
+# of 81d39dd read hdr3_data[203] into slice 3 at -2.0 ps of setup at SS, where the top's view on the same
+# extracted wires read +23.8 ps (doc/plan.rst, Timing margins). Cells on the top's side of a path into a slice
+# pin are swapped faster until the top's view reads the boundary margin, where their hold at FF allows.
+if {$::env(LEVEL) eq "top"} {
+  set boundary_setup 32
+  set boundary_hold_room 12
+  set boundary_swaps 0
+  for {set pass 0} {$pass < 6} {incr pass} {
+    set candidates {}
+    foreach path [find_timing_paths -path_delay max -slack_max $boundary_setup -group_path_count 2000 \
+        -endpoint_path_count 1 -sort_by_slack] {
+      set endpoint [sta::sta_to_db_pin [get_property $path endpoint]]
+      if {$endpoint eq "NULL" || [[$endpoint getInst] getMaster] eq "NULL" || \
+          ![[[$endpoint getInst] getMaster] isBlock]} {
+        continue
+      }
+      foreach point [[$path path] pins] {
+        set pin [sta::sta_to_db_pin $point]
+        if {$pin ne "NULL" && ![$pin isInputSignal] && ![[[$pin getInst] getMaster] isBlock]} {
+          dict set candidates [[$pin getInst] getName] [$pin getName]
+        }
+      }
+    }
+    set changed 0
+    dict for {name pin_name} $candidates {
+      set next [faster [$block findInst $name]]
+      if {$next ne "" && [get_property [get_pins $pin_name] slack_min] > $boundary_hold_room} {
+        replace_cell $name $next
+        incr swaps
+        incr boundary_swaps
+        incr changed
+      }
+    }
+    if {$changed == 0} {
+      break
+    }
+  }
+  puts "ECO: $boundary_swaps swaps on paths into the slices"
+}
+
 # Hold: a slower flavour for cells on the failing paths whose own setup slack leaves room for it
 proc slower {inst} {
   global db

@@ -4,7 +4,12 @@
 source $::env(FLOW_DIR)/libraries.tcl
 
 set out $::env(OUT_DIR)
-read_db $out/routed.odb
+# The routed layout, or the one that EXTRACT names (its SPEF takes the same name)
+set name routed
+if {[info exists ::env(EXTRACT)]} {
+  set name $::env(EXTRACT)
+}
+read_db $out/$name.odb
 
 # The tech LEF has no cut resistance, so the platform's via values (setRC.tcl) go into the technology first.
 set tech [ord::get_db_tech]
@@ -13,4 +18,4 @@ foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6
 }
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/routed.spef
+write_spef $out/$name.spef

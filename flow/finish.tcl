@@ -2,7 +2,7 @@
 source $::env(FLOW_DIR)/libraries.tcl
 
 set out $::env(OUT_DIR)
-read_db $out/eco.odb
+read_db $out/hold_eco.odb
 global_connect
 check_placement -verbose
 
