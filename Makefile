@@ -265,12 +265,19 @@ $(SLICE)/abstract.inputs: $(SLICE)/final.odb FORCE
 	$(call stamp,flow/abstract.tcl flow/libraries.tcl $(SLICE)/final.odb $(SDC_FILES),$(SETTINGS))
 $(SLICE)/sre_slice_ss.lib: $(SLICE)/abstract.inputs
 	$(call run,abstract_ss,CORNERS=ss $(OPENROAD) flow/abstract.tcl)
+	@grep "^Min library" $(@D)/abstract_ss.log
 $(SLICE)/sre_slice.lef: $(SLICE)/sre_slice_ss.lib
 	@test -f $@
 $(SLICE)/sre_slice_ff.lib: $(SLICE)/abstract.inputs
 	$(call run,abstract_ff,CORNERS=ff $(OPENROAD) flow/abstract.tcl)
+	@grep "^Min library" $(@D)/abstract_ff.log
 $(SLICE)/sre_slice_tt.lib: $(SLICE)/abstract.inputs
 	$(call run,abstract_tt,CORNERS=tt $(OPENROAD) flow/abstract.tcl)
+	@grep "^Min library" $(@D)/abstract_tt.log
+
+# Each corner's session also writes the model for min analysis.
+$(foreach corner,ss tt ff,$(SLICE)/sre_slice_$(corner)_min.lib): $(SLICE)/sre_slice_%_min.lib: $(SLICE)/sre_slice_%.lib
+	@test -f $@
 
 slice-synth: $(SLICE)/synth.v
 slice-floorplan: $(SLICE)/floorplan.odb
@@ -291,7 +298,7 @@ slice-gds: $(SLICE)/final.gds
 slice-image: $(SLICE)/placed.png
 slice-check-floorplan: $(SLICE)/check_floorplan.log
 slice-check-floorplan-negative: $(SLICE)/check_floorplan_negative.log
-slice-abstract: $(SLICE)/sre_slice.lef $(SLICE)/sre_slice_ss.lib $(SLICE)/sre_slice_tt.lib $(SLICE)/sre_slice_ff.lib
+slice-abstract: $(SLICE)/sre_slice.lef $(foreach corner,ss tt ff,$(SLICE)/sre_slice_$(corner).lib $(SLICE)/sre_slice_$(corner)_min.lib)
 
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb

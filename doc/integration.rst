@@ -29,9 +29,9 @@ view                     contents
 GDS                      the routed layout of ``sre_slice`` and ``sre_top``
 LEF abstract             outline, pins and routing blockages (slice M1 to M6, top M1
                          to M7 for signals and M8 and M9 for power)
-Liberty                  timing models at SS (0.63 V, 100 C), TT and FF, one file per
-                         corner and level, and for the top a second file per corner
-                         for min analysis (``sre_top_ss_min.lib`` and so on)
+Liberty                  timing models at SS (0.63 V, 100 C), TT and FF, two files per
+                         corner and level, the second for min analysis
+                         (``sre_top_ss_min.lib``, ``sre_slice_ss_min.lib`` and so on)
 netlists                 gate-level Verilog after routing, with scan inserted
 SPEF                     extracted parasitics at the slow and fast corners (the kit
                          has one set of extraction rules, so the two are the same)
@@ -44,9 +44,9 @@ TAP instruction          ``handoff/sre_top.bsdl``, ``sre_top.icl`` and ``sre_top
 description              (see Test access below)
 ======================== ============================================================
 
-The top's timing model is a pair of files at each corner, and a chip-level
-STA must read both, the first for max and the second for min analysis. In
-OpenSTA that is:
+The timing model of each level is a pair of files at each corner, and an
+STA must read both, the first for max and the second for min analysis. For
+the top in OpenSTA that is:
 
 .. code-block:: tcl
 
@@ -55,16 +55,19 @@ OpenSTA that is:
 
 OpenSTA's ``write_timing_model`` gives each output one clock-to-output arc
 for each clock edge, built from the latest arrival at that output. Read
-alone, the first file makes every output 4 to 28 ps late in a hold check
-(the most at SS). The min file is the same model with each clock-to-output
-table moved down by the gap between the earliest and the latest arrival at
-that output. Both arrivals are measured on the routed top in the session
-that writes the model. Every other group, the hold checks and clock-tree
-paths included, is the same in both files. The arcs from ``test_mode`` to
-``scan_out`` keep their latest delays, because ``test_mode`` is held by
-case analysis in every mode. The slice's models are still single files
-written from the latest arrival, so a hold analysis of the top that reads
-them sees the slices' outputs late.
+alone, the first file makes every output 8 to 30 ps late in a hold check at
+the top and 4 to 16 ps late at the slice (the most at SS). The min file is
+the same model with each clock-to-output table moved down by the gap
+between the earliest and the latest arrival at that output. Both arrivals
+are measured on the routed level in the session that writes the model.
+Every other group, the hold checks and clock-tree paths included, is the
+same in both files. The arcs from ``test_mode`` to ``scan_out`` keep their
+latest delays, because ``test_mode`` is held by case analysis in every
+mode. The top's models are written and checked with the slice's pair read
+in the same way, so the top's min file carries the slices' earliest
+outputs. The top's own layout flow and sign-off still read only the slice's
+first file, so their hold analysis sees the slices' outputs late by up to
+16 ps at SS and 9 ps at FF.
 
 ``make check-views`` reads the pair as above and compares each port's
 setup, hold and clock-to-output figures, and the clock insertion, with the

@@ -1,7 +1,11 @@
 # Abstract and timing model of the routed top for chip integration, one corner a session
 source $::env(FLOW_DIR)/libraries.tcl
 
+# The slice's min library beside its model from BLOCK_LIBS, so that the min model below gets the slices' earliest
+# outputs
 set corner $::env(CORNERS)
+read_liberty -corner $corner -min $::env(VIEWS_SLICE_MIN_LIB)
+
 read_db $::env(VIEWS_DB)
 read_spef $::env(VIEWS_SPEF)
 

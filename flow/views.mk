@@ -16,7 +16,7 @@ VIEWS_ENV := PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(CURDIR)/flow NUM_THREADS=$(
 
 VIEWS_FILES := $(foreach level,$(VIEWS_LEVELS),$(addprefix $(VIEWS_OUT)/$(level),.gds .lef .v _ss.spef _ff.spef \
   $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib) $(foreach mode,$(VIEWS_MODES),_$(mode).sdc))) \
-  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/sre_top_$(corner)_min.lib)
+  $(foreach level,$(VIEWS_LEVELS),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/$(level)_$(corner)_min.lib))
 
 .PHONY: views check-views check-views-negative
 
@@ -50,6 +50,10 @@ ifneq ($(abspath $(VIEWS_SLICE)),$(abspath $(SLICE)))
 $(VIEWS_SLICE)/sre_slice_%.lib: $(VIEWS_SLICE)/final.odb flow/abstract.tcl flow/libraries.tcl $(SDC_FILES)
 	$(call views_run,abstract_sre_slice_$*,$(VIEWS_ENV) BLOCK_LIBS= CORNERS=$* DESIGN=sre_slice \
 	  OUT_DIR=$(abspath $(VIEWS_SLICE)) SDC=$(abspath $(SLICE_SDC)) $(VIEWS_OPENROAD) flow/abstract.tcl)
+	@grep "^Min library" $(VIEWS_WORK)/abstract_sre_slice_$*.log
+$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_SLICE)/sre_slice_$(corner)_min.lib): $(VIEWS_SLICE)/sre_slice_%_min.lib: \
+  $(VIEWS_SLICE)/sre_slice_%.lib
+	@test -f $@
 $(VIEWS_SLICE)/sre_slice.lef: $(VIEWS_SLICE)/sre_slice_ss.lib
 	@test -f $@
 endif
@@ -81,11 +85,12 @@ $(VIEWS_OUT)/sre_top_ss.spef: $(VIEWS_TOP)/final.odb flow/views_extract.tcl
 $(VIEWS_OUT)/%_ff.spef: $(VIEWS_OUT)/%_ss.spef
 	$(views_copy)
 
-# Top abstract and timing models, one corner a session with the slice's view of that corner
+# Top abstract and timing models, one corner a session with the slice's pair of models of that corner
 # Each corner has a second model for min analysis, with the earliest clock-to-output arrivals.
 $(VIEWS_OUT)/sre_top_%.lib: $(VIEWS_TOP)/final.odb $(VIEWS_OUT)/sre_top_ss.spef $(VIEWS_SLICE)/sre_slice_%.lib \
-  flow/top_abstract.tcl flow/libraries.tcl $(SDC_FILES)
+  $(VIEWS_SLICE)/sre_slice_%_min.lib flow/top_abstract.tcl flow/libraries.tcl $(SDC_FILES)
 	$(call views_run,abstract_sre_top_$*,$(VIEWS_ENV) CORNERS=$* BLOCK_LIBS=$(abspath $(VIEWS_SLICE))/sre_slice_$*.lib \
+	  VIEWS_SLICE_MIN_LIB=$(abspath $(VIEWS_SLICE))/sre_slice_$*_min.lib \
 	  SDC=$(abspath $(TOP_SDC)) VIEWS_DB=$(abspath $<) VIEWS_SPEF=$(abspath $(VIEWS_OUT))/sre_top_ss.spef \
 	  VIEWS_LIB=$(abspath $@) VIEWS_MIN_LIB=$(abspath $(VIEWS_OUT))/sre_top_$*_min.lib \
 	  VIEWS_LEF=$(if $(filter ss,$*),$(abspath $(VIEWS_OUT))/sre_top.lef) \
@@ -144,17 +149,19 @@ $(VIEWS_OUT)/MANIFEST.txt: $(VIEWS_FILES)
 	  done; } > $@
 	@cat $@
 
-# Check of the top's timing models against the routed top: the top's netlist with the slice's views and the
-# hand-off SPEF on one side, and one instance of the model on the other, read as a max and min pair and timed
+# Check of the top's timing models against the routed top: the top's netlist with the slice's pair of models and
+# the hand-off SPEF on one side, and one instance of the model on the other, read as a max and min pair and timed
 # alike in sta at each corner. flow/views_compare.tcl gives the tolerance and its reason.
 VIEWS_CHECK := $(VIEWS_WORK)/check
 VIEWS_CHECK_LIB ?= $(VIEWS_OUT)/sre_top_CORNER.lib
 VIEWS_CHECK_MIN_LIB ?= $(VIEWS_OUT)/sre_top_CORNER_min.lib
 VIEWS_STA_ENV := PLATFORM_DIR=$(PLATFORM_DIR)
 
-$(VIEWS_CHECK)/routed_%.txt: $(VIEWS_TOP)/final.v $(VIEWS_OUT)/sre_top_ss.spef $(VIEWS_SLICE)/sre_slice_%.lib flow/views_check.tcl
+$(VIEWS_CHECK)/routed_%.txt: $(VIEWS_TOP)/final.v $(VIEWS_OUT)/sre_top_ss.spef $(VIEWS_SLICE)/sre_slice_%.lib \
+  $(VIEWS_SLICE)/sre_slice_%_min.lib flow/views_check.tcl
 	$(call views_run,check_routed_$*,$(VIEWS_STA_ENV) VIEWS_SIDE=routed VIEWS_CORNER=$* \
-	  VIEWS_SLICE_LIB=$(VIEWS_SLICE)/sre_slice_$*.lib VIEWS_NETLIST=$(VIEWS_TOP)/final.v \
+	  VIEWS_SLICE_LIB=$(VIEWS_SLICE)/sre_slice_$*.lib VIEWS_SLICE_MIN_LIB=$(VIEWS_SLICE)/sre_slice_$*_min.lib \
+	  VIEWS_NETLIST=$(VIEWS_TOP)/final.v \
 	  VIEWS_SPEF=$(VIEWS_OUT)/sre_top_ss.spef VIEWS_RESULT=$@ $(VIEWS_STA) flow/views_check.tcl)
 
 # One corner: the model's side, then the table. Arguments: corner, Liberty, min Liberty, name of the run.

@@ -15,7 +15,8 @@ proc need {file} {
   return $file
 }
 
-# Routed top: kit views of the corner, the slice's view of the corner, the layout netlist and its parasitics
+# Routed top: kit views of the corner, the slice's pair of models of the corner, the layout netlist and its
+# parasitics
 if {$side eq "routed"} {
   set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
   set corner_tag [string toupper $corner]
@@ -28,7 +29,11 @@ if {$side eq "routed"} {
   }
   read_liberty $lib_dir/fakeram_256x64.lib
   read_liberty $lib_dir/fakeram7_64x28.lib
-  read_liberty [need $::env(VIEWS_SLICE_LIB)]
+  read_liberty -max [need $::env(VIEWS_SLICE_LIB)]
+  read_liberty -min [need $::env(VIEWS_SLICE_MIN_LIB)]
+  if {[llength [get_lib_cells -quiet */sre_slice]] != 2} {
+    fail "$::env(VIEWS_SLICE_LIB) and $::env(VIEWS_SLICE_MIN_LIB) do not both hold a cell sre_slice"
+  }
   read_verilog [need $::env(VIEWS_NETLIST)]
   link_design sre_top
   read_spef [need $::env(VIEWS_SPEF)]
