@@ -9,7 +9,7 @@ source $::env(FLOW_DIR)/libraries.tcl
 set out $::env(OUT_DIR)
 if {$::env(LEVEL) ne "top"} {
   file copy -force $out/eco.odb $out/hold_eco.odb
-  puts "Hold ECO: not run at the $::env(LEVEL) level, 0 buffers"
+  puts "Hold ECO: 0 buffers, not run at the $::env(LEVEL) level"
   exit
 }
 
