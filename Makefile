@@ -382,7 +382,7 @@ signoff:
 	@rm -f build/signoff-failed
 	@mkdir -p build && echo "make signoff at $$(git rev-parse HEAD), started $$(date -u +%FT%TZ)" > $(SIGNOFF_TIMES)
 	@$(call timed,slice to GDS and views,$(MAKE) slice-gds slice-abstract)
-	{ $(call timed,slice signoff,signoff run signoff/sre_slice.toml --record -j 3 > build/signoff-slice.log 2>&1) \
+	{ ( $(call timed,slice signoff,signoff run signoff/sre_slice.toml --record -j 3 > build/signoff-slice.log 2>&1) ) \
 	  || touch build/signoff-failed; } & \
 	( $(call timed,top to GDS,$(MAKE) top-gds) ) || { wait; exit 1; }; \
 	wait; tail -3 build/signoff-slice.log
