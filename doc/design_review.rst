@@ -64,7 +64,9 @@ that they make.
        are released after the logic.
      - ``+test=reset_core``, ``+test=reset_ring`` and ``+test=reset_all``:
        each reset alone at every cycle of a header window and of a ring
-       request, with an access in the first cycle after release.
+       request, with an access in the first cycle after release. Every run
+       also checks that neither ``hdr_ready`` nor ``ring_req_ready`` is high
+       at the first three edges after its reset pin rises.
    * - R4. Framing recovery hangs the pipe or doubles a result
      - A five-beat packet has ``hdr_last`` on beat 4. With ``hdr_ready``
        lowered for recovery, beat 4 waits forever. With recovery on a fixed

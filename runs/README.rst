@@ -73,6 +73,8 @@ of the top's. The records:
 * ``flat_timing.rst``: why flat timing found the slices' registers late,
   the views without wires, the tree experiments and the routed tops that
   followed.
+* ``mutants.rst``: the top's three mutant survivors, why the pins cannot
+  show them, and the reset release checks added to the bench.
 
 The third slice and second top are the layouts of commit 72e372d, built by
 ``make signoff`` from an empty build folder; the fourth slice and third top

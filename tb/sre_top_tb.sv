@@ -1430,6 +1430,42 @@ module sre_top_tb;
           fail($sformatf("slice %0d: hdr_ready high %0d cycles into core reset", s, core_low_edges));
   end
 
+  // Release monitors. A release crosses the two flops of the domain's reset synchronizer before
+  // the logic leaves reset, and the port follows the logic a cycle later, so no port may be
+  // ready at the first three edges after its reset pin rises. A pin that rises within the sample
+  // lead counts one edge late, which the margin of one edge covers.
+  int core_release_edges = 0;
+  int core_hold_edges = 0;
+
+  always @(posedge clk_sample) begin
+    if (!rst_n) begin
+      core_hold_edges = core_release_edges > 0 ? 1 : core_hold_edges + 1;
+      core_release_edges = 0;
+    end else begin
+      core_release_edges++;
+      if (core_hold_edges >= 4 && core_release_edges <= 3)
+        for (int s = 0; s < SLICES; s++)
+          if (hdr_ready[s])
+            fail($sformatf("slice %0d: hdr_ready high %0d edges after rst_n rose, before the synchronized release",
+                           s, core_release_edges));
+    end
+  end
+
+  int ring_release_edges = 0;
+  int ring_hold_edges = 0;
+
+  always @(posedge ring_sample) begin
+    if (!ring_rst_n) begin
+      ring_hold_edges = ring_release_edges > 0 ? 1 : ring_hold_edges + 1;
+      ring_release_edges = 0;
+    end else begin
+      ring_release_edges++;
+      if (ring_hold_edges >= 4 && ring_release_edges <= 3 && ring_req_ready)
+        fail($sformatf("ring_req_ready high %0d ring edges after ring_rst_n rose, before the synchronized release",
+                       ring_release_edges));
+    end
+  end
+
 
   // Resets of given length, asserted at an arbitrary phase
 
