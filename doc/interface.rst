@@ -462,20 +462,20 @@ Resets
 Each reset is asserted asynchronously at its pin and released synchronously
 inside. Every clock must run while ``rst_n`` or ``ring_rst_n`` is low.
 
-========= =========== ==========================================================
-reset     least low   what it clears
-========= =========== ==========================================================
-rst_n     50 ns       the core domain of the top and every slice: pipeline,
-                      locator valid bits, counters, MBIST controller, the core
-                      sides of the crossings. Packets in flight are lost
-ring_rst_n 50 ns      the ring master and every ring node, with the ring sides
-                      of the crossings. An outstanding request gets no
-                      response once the ring logic is in reset, and a write
-                      in it may or may not land
-jtag_trst_n 10 ns     the TAP and every TCK flop that drives another domain,
-                      with TCK running or stopped. It clears the run request,
-                      which ends memory BIST
-========= =========== ==========================================================
+============ =========== ==========================================================
+reset        least low   what it clears
+============ =========== ==========================================================
+rst_n        50 ns       the core domain of the top and every slice: pipeline,
+                         locator valid bits, counters, MBIST controller, the core
+                         sides of the crossings. Packets in flight are lost
+ring_rst_n    50 ns      the ring master and every ring node, with the ring sides
+                         of the crossings. An outstanding request gets no
+                         response once the ring logic is in reset, and a write
+                         in it may or may not land
+jtag_trst_n    10 ns     the TAP and every TCK flop that drives another domain,
+                         with TCK running or stopped. It clears the run request,
+                         which ends memory BIST
+============ =========== ==========================================================
 
 In the core domain ``hdr_ready`` falls within three cycles of ``rst_n``
 falling at the pin, and the logic enters reset one cycle after that. On release the logic

@@ -7,54 +7,54 @@ parasitics (``flow/detail_place.tcl``). Hold before the clock tree is only
 indicative. Overflow is the global placer's final overflow. DRC is not run
 before routing.
 
-============================ ======= ============ ======== ========= ========= ======== ====== ============
-run                          level   stage        WNS (ps) TNS (ps)  hold (ps) overflow DRC    area (um2)
-============================ ======= ============ ======== ========= ========= ======== ====== ============
-locator count                slice   synthesis    n/a      n/a       n/a       n/a      n/a    5,652-6,821
-slice, 8 locators            slice   placed       +23.3    0         -2.1      n/r      n/r    n/r
-slice, 16 locators           slice   placed       +37.2    0         -5.1      0.10     n/r    7,293
-top, first                   top     global place -3,399   -1,253,459 n/r      n/r      n/r    n/r
-top, slew repair held        top     placed       +4.0     0         +14.1     n/r      n/r    n/r
-top, test mode freed         top     placed       +12.1    0         +14.1     n/r      n/r    116,651
-capture check                slice   placed       n/a      n/a       -171.3    n/a      n/a    n/a
-slice, stitched tree         slice   clock tree   -47.1    -96.9     +5.7      n/a      n/r    n/r
-slice, gated scan outputs    slice   clock tree   -0.9     -3.0      +5.7      n/a      n/r    n/r
-slice, capture repair        slice   global route +0.5     0         -2.4 (FF) 0        2      3,815
-slice, tie fixed, sign-off   slice   sign-off     -5.7     -38.1     +1.2 (FF) 0        2      3,815
-top, first (outside make)    top     global route -264.0   -3,027    +5.1 (FF) 0        n/r    n/r
-top, scan inputs left out    top     global route -34.0    -2,399    +5.0 (FF) 0        n/r    n/r
-top, core flops lead         top     global route +0.1     0         -14.0 (FF) 0       0      3,356
-top, sign-off                top     sign-off     -7.6     -15.1     -170 (shift) 0     n/r    3,356
-slice, second layout         slice   global route +6.4     0         -3.6 (FF) 0        0      3,774
-slice, second, routed        slice   routed       -14.6    n/r       -1.7 (FF) n/a      0      n/r
-slice, second, after ECO     slice   routed       +7.9     0         +3.1 (FF) n/a      0      n/r
-slice, third, sign-off       slice   sign-off     +9.2     0         +2.7 (FF) 0        0      3,818
-top, second, sign-off        top     sign-off     +2.1     0         +0.4 (FF) 0        24     3,304
-slice, fourth, after ECO     slice   routed       +1.8     0         +3.7 (FF) n/a      0      n/r
-top, third, global route     top     global route -1.1     -36.6     +5.0 (FF) 0        n/r    n/r
-slice, fourth, sign-off      slice   sign-off     +3.1     0         +2.3 (FF) 0        0      3,870
-top, third, sign-off         top     sign-off     +1.0     0         -5.0 (FF) 0        0      3,343
-slice, margins 15 and 10     slice   global route +2.4     0         -5.7 (FF) n/r      n/r    n/r
-slice, fifth, after ECO      slice   routed       +1.8     0         +3.7 (FF) n/a      0      n/r
-slice, fifth, sign-off       slice   sign-off     +3.1     0         +2.3 (FF) 0        0      3,870
-top, slice taps              top     global route -12.0    -363.9    +9.5 (FF) n/r      n/r    n/r
-top, slice window            top     global route -0.9     -1.2      +9.5 (FF) n/r      n/r    n/r
-top, tap buffers, after ECO  top     routed       -9.0     -1,413.4  +2.1 (FF) n/a      0      n/r
-top, clock trim ECO          top     routed       +8.2     0         +2.1 (FF) n/a      0      n/r
-top, fourth, after ECO       top     routed       +8.1     0         +2.1 (FF) n/a      0      n/r
-top, fourth, sign-off        top     sign-off     +22.7    0         -4.7 (FF) 0        0      3,400
-top, hold margin 20 (trial)  top     sign-off     n/r      n/r       -5.3 (FF) 0        n/r    n/r
-top, SDC after wires (trial) top     global route +3.8     0         +10.0 (FF) n/r     n/r    n/r
-top, ring by clock (trial)   top     global route -7.6     -7.6      +10.0 (FF) n/r     n/r    n/r
-top, ring by pins (trial)    top     global route +3.8     0         +10.0 (FF) n/r     n/r    n/r
-top, latch chains (trial)    top     global route +1.6     0         +7.2 (FF) n/r      n/r    n/r
-slice, sixth, after ECO      slice   routed       +0.4     0         +2.4 (FF) n/a      0      n/r
-slice, sixth, sign-off       slice   sign-off     +0.4     0         +2.7 (FF) 0        0      3,870
-top, fifth, global route     top     global route +4.1     0         +9.7 (FF) n/r      n/r    n/r
-top, fifth, after ECO        top     routed       +14.4    0         -5.7 (FF) n/a      0      n/r
-top, fifth, sign-off         top     sign-off     +15.0    0         -5.2 (FF) 0        0      3,386
-top, hold-buffer ECO (trial) top     routed       n/r      n/r       n/r       n/a      n/r    n/r
-============================ ======= ============ ======== ========= ========= ======== ====== ============
+============================ ======= ============ ======== ========== ============ ======== ====== ============
+run                          level   stage        WNS (ps) TNS (ps)   hold (ps)    overflow DRC    area (um2)
+============================ ======= ============ ======== ========== ============ ======== ====== ============
+locator count                slice   synthesis    n/a      n/a        n/a          n/a      n/a    5,652-6,821
+slice, 8 locators            slice   placed       +23.3    0          -2.1         n/r      n/r    n/r
+slice, 16 locators           slice   placed       +37.2    0          -5.1         0.10     n/r    7,293
+top, first                   top     global place -3,399   -1,253,459  n/r         n/r      n/r    n/r
+top, slew repair held        top     placed       +4.0     0          +14.1        n/r      n/r    n/r
+top, test mode freed         top     placed       +12.1    0          +14.1        n/r      n/r    116,651
+capture check                slice   placed       n/a      n/a        -171.3       n/a      n/a    n/a
+slice, stitched tree         slice   clock tree   -47.1    -96.9      +5.7         n/a      n/r    n/r
+slice, gated scan outputs    slice   clock tree   -0.9     -3.0       +5.7         n/a      n/r    n/r
+slice, capture repair        slice   global route +0.5     0          -2.4 (FF)    0        2      3,815
+slice, tie fixed, sign-off   slice   sign-off     -5.7     -38.1      +1.2 (FF)    0        2      3,815
+top, first (outside make)    top     global route -264.0   -3,027     +5.1 (FF)    0        n/r    n/r
+top, scan inputs left out    top     global route -34.0    -2,399     +5.0 (FF)    0        n/r    n/r
+top, core flops lead         top     global route +0.1     0          -14.0 (FF)    0       0      3,356
+top, sign-off                top     sign-off     -7.6     -15.1      -170 (shift)    0     n/r    3,356
+slice, second layout         slice   global route +6.4     0          -3.6 (FF)    0        0      3,774
+slice, second, routed        slice   routed       -14.6    n/r        -1.7 (FF)    n/a      0      n/r
+slice, second, after ECO     slice   routed       +7.9     0          +3.1 (FF)    n/a      0      n/r
+slice, third, sign-off       slice   sign-off     +9.2     0          +2.7 (FF)    0        0      3,818
+top, second, sign-off        top     sign-off     +2.1     0          +0.4 (FF)    0        24     3,304
+slice, fourth, after ECO     slice   routed       +1.8     0          +3.7 (FF)    n/a      0      n/r
+top, third, global route     top     global route -1.1     -36.6      +5.0 (FF)    0        n/r    n/r
+slice, fourth, sign-off      slice   sign-off     +3.1     0          +2.3 (FF)    0        0      3,870
+top, third, sign-off         top     sign-off     +1.0     0          -5.0 (FF)    0        0      3,343
+slice, margins 15 and 10     slice   global route +2.4     0          -5.7 (FF)    n/r      n/r    n/r
+slice, fifth, after ECO      slice   routed       +1.8     0          +3.7 (FF)    n/a      0      n/r
+slice, fifth, sign-off       slice   sign-off     +3.1     0          +2.3 (FF)    0        0      3,870
+top, slice taps              top     global route -12.0    -363.9     +9.5 (FF)    n/r      n/r    n/r
+top, slice window            top     global route -0.9     -1.2       +9.5 (FF)    n/r      n/r    n/r
+top, tap buffers, after ECO  top     routed       -9.0     -1,413.4   +2.1 (FF)    n/a      0      n/r
+top, clock trim ECO          top     routed       +8.2     0          +2.1 (FF)    n/a      0      n/r
+top, fourth, after ECO       top     routed       +8.1     0          +2.1 (FF)    n/a      0      n/r
+top, fourth, sign-off        top     sign-off     +22.7    0          -4.7 (FF)    0        0      3,400
+top, hold margin 20 (trial)  top     sign-off     n/r      n/r        -5.3 (FF)    0        n/r    n/r
+top, SDC after wires (trial) top     global route +3.8     0          +10.0 (FF)    n/r     n/r    n/r
+top, ring by clock (trial)   top     global route -7.6     -7.6       +10.0 (FF)    n/r     n/r    n/r
+top, ring by pins (trial)    top     global route +3.8     0          +10.0 (FF)    n/r     n/r    n/r
+top, latch chains (trial)    top     global route +1.6     0          +7.2 (FF)    n/r      n/r    n/r
+slice, sixth, after ECO      slice   routed       +0.4     0          +2.4 (FF)    n/a      0      n/r
+slice, sixth, sign-off       slice   sign-off     +0.4     0          +2.7 (FF)    0        0      3,870
+top, fifth, global route     top     global route +4.1     0          +9.7 (FF)    n/r      n/r    n/r
+top, fifth, after ECO        top     routed       +14.4    0          -5.7 (FF)    n/a      0      n/r
+top, fifth, sign-off         top     sign-off     +15.0    0          -5.2 (FF)    0        0      3,386
+top, hold-buffer ECO (trial) top     routed       n/r      n/r        n/r          n/a      n/r    n/r
+============================ ======= ============ ======== ========== ============ ======== ====== ============
 
 n/r means not recorded in the run's logs, and n/a not applicable. The area
 is the placed design area with the macros, 53% of the slice's core and 72%

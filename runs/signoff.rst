@@ -36,24 +36,24 @@ committed with this record.
    OPEN  levels  build/signoff/sre_slice/report.json says OPEN
    SIGNOFF FAIL sre_top (not signed off): 26 passed; failed: slack; open: levels
 
-=================================== ==================== ==================== =====================
-figure                              slice                top                  fifth slice, fourth top
-=================================== ==================== ==================== =====================
-setup, func and mbist, SS           +0.4 ps              +15.0 ps             +3.1 / +22.7 ps
-setup, shift, SS                    +812.7 ps            +356.4 ps            +812.7 / +396.5 ps
-hold worst                          +2.7 ps (FF)         -5.2 ps (FF)         +2.3 / -4.7 ps
-hold endpoints missing at FF        0                    63 (func), 46 (shift) 0 / 100
-clock slew, worst                   15.7 ps              36.5 ps (TT)         15.8 / 65.2 ps
-port skew                           34.4 ps              56.5 ps              34.7 / 66.5 ps
-power, MBIST workload (TT)          17.85 mW             153.7 mW             17.84 / 153.8 mW
-power, line-rate workload (TT)      12.23 mW             not run              12.23 mW / --
-static IR drop, MBIST               0.17% (1.2 mV)       1.59% (11.2 mV), VSS 0.17 / 0.86%
-DRC, router markers                 0, 0                 0, 0                 0 / 0
-utilization                         55.0%                72.7%                55.0 / 72.7%
-cells at all levels                                      196,531              196,531
-coverage, lines / branches          100% / 98.8%         99.4% / 98.7%        the same
-mutants, all / control              96.7% / 100%         93.3% / 95.0%        the same
-=================================== ==================== ==================== =====================
+=================================== ==================== ====================== =====================
+figure                              slice                top                    fifth slice, fourth top
+=================================== ==================== ====================== =====================
+setup, func and mbist, SS           +0.4 ps              +15.0 ps               +3.1 / +22.7 ps
+setup, shift, SS                    +812.7 ps            +356.4 ps              +812.7 / +396.5 ps
+hold worst                          +2.7 ps (FF)         -5.2 ps (FF)           +2.3 / -4.7 ps
+hold endpoints missing at FF        0                    63 (func), 46 (shift)   0 / 100
+clock slew, worst                   15.7 ps              36.5 ps (TT)           15.8 / 65.2 ps
+port skew                           34.4 ps              56.5 ps                34.7 / 66.5 ps
+power, MBIST workload (TT)          17.85 mW             153.7 mW               17.84 / 153.8 mW
+power, line-rate workload (TT)      12.23 mW             not run                12.23 mW / --
+static IR drop, MBIST               0.17% (1.2 mV)       1.59% (11.2 mV), VSS   0.17 / 0.86%
+DRC, router markers                 0, 0                 0, 0                   0 / 0
+utilization                         55.0%                72.7%                  55.0 / 72.7%
+cells at all levels                                      196,531                196,531
+coverage, lines / branches          100% / 98.8%         99.4% / 98.7%          the same
+mutants, all / control              96.7% / 100%         93.3% / 95.0%          the same
+=================================== ==================== ====================== =====================
 
 The slice was rebuilt in full, since global route now reads its SDC after
 the wires. Its own figures barely moved, but its setup margin at SS fell
@@ -234,24 +234,24 @@ the one recorded.
            fail sre_slice: build/signoff/sre_slice/report.json says OPEN [open: listed at the block's level]
    SIGNOFF FAIL sre_top (not signed off): 26 passed; failed: slack, clocks; open: levels
 
-=================================== ==================== =======================
-top figure                          value                note
-=================================== ==================== =======================
-setup, func and mbist, SS           +22.7 ps             +1.0 ps on the third top
+=================================== ====================== =======================
+top figure                          value                  note
+=================================== ====================== =======================
+setup, func and mbist, SS           +22.7 ps               +1.0 ps on the third top
 setup, shift, SS                    +396.5 ps
-hold worst, SS / TT / FF            +1.3 / -2.7 / -4.7 ps in pending
-slews                               none over            5 pins on the third top
-clock slew                          65.2 ps at TT        limit 60 ps, 2 pins
+hold worst, SS / TT / FF            +1.3 / -2.7 / -4.7 ps   in pending
+slews                               none over              5 pins on the third top
+clock slew                          65.2 ps at TT          limit 60 ps, 2 pins
 port skew                           66.5 ps
 power, MBIST workload               153.8 mW
-static IR drop                      0.86% (6.0 mV)       limit 1.9%
+static IR drop                      0.86% (6.0 mV)         limit 1.9%
 DRC, router markers                 0 in 333 windows, 0
 utilization with the slices         72.7%
-die                                 520 x 313.74 um      163,145 um2, goal 163,200
+die                                 520 x 313.74 um        163,145 um2, goal 163,200
 cells at all levels                 196,531
 coverage, lines / branches          99.4% / 98.7%
-mutants, all / control              93.3% / 95.0%        survivors 3 and 27, 93
-=================================== ==================== =======================
+mutants, all / control              93.3% / 95.0%          survivors 3 and 27, 93
+=================================== ====================== =======================
 
 Project checks on the same build, run by hand with
 ``checks/project_checks.sh`` in two groups while the top's sign-off ran:
@@ -333,25 +333,25 @@ electrical and record failed.
    FAIL  gatesim      0 of 24 items passed
    ERROR record       runs/signoff.csv has no row for sre_slice
 
-==================================== ==================== =====================
-figure                               value                note
-==================================== ==================== =====================
-setup WNS, func and mbist, SS        -5.7 ps              13 endpoints
+==================================== ======================= =====================
+figure                               value                   note
+==================================== ======================= =====================
+setup WNS, func and mbist, SS        -5.7 ps                 13 endpoints
 setup WNS, func, TT / FF             +70.9 / +104.8 ps
-hold worst, func, SS / TT / FF       +15.7 / +7.9 / +1.2 ps
+hold worst, func, SS / TT / FF       +15.7 / +7.9 / +1.2 ps   
 shift setup, SS                      +843 ps
-clk insertion, SS / FF               190 / 116 ps         skew 47.8 ps at SS
+clk insertion, SS / FF               190 / 116 ps            skew 47.8 ps at SS
 ring_clk insertion, SS / FF          100 / 60 ps
 port skew                            33.2 ps
-clock slew                           29.0 ps              limit 60 ps
-power, workload                      12.21 mW             clock 4.48 mW
-static IR drop                       0.34% (2.4 mV)       limit 0.5%
-utilization                          54.7%                core 108.864 x 125.28 um
-router markers                       2                    M4 spacing at SRAM pins
-DRC                                  0                    36 of 156 windows
+clock slew                           29.0 ps                 limit 60 ps
+power, workload                      12.21 mW                clock 4.48 mW
+static IR drop                       0.34% (2.4 mV)          limit 0.5%
+utilization                          54.7%                   core 108.864 x 125.28 um
+router markers                       2                       M4 spacing at SRAM pins
+DRC                                  0                       36 of 156 windows
 coverage, lines / branches           100% / 98.8%
-mutants, all / control               96.7% / 100%         survivor 29
-==================================== ==================== =====================
+mutants, all / control               96.7% / 100%            survivor 29
+==================================== ======================= =====================
 
 The gatesim failures are the testbench's. With memories filled at random,
 it reads unwritten SRAM words and expects zeros, and from a random start its

@@ -36,13 +36,13 @@ Clock tree
 The tree builder read each slice's clock insertion from its Liberty view
 (``max_clock_tree_path``) and drove the slices' ``clk`` pins early:
 
-============================== ============ ============
-figure (placement parasitics)  SS (ps)      FF (ps)
-============================== ============ ============
-top clk registers, mean (skew) 446.0 (138.3) 294.9 (82.7)
-slice clk pins, mean           313.5        217.9
-ring master registers, mean    553.5        354.0
-============================== ============ ============
+============================== ============== ============
+figure (placement parasitics)  SS (ps)        FF (ps)
+============================== ============== ============
+top clk registers, mean (skew) 446.0 (138.3)   294.9 (82.7)
+slice clk pins, mean           313.5          217.9
+ring master registers, mean    553.5          354.0
+============================== ============== ============
 
 The slice's own registers sit 190 ps (SS) and 116 ps (FF) behind its pin by
 its sign-off run, so its registers and the top's meet within about 60 ps at
