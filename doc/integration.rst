@@ -452,16 +452,19 @@ code and on a description whose MBIST_STATUS is one bit too long.
 Open items
 ----------
 
-The block is not signed off. These items are open at commit 81d39dd,
+The block is not signed off. These items are open at commit 37b84e3,
 with their figures from its ``make signoff`` run (``signoff/pending``):
 
-* Top hold at FF: -5.2 ps on 63 endpoints (port inputs into top registers
-  and the header inputs of slices 0 and 1), and -1.1 ps on one at TT.
-* Flat timing across the hierarchy: setup -2.0 ps at SS on a header input
-  of slice 3 and hold -6.1 ps at FF on one of slice 1.
-* The top's Liberty gives one clock-to-output arc an output, the late one,
-  so its minimum clock-to-output lies 6.2 to 26.3 ps over the routed top's.
-  A chip-level hold check on the top's outputs is therefore optimistic by
-  up to that much.
+* Flat timing across the hierarchy: hold -3.1 ps at FF on header inputs
+  of slice 7, and setup -1.6 ps at SS on ``scan_in[14]`` into a top
+  register. The top's own sign-off passes both, by +0.8 ps and +11.5 ps.
+* Scan capture at the top: hold -4.9 ps at FF on one crossing from the
+  ring master into the core (``snapshot_request`` into the core's
+  request synchronizer), in the project's capture check. A chip-level
+  capture analysis with ``sre_top_capture.sdc`` will show it.
+* The top's own layout flow and sign-off read only the slice's max
+  library, so they see the slices' outputs late by up to 16 ps at SS and
+  9 ps at FF in hold checks. The hand-off pairs carry the earliest
+  arrivals, and flat timing covers the true case.
 * The slice's aspect goal reads figures that the sign-off run does not
   give, though the aspect (1.149) is inside the specification's range.

@@ -604,6 +604,47 @@ cost 9 buffers. The header and result boundaries keep 10 ps. The flow's
 thread counts are pinned, so a rebuild with the same tools repeats the
 same layout.
 
+The same term costs setup on the paths into a slice. On the closing run
+of 81d39dd, flat timing read ``hdr3_data[203]`` into slice 3 at -2.0 ps of
+setup at SS, while the top's view on the same extracted wires read
++23.8 ps, so the view was 25.8 ps too kind. About 330 ps of slice 3's
+clock path lies past the common point with the launching register, and
+the slice's own input path (a hold buffer and an input buffer) adds
+another 140 ps, so 5% on each side comes to about 24 ps. The top's ECO
+therefore swaps the cells on its side of every path into a slice pin to
+faster flavours until the top's view reads 32 ps, where the cell keeps
+12 ps of hold at FF. On the closing top of 37b84e3 that took 206 swaps,
+and after the hold ECO the paths into slice 7 read 27.3 ps in the top's
+view, with no faster cell left on them.
+
+Hold buffers go in last, on the routed top. A threshold-voltage swap
+cannot add delay where a path has no cell of its own, such as an input
+port that reaches a slice's header pin through one input buffer, or a
+scan hop from one register's output to the next one's scan input. The
+hold ECO puts a ``BUFx2`` ahead of every endpoint with less than 4 ps of
+hold at FF on the extracted wires, when its setup at SS has 40 ps to give
+(64 ps at a slice pin, the 32 ps above and the buffer's own 30 ps). It then
+routes every signal net again from the global route's guides, keeping the
+clock nets. An incremental route of only the changed nets stopped on a
+pin without an access point (DRT-1231) on the read-back layout, also with
+no edit at all. On the closing top of 37b84e3, 152 buffers routed clean
+in 23 minutes on 14 threads, and sign-off read +0.8 ps of hold at FF and
++11.5 ps of setup at SS (-5.7 and +14.4 ps before the stage, on the
+flow's extraction).
+
+Two terms are still not held anywhere, and flat timing shows both on that
+run. A slice's input paths have no margin for the 5% OCV along the
+slice's own clock path, which the view cannot carry. Flat timing read the
+header inputs of slice 7 3.2 to 3.4 ps worse in hold at FF than the top's
+view, and those inputs have 22 to 28 ps of flat setup at SS, too little
+for a buffer on the top's side. The slice's own hold repair on its inputs
+should therefore aim 4 ps above the top's, with its input hold buffers
+sized to it. The second term is the port budget. Flat timing counts each
+port delay from the register nearest the mean of all registers, which lies
+inside a slice, and at SS a scan input into a top register read 12.5 ps
+worse flat than in the top's view. The top's ECO therefore needs 12.5 ps
+more setup target on its port inputs than on its own paths.
+
 Memory BIST length
 ~~~~~~~~~~~~~~~~~~
 

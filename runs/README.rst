@@ -54,6 +54,11 @@ top, fifth, global route     top     global route +4.1     0          +9.7 (FF) 
 top, fifth, after ECO        top     routed       +14.4    0          -5.7 (FF)    n/a      0      n/r
 top, fifth, sign-off         top     sign-off     +15.0    0          -5.2 (FF)    0        0      3,386
 top, hold-buffer ECO (trial) top     routed       n/r      n/r        n/r          n/a      n/r    n/r
+slice, seventh, sign-off     slice   sign-off     +0.4     0          +2.7 (FF)    0        0      3,870
+top, sixth, global route     top     global route +4.1     0          +9.7 (FF)    n/r      n/r    n/r
+top, sixth, after ECO        top     routed       +14.4    0          -5.7 (FF)    n/a      0      n/r
+top, sixth, after hold ECO   top     routed       +10.9    0          +0.4 (FF)    n/a      0      n/r
+top, sixth, sign-off         top     sign-off     +11.5    0          +0.8 (FF)    0        0      3,397
 ============================ ======= ============ ======== ========== ============ ======== ====== ============
 
 n/r means not recorded in the run's logs, and n/a not applicable. The area
@@ -85,7 +90,8 @@ build folder, not by one ``make signoff``: the slice with the flow of
 commit d5f8143, which came out the same layout as the fourth, and the top
 from its floorplan with the flow of commit addab0f. The sixth slice and
 fifth top are those of one ``make signoff`` on a clean clone of commit
-81d39dd. The rows marked trial were built in a scratch folder from the
+81d39dd, and the seventh slice and sixth top those of one on a clean clone
+of commit 37b84e3, whose slice is the sixth rebuilt by the same flow. The rows marked trial were built in a scratch folder from the
 fourth top's stitched database with the fifth slice's views, on 6 or 8
 threads, and were not committed as layouts. The DRC column of a sign-off
 row gives the deck's judged markers.

@@ -22,16 +22,16 @@ sre_top,bench_mbist_cycles,18119
 sre_top,bench_slice_cycles_per_packet,4
 sre_top,bench_workload_end_ns,20354
 sre_top,bench_workload_start_ns,17814
-sre_top,cell_area_um2,3385.65
+sre_top,cell_area_um2,3396.73
 sre_top,core_area_um2,161338
 sre_top,die_area_um2,163145
 sre_top,excepted_endpoints,9368
 sre_top,exceptions,16
-sre_top,hold_slack_ns,-0.005219
+sre_top,hold_slack_ns,0.000835
 sre_top,max_delays_ns,10.84
 sre_top,period_ns,0.84
-sre_top,power_mw,153.665
-sre_top,setup_slack_ns,0.015008
+sre_top,power_mw,153.712
+sre_top,setup_slack_ns,0.011533
 sre_top,synth_cells,18337
 sre_top,timed_endpoints,34494
-sre_top,wire_length_um,386793
+sre_top,wire_length_um,386556

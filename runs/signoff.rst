@@ -1,6 +1,177 @@
 Sign-off runs
 =============
 
+Clean checkout: seventh slice and sixth top
+-------------------------------------------
+
+``make signoff`` on a clean clone of commit 37b84e3 (``git clone``, an
+empty build folder on a machine with no earlier build, the clone's tree
+unchanged while it ran), started at 08:13 and ended at 11:47 UTC. A first
+start of 6ff2688 had stopped after the slice's hold ECO, whose summary
+grep did not match the slice's log line (mended in 37b84e3), and its
+restart was ended by a machine stop, so nothing of either is used here.
+Step times, from ``build/signoff_times.txt``:
+
+============================ ========
+step                         time
+============================ ========
+slice to GDS and views       42.6 min
+slice sign-off (-j 3)        48.7 min, beside the top's build
+top to GDS                   84.9 min, the hold ECO's 25 min included
+top sign-off (-j 6)          63.7 min, drc ending last
+hand-off views               5.3 min
+project checks               17.7 min
+============================ ========
+
+Detailed routing took 28.8 minutes at the slice, 25.4 at the top and 23.3
+in the top's hold ECO, where every signal net is routed again. The run
+ended with make's error, because ``capture_hold`` failed and the pending
+list did not name it. The clone had no lock beside it, so ``lock`` reads
+N/A in both runs; ``signoff lock`` in the project gives LOCK PASS.
+
+.. code-block:: text
+
+   SIGNOFF OPEN sre_slice (not signed off): 26 passed; open: goals
+   PASS  slack   63 of 63 items passed
+   PASS  clocks  30 of 30 items passed
+   OPEN  levels  build/signoff/sre_slice/report.json says OPEN
+   SIGNOFF OPEN sre_top (not signed off): 27 passed; open: levels
+
+The top's hold now passes at every corner and mode. Its only open item is ``levels``, which stays open while the
+slice's aspect goal does.
+
+=================================== ==================== ====================== ======================
+figure                              slice                top                    81d39dd, slice / top
+=================================== ==================== ====================== ======================
+setup, func and mbist, SS           +0.4 ps              +11.5 ps               +0.4 / +15.0 ps
+setup, shift, SS                    +812.7 ps            +358.1 ps              +812.7 / +356.4 ps
+hold worst, FF                      +2.7 ps              +0.8 ps (func),        +2.7 / -5.2 ps
+                                                         +1.9 ps (shift)
+hold worst, TT                      +9.8 ps              +10.2 ps               -- / -1.1 ps
+clock slew, worst                   15.7 ps              35.6 ps                15.7 / 36.5 ps
+port skew                           34.4 ps              56.4 ps                34.4 / 56.5 ps
+power, MBIST workload (TT)          17.85 mW             153.7 mW               17.85 / 153.7 mW
+static IR drop, MBIST               0.17% (1.2 mV)       1.60% (11.2 mV)        0.17 / 1.59%
+DRC, router markers                 0, 0                 0, 0                   0 / 0
+utilization                         55.0%                72.7%                  55.0 / 72.7%
+cells at all levels                                      196,531                196,531
+coverage, lines / branches          100% / 98.8%         99.4% / 98.7%          the same
+mutants, all / control              96.7% / 100%         93.3% / 95.0%          the same
+=================================== ==================== ====================== ======================
+
+The slice's flow has not changed since 81d39dd, and its figures repeat to
+the tenth of a picosecond. At the top, the ECO swapped 44 slice clock cells
+and made 206 faster swaps on the top's side of paths into the slices (the
+boundary margin in doc/plan.rst), 527 threshold-voltage swaps in all. It
+ended at +14.4 ps of setup at SS and -5.7 ps of hold at FF. The hold ECO
+then buffered 152 endpoints and left 34 header inputs of slice 7 (33
+``hdr_data`` bits and one ``hdr_tag`` bit), whose setup in the top's view
+(45.6 to 51.3 ps) is under the 64 ps it needs at a slice pin:
+
+.. code-block:: text
+
+   Hold ECO: before, worst hold at ff -5.7 ps, worst setup at ss 14.4 ps
+   Hold ECO: endpoint u_slice7/hdr_data[66] hold 0.5 ps setup 46.5 ps, left, setup room under 64.0 ps
+   Hold ECO: 152 endpoints to buffer, 0 short of hold without setup room
+   Hold ECO: 27381 signal nets routed again
+   [INFO DRT-0199]   Number of violations = 0.
+   ss setup WNS 10.9 ps, hold worst 17.1 ps, 0 endpoints short of hold
+   ff setup WNS 117.9 ps, hold worst 0.4 ps, 0 endpoints short of hold
+
+The flow's extraction after the hold ECO read +10.9 ps and +0.4 ps, and
+sign-off +11.5 ps and +0.8 ps. The router found no access problem when it
+routed every signal net from the guides.
+
+Project checks in the same run (``checks/project_checks.sh``, 17.7
+minutes):
+
+=========================== ======== ====================================================
+check                       result   figure
+=========================== ======== ====================================================
+chain_file, negative        pass
+tap_negative                pass
+slvt_share                  pass     slice 13.42%, top 7.97% (limit 25%)
+hold_buffers                pass     slice 2.02%, top 3.07% of cell area (limit 8%)
+chain_lengths               pass     16 chains of 2,396 to 2,397 flops, 0.04% apart
+clock_tree                  pass     top clk registers 384.6 to 454.1 ps at SS about a
+                                     mean of 414.4 ps (42 ps each side allowed)
+bump_sources, negative      pass
+four_state_sim              pass
+capture_hold                fail     top ring to core at FF, -4.9 ps (below)
+scan_shift, negative, top   pass     slice 2 chains, top 16 chains (4,858 shifts)
+mbist_netlist               pass     done 17,990 core cycles after the request; one stuck
+                                     bit fails only macro 34, first address 154
+checks_negative             pass
+views, negative             pass     every figure within 2 ps at SS, TT and FF, with the
+                                     min files read
+flat_timing                 fail     below (in pending)
+=========================== ======== ====================================================
+
+``check-views`` now passes, so its row has left ``signoff/pending``.
+
+====== ====== ========= ========= ======= ======== ========= ==========
+mode   corner flat WNS  flat hold top WNS top hold slice WNS slice hold
+====== ====== ========= ========= ======= ======== ========= ==========
+func   SS     -1.6      +16.8     +11.8   +16.4    +0.4      +17.8
+func   FF     +110.7    -3.1      +117.9  +0.8     +107.1    +2.8
+shift  SS     +362.6    +20.7     +357.3  +19.5    +812.7    +17.3
+shift  FF     +537.3    -1.3      +533.2  +1.7     +889.0    +2.7
+mbist  SS     -1.6      +16.8     +11.8   +16.4    +0.4      +17.8
+mbist  FF     +110.7    -3.1      +117.9  +0.8     +107.1    +2.8
+====== ====== ========= ========= ======= ======== ========= ==========
+
+Flat timing improved from -2.0 / -6.1 ps to -1.6 / -3.1 ps and now misses
+in two places. The hold misses are the header inputs of slice 7 that the
+hold ECO left. Listing every flat hold endpoint under zero at FF (sta on
+the top's own extraction after the hold ECO, which gives the same worst
+figures as the project check) found 22, all ``u_slice7/u_parser.beat_data``
+fed from ``hdr7_data`` through one top input buffer. Flat timing reads
+each of them 3.2 to 3.4 ps worse than the top's view does, for instance
+``hdr_data[66]`` at -3.05 ps against +0.35 ps. Their flat setup at SS is
+21.6 to 27.9 ps, so a ``BUFx2`` (about 30 ps at SS) cannot go there.
+
+The setup miss is a scan input into a top register (``scan_in[14]`` to
+``u_result_stage7.near_tag[10]/SI``) that the top's view reads at +10.9 ps.
+Flat timing counts the port budget from the register nearest the mean of
+every register, which lies in slice 2 at 457.1 ps, while the top alone
+counts it from a top register, and the two readings differ by 12.5 ps.
+
+Two top-side fixes were timed in sta on the same netlist and wires with
+``replace_cell``, not built:
+
+======================================== ====================== ======================
+change                                   flat hold, FF          flat setup, SS
+======================================== ====================== ======================
+the 22 input buffers to ``HB1xp67_R``    -3.05 to -0.11 ps      22.65 to 14.05 ps at
+                                         (worst)                the same pin
+the 22 input buffers to ``HB2xp67_R``    all above +9 ps        down to -12.42 ps
+``input2293`` and ``place8953`` to SLVT  --                     -1.63 to +12.81 ps
+======================================== ====================== ======================
+
+No delay cell fits the hold misses of slice 7 from the top's side, and
+the smallest, ``HB1xp67``, leaves two of them 0.1 ps short. The margin for
+the flat term belongs in the slice, whose input paths already carry a hold
+buffer of their own. Two threshold-voltage swaps close the setup miss in
+this estimate (its hold at FF was not timed), once the ECO's setup target
+on port inputs allows for the 12.5 ps of the flat reference. Neither change was built in this session.
+
+The capture check (``make check-capture``, test_mode 1 and scan_en 0,
+where ``clk`` and ``ring_clk`` are one clock) failed on the routed top:
+
+.. code-block:: text
+
+   ff       none     ring_to_core      705    705       9496.7         -4.9
+   capture_timing: ring_to_core hold slack -4.9 ps at ff, lag none
+
+The path runs from the ring master's ``snapshot_request`` register through
+one ``NOR2x1`` into ``u_counters.u_request_sync.meta``, with the launching
+register at 302.8 ps on the ring tree and the capturing one at 349.1 ps
+on the core tree. Capture repair before routing left +5.0 ps on this
+crossing, routing took the rest, and the hold ECO times only the func
+constraints, so it did not see the path. The capture check passed on
+81d39dd. The item is in ``signoff/pending`` until the hold ECO also times
+the capture constraints.
+
 Clean checkout: sixth slice and fifth top
 -----------------------------------------
 

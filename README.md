@@ -19,41 +19,45 @@ and the review of the plan is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The block is **not signed off**, and release 1.0 is not signed off. One
-`make signoff` on a clean clone of commit `81d39dd` built both levels,
-signed each with a whole `signoff run`, built the hand-off views and ran
-every project check (2 h 42 min, runs/signoff.rst). The slice ends
-SIGNOFF OPEN with one open item: the locked `slice_aspect` goal names the
-figures `height_um` and `width_um`, which no run measures (by the run's
-`die_height_um` and `die_width_um` the aspect is 1.149, inside 1.0 to 1.3).
-The top ends SIGNOFF FAIL with 26 checks passed: hold misses by 5.2 ps at
-FF on 63 endpoints, port inputs into top registers and the header inputs
-of slices 0 and 1, and `levels` stays open while the slice is. Release
-1.0 is the layout of commit `81d39dd` from that run, and it is not signed
-off: `signoff run --release` gives SIGNOFF FAIL for the slice (goals, 27
-passed) and for the top (slack and levels, 27 passed), and both match the
-run's record. Every open item is in [signoff/pending](signoff/pending) with
-its figure and cause.
+The block is **not signed off**, and neither release 1.0 nor release 1.1
+is signed off. One `make signoff` on a clean clone of commit `37b84e3`
+built both levels, signed each with a whole `signoff run`, built the
+hand-off views and ran every project check (3 h 34 min, runs/signoff.rst).
+The slice ends SIGNOFF OPEN with one open item: the locked `slice_aspect`
+goal names the figures `height_um` and `width_um`, which no run measures
+(by the run's `die_height_um` and `die_width_um` the aspect is 1.149,
+inside 1.0 to 1.3). The top ends SIGNOFF OPEN with 27 checks passed. Its
+setup and hold now pass in every mode and at every corner, and its only
+open item is `levels`, which stays open while the slice is.
 
-This pass found why the flow and sign-off disagreed on the top's input
-hold. Every port delay counts from the register nearest the clock mean,
-picked as the SDC is read, and the flow read its SDC before any wires,
-so the pick fell on a lockup latch at the end of a long leaf wire, 11 ps
-late at FF. Each stage now reads the SDC after its wires, and the flow's
-last ECO reads the same hold as sign-off within 0.5 ps. The top's lockup
-latches now hang on chains of their own, which closed the clock tree
-check (skew 97.7 to 68.4 ps) and the clock slew at TT (65.2 to 36.5 ps),
-and the paths into the slices' ring domains get 20 ps more hold at global
-route, which removed the flat ring path miss. What remains is the place
-of the slices' clocks: routing left slices 0, 1 and 5 about 50 ps late
-against the top's registers, and the ECO's threshold-voltage trim brings
-them only to 12 to 16 ps late (runs/signoff.rst).
+Two of the project's own checks fail on that run. Flat timing misses by
+3.1 ps of hold at FF on header inputs of slice 7, which flat timing reads
+3.2 to 3.4 ps worse than the top's view and which have no setup room for
+a buffer, and by 1.6 ps of setup at SS on a scan input into a top register,
+whose port budget flat timing counts from a register inside a slice. The
+top's scan capture check misses by 4.9 ps of hold at FF on one crossing
+from the ring master into the core, which the hold ECO does not time.
+Each is in [signoff/pending](signoff/pending) with its figure and cause,
+and runs/signoff.rst gives the analysis and the fixes that were timed but
+not built.
 
-The figures below come from that run of commit `81d39dd`, the sixth slice
-and fifth top. Both levels are signed on the concurrent MBIST workload,
-the heavier of the two. The freeze candidate is the RTL of commit
-`6b5a5a2`, unchanged since. The runs are listed in
-[runs/README.rst](runs/README.rst).
+Release 1.1 is the layout of commit `37b84e3` from that run, and release
+1.0 was that of commit `81d39dd`, whose top missed hold.
+
+This pass closed the top's hold. The top's ECO now swaps the cells on its
+side of every path into a slice to faster flavours, since flat timing reads
+such setup about 26 ps worse than the top's view, and a new hold-ECO stage
+puts a buffer ahead of each endpoint still short of hold at FF and routes
+every signal net again from the global route's guides, which the
+incremental router could not do on the read-back layout. The timing
+models of both levels now come as a pair at each corner, with a min
+library that carries each output's earliest clock-to-output, and the
+view check passes within 2 ps at SS, TT and FF.
+
+The figures below come from that run of commit `37b84e3`. Both levels are
+signed on the concurrent MBIST workload, the heavier of the two. The
+freeze candidate is the RTL of commit `6b5a5a2`, unchanged since. The
+runs are listed in [runs/README.rst](runs/README.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -66,33 +70,33 @@ the heavier of the two. The freeze candidate is the RTL of commit
 | top outline goal | die at most 163,200 um2 | 163,145 um2, passes | top sign-off goals |
 | setup at SS, slice | met in func, shift and mbist | +0.4 ps (func, mbist), +812.7 ps (shift) | slice sign-off |
 | hold, slice | met at every corner | +2.7 ps worst (FF) | slice sign-off |
-| setup at SS, top | met | +15.0 ps (func, mbist), +356.4 ps (shift) | top sign-off |
-| hold, top | met | -5.2 ps at FF (63 endpoints) and -1.1 ps at TT (1), in pending | top sign-off |
+| setup at SS, top | met | +11.5 ps (func, mbist), +358.1 ps (shift) | top sign-off |
+| hold, top | met | +0.8 ps worst (FF, func and mbist), +1.9 ps (FF, shift), +10.2 ps (TT) | top sign-off |
 | slews | under 320 ps | none over at either level | sign-off electrical |
-| clock slew | at most 60 ps | slice 15.7 ps; top 36.5 ps (TT) | sign-off clocks |
+| clock slew | at most 60 ps | slice 15.7 ps; top 35.6 ps | sign-off clocks |
 | routing | no marker | slice 0, top 0 | sign-off routing |
 | DRC | clean | slice 0, top 0 judged markers | sign-off drc |
-| static IR, MBIST workload | 0.5% inside the slice, 1.9% from the bumps | slice 0.17% (1.2 mV); top 1.59% (11.2 mV, VSS) | sign-off ir |
+| static IR, MBIST workload | 0.5% inside the slice, 1.9% from the bumps | slice 0.17% (1.2 mV); top 1.60% (11.2 mV) | sign-off ir |
 | power, MBIST workload | | slice 17.85 mW; top 153.7 mW | sign-off power |
-| power, line-rate workload | | slice 12.23 mW | `signoff run --only power,ir -D workload=test=workload` |
-| SLVT share | at most 25% of cells | slice 13.42%, top 7.60% | `make check-slvt` |
-| hold buffers | under 8% of cell area | slice 2.02%, top 3.08% | `make check-hold` |
+| power, line-rate workload | | slice 12.23 mW (layout of `81d39dd`, the same slice flow) | `signoff run --only power,ir -D workload=test=workload` |
+| SLVT share | at most 25% of cells | slice 13.42%, top 7.97% | `make check-slvt` |
+| hold buffers | under 8% of cell area | slice 2.02%, top 3.07% | `make check-hold` |
 | chain lengths | within 1% | 16 chains of 2,396 or 2,397 flops, 0.04% apart | `make check-chains` |
 | chain shift on the routed netlist | every bit | slice: both chains of 2,169 flops pass, and the negative copies fail; assembled top: all 16 chains pass (4,858 shifts) | `make netsim-slice-scan`, `make netsim-top-scan` |
 | MBIST through the TAP, routed top | under 50,000 cycles, a stuck bit found | the bench drives the TAP from handoff/sre_top.bsdl, .icl and .pdl; done 17,990 core cycles after the request with 0 of 48 macros failed; one stuck bit (slice 5, `u_trie_level2`, word 154) fails that macro alone | `make netsim-top-mbist` |
-| clock insertion and skew | registers within 42 ps of the mean | slice 181.3 to 228.0 ps about 193.5 ps at SS; top 384.5 to 452.9 ps about 414.0 ps; port skew slice 34.4 ps, top 56.5 ps | sign-off clocks, `make check-clocks` |
-| scan capture hold (own check) | no negative slack | slice and top pass | `make check-capture` |
-| flat timing, every mode | met | setup -2.0 ps at SS (func, mbist) and hold -6.1 ps at FF, both on slices' header inputs; shift -5.0 ps at FF; in pending | `make check-flat` |
+| clock insertion and skew | registers within 42 ps of the mean | slice 181.3 to 228.0 ps about 193.5 ps at SS; top 384.6 to 454.1 ps about 414.4 ps; port skew slice 34.4 ps, top 56.4 ps | sign-off clocks, `make check-clocks` |
+| scan capture hold (own check) | no negative slack | slice passes; top -4.9 ps at FF on one ring-to-core crossing, in pending | `make check-capture` |
+| flat timing, every mode | met | hold -3.1 ps at FF (func, mbist) and -1.3 ps (shift) on slice 7's header inputs; setup -1.6 ps at SS (func, mbist) on `scan_in[14]` into a top register; in pending | `make check-flat` |
 | throughput | 4.0 cycles per packet | 4.00 | bench `+test=workload` |
 | latency | at most 18 cycles | 15 cycles | bench `+test=workload` |
 | MBIST | under 50,000 cycles | 18,119 to 18,262 cycles | bench `+test=mbist` |
 | testbench | every run passes on the RTL | every run passes at both levels | sign-off bench |
 | gate-level simulation | every run passes | slice 24 of 24; top 24 of 24 | sign-off gatesim |
 | coverage | 90% of lines and branches | slice 100% and 98.8%; top 99.4% and 98.7% | sign-off coverage |
-| mutants | 26 of 30, and 14 of 20 in control logic | slice 96.7% and 100%; top 93.3% and 95% | sign-off mutants |
+| mutants | 26 of 30, and 14 of 20 in control logic | slice 96.7% and 100%; top 93.3% and 95%; the three top survivors are analysed in runs/mutants.rst | sign-off mutants |
 | four-state simulation | no control output unknown after reset | passes | `make fourstate` |
 | chain and TAP descriptions | traced from the routed netlists, driving the benches | 16 chains of 2,396 to 2,397 flops; check-chain-file passes and fails on three bad inputs; a wrong register length in the TAP description fails the MBIST bench | `make check-chain-file`, `make netsim-tap-negative` |
-| hand-off views | the top's Liberty agrees with the routed top | maxima, inputs, hold checks and insertions within 2 ps; minimum clock-to-output 6.2 to 26.3 ps over the routed top (one arc an output), in pending | `make views`, `make check-views` |
+| hand-off views | the top's Liberty agrees with the routed top | every figure within 2 ps at SS, TT and FF, read as max and min library pairs | `make views`, `make check-views` |
 
 ## Tools
 
