@@ -397,10 +397,11 @@ include netsim/netsim.mk
 include checks/checks.mk
 include flow/views.mk
 
-# Scan capture between the core and ring trees on each final layout, built tree, placement parasitics
+# Scan capture between the core and ring trees on each final layout, built tree, on sign-off's extraction
 check-capture:
 	for level in slice top; do \
 	  LEVEL=$$level CAPTURE_DB=build/sre_$$level/final.odb CAPTURE_REPORT=build/sre_$$level/capture_final.rpt \
+	    CAPTURE_SPEF=build/signoff/sre_$$level/parasitics/CORNER.spef \
 	    CLOCK_TREE_BUILT=1 openroad -no_init -exit -threads 4 flow/capture_timing.tcl || exit 1; \
 	done
 

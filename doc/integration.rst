@@ -458,10 +458,11 @@ with their figures from its ``make signoff`` run (``signoff/pending``):
 * Flat timing across the hierarchy: hold -3.1 ps at FF on header inputs
   of slice 7, and setup -1.6 ps at SS on ``scan_in[14]`` into a top
   register. The top's own sign-off passes both, by +0.8 ps and +11.5 ps.
-* Scan capture at the top: hold -4.9 ps at FF on one crossing from the
-  ring master into the core (``snapshot_request`` into the core's
-  request synchronizer), in the project's capture check. A chip-level
-  capture analysis with ``sre_top_capture.sdc`` will show it.
+* Scan capture: on the routed extraction, hold -0.8 ps at FF inside the
+  slice on one crossing from its core into its ring node, at the largest
+  ``ring_clk`` lag that the slice's capture SDC allows (200 ps). The top
+  passes at +10.3 ps. A chip-level capture analysis with the capture SDC
+  files will show the slice's miss if it gives the slice that lag.
 * The top's own layout flow and sign-off read only the slice's max
   library, so they see the slices' outputs late by up to 16 ps at SS and
   9 ps at FF in hold checks. The hand-off pairs carry the earliest

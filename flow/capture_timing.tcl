@@ -49,9 +49,24 @@ foreach file [list $database $sdc] {
 # The SDC propagates its clocks only once the tree is built.
 set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
 read_db $database
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+
+# A routed layout is timed on its extraction (CAPTURE_SPEF, with CORNER for each corner's name), since the
+# placement estimate gives a net the clock or the signal wire model by its mark, which the ECOs can change.
+if {[info exists ::env(CAPTURE_SPEF)]} {
+  foreach corner $corners {
+    set spef [string map [list CORNER [string toupper $corner]] $::env(CAPTURE_SPEF)]
+    if {![file exists $spef]} {
+      fail "$spef does not exist"
+    }
+    read_spef -corner $corner $spef
+  }
+  set parasitics "extracted ([file tail $::env(CAPTURE_SPEF)])"
+} else {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set parasitics "placement estimate"
+}
 read_sdc $sdc
 
 # Ring and core registers
@@ -91,6 +106,7 @@ puts $fh "Scan capture timing of $design"
 puts $fh "database $database"
 puts $fh "constraints $sdc"
 puts $fh "clocks $clocks"
+puts $fh "parasitics $parasitics"
 puts $fh "registers ring [llength $ring_registers] core [llength $core_registers]"
 if {!$::clock_tree_built} {
   puts $fh ""

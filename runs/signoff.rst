@@ -166,11 +166,38 @@ where ``clk`` and ``ring_clk`` are one clock) failed on the routed top:
 The path runs from the ring master's ``snapshot_request`` register through
 one ``NOR2x1`` into ``u_counters.u_request_sync.meta``, with the launching
 register at 302.8 ps on the ring tree and the capturing one at 349.1 ps
-on the core tree. Capture repair before routing left +5.0 ps on this
-crossing, routing took the rest, and the hold ECO times only the func
-constraints, so it did not see the path. The capture check passed on
-81d39dd. The item is in ``signoff/pending`` until the hold ECO also times
-the capture constraints.
+on the core tree. The check passes on the ECO's database before the hold
+ECO (ring to core +17.7 ps, core to ring +6.9 ps at FF) and fails on the
+hold ECO's, although no cell moved or changed master between the two
+(a dump of every instance's place, status and master). The whole change is
+in the ring master's test clock mux ``_31724_`` (an ``AO21x1`` with the
+clock on its B input), 107.3 ps at FF before and 78.4 ps after with the
+same load. The mux's input nets ``_17466_`` and ``net10196`` are signal
+nets in the ECO's database and clock nets in the hold ECO's, and the
+check's placement estimate gives clock nets the M5 wire RC
+(``set_wire_rc -clock``), which is the likely cause. It was not shown by
+changing the mark back. On the routed extraction of the hold ECO's layout the
+same path has +10.3 ps of hold at FF (sta with ``read_spef``, the mux at
+81.1 ps). The check reads placement parasitics on a routed layout, which
+is the wrong model once the wires exist, so the check now reads sign-off's
+extraction of each final layout (``CAPTURE_SPEF``, after this run). Run
+again on the same layouts, it passes the top and fails the slice:
+
+.. code-block:: text
+
+   sre_top    ff  none   ring_to_core  705  705   9472.9   10.3
+   sre_top    ff  none   core_to_ring  194  194   4857.6   25.6
+   sre_slice  ff  200.0  core_to_ring   66   66   9835.3   -0.8
+   capture_timing: core_to_ring hold slack -0.8 ps at ff, lag 200.0
+
+The slice's miss runs from ``response_data[36]`` through two
+``HB4xp67`` hold cells and an ``OAI22x1`` into
+``u_ring_node.response_data_q[36]``, with ``ring_clk`` at the largest lag
+that the slice's SDC gives it behind ``clk`` (200 ps). The placement
+estimate had passed it. Its fix needs the slice built again with capture
+repair timed on the extraction, so the item stays in ``signoff/pending``.
+Why the hold ECO marks the two nets of the top's mux as clock nets was not
+looked into.
 
 Clean checkout: sixth slice and fifth top
 -----------------------------------------

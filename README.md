@@ -35,8 +35,13 @@ Two of the project's own checks fail on that run. Flat timing misses by
 3.2 to 3.4 ps worse than the top's view and which have no setup room for
 a buffer, and by 1.6 ps of setup at SS on a scan input into a top register,
 whose port budget flat timing counts from a register inside a slice. The
-top's scan capture check misses by 4.9 ps of hold at FF on one crossing
-from the ring master into the core, which the hold ECO does not time.
+top's scan capture check missed by 4.9 ps of hold at FF on one crossing
+from the ring master into the core. It read placement parasitics on the
+routed layout, where the hold ECO's clock mark on two nets of the test
+clock mux changes their wire model. The check now reads sign-off's
+extraction, and run again on the same layouts it passes the top (+10.3
+ps) and finds the slice 0.8 ps short on one crossing from its core into
+its ring node.
 Each is in [signoff/pending](signoff/pending) with its figure and cause,
 and runs/signoff.rst gives the analysis and the fixes that were timed but
 not built.
@@ -85,7 +90,7 @@ runs are listed in [runs/README.rst](runs/README.rst).
 | chain shift on the routed netlist | every bit | slice: both chains of 2,169 flops pass, and the negative copies fail; assembled top: all 16 chains pass (4,858 shifts) | `make netsim-slice-scan`, `make netsim-top-scan` |
 | MBIST through the TAP, routed top | under 50,000 cycles, a stuck bit found | the bench drives the TAP from handoff/sre_top.bsdl, .icl and .pdl; done 17,990 core cycles after the request with 0 of 48 macros failed; one stuck bit (slice 5, `u_trie_level2`, word 154) fails that macro alone | `make netsim-top-mbist` |
 | clock insertion and skew | registers within 42 ps of the mean | slice 181.3 to 228.0 ps about 193.5 ps at SS; top 384.6 to 454.1 ps about 414.4 ps; port skew slice 34.4 ps, top 56.4 ps | sign-off clocks, `make check-clocks` |
-| scan capture hold (own check) | no negative slack | slice passes; top -4.9 ps at FF on one ring-to-core crossing, in pending | `make check-capture` |
+| scan capture hold (own check) | no negative slack | on sign-off's extraction (the check since the run, run again on its layouts): slice -0.8 ps at FF on one core-to-ring crossing, top +10.3 ps; on placement estimates in the run: slice passes, top -4.9 ps; in pending | `make check-capture` |
 | flat timing, every mode | met | hold -3.1 ps at FF (func, mbist) and -1.3 ps (shift) on slice 7's header inputs; setup -1.6 ps at SS (func, mbist) on `scan_in[14]` into a top register; in pending | `make check-flat` |
 | throughput | 4.0 cycles per packet | 4.00 | bench `+test=workload` |
 | latency | at most 18 cycles | 15 cycles | bench `+test=workload` |
