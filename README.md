@@ -96,7 +96,7 @@ runs are listed in [runs/README.rst](runs/README.rst).
 | latency | at most 18 cycles | 15 cycles | bench `+test=workload` |
 | MBIST | under 50,000 cycles | 18,119 to 18,262 cycles | bench `+test=mbist` |
 | testbench | every run passes on the RTL | every run passes at both levels | sign-off bench |
-| gate-level simulation | every run passes | slice 24 of 24; top 24 of 24 | sign-off gatesim |
+| gate-level simulation | every run passes | slice 24 of 24; top 24 of 24, and the same with the bench's reset release checks of commit 23f52cc on the same layouts | sign-off gatesim |
 | coverage | 90% of lines and branches | slice 100% and 98.8%; top 99.4% and 98.7% | sign-off coverage |
 | mutants | 26 of 30, and 14 of 20 in control logic | slice 96.7% and 100%; top 93.3% and 95%; the three top survivors are analysed in runs/mutants.rst | sign-off mutants |
 | four-state simulation | no control output unknown after reset | passes | `make fourstate` |
