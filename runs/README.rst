@@ -103,6 +103,11 @@ markers.
 Landing checks
 --------------
 
+``.ci/run`` on a fresh clone of commit 23f52cc with an empty ``HOME``,
+the bench's reset release checks included, ended ``5 passed, 0 failed``
+in 27 min 40 s, beside the top's release run and two gate-level runs on
+the same machine.
+
 ``.ci/run`` on a fresh clone of commit a9bad89 with an empty ``HOME``
 ended ``5 passed, 0 failed`` in 27 min 26 s, beside a 6-thread routing
 run on the same machine.
