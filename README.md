@@ -46,8 +46,10 @@ Each is in [signoff/pending](signoff/pending) with its figure and cause,
 and runs/signoff.rst gives the analysis and the fixes that were timed but
 not built.
 
-Release 1.1 is the layout of commit `37b84e3` from that run, and release
-1.0 was that of commit `81d39dd`, whose top missed hold.
+Release 1.1 is the layout of commit `37b84e3` from that run, and it is not
+signed off: `signoff run --release` gives SIGNOFF FAIL for the slice
+(goals, 27 passed) and for the top (levels alone, 28 passed). Release 1.0
+was the layout of commit `81d39dd`, whose top missed hold.
 
 This pass closed the top's hold. The top's ECO now swaps the cells on its
 side of every path into a slice to faster flavours, since flat timing reads
