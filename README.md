@@ -41,10 +41,9 @@ routed layout, where the hold ECO's clock mark on two nets of the test
 clock mux changes their wire model. The check now reads sign-off's
 extraction, and run again on the same layouts it passes the top (+10.3
 ps) and finds the slice 0.8 ps short on one crossing from its core into
-its ring node.
-Each is in [signoff/pending](signoff/pending) with its figure and cause,
-and runs/signoff.rst gives the analysis and the fixes that were timed but
-not built.
+its ring node. Each is in [signoff/pending](signoff/pending) with its
+figure and cause, and runs/signoff.rst gives the analysis and the fixes
+that were timed but not built.
 
 Release 1.1 is the layout of commit `37b84e3` from that run, and it is not
 signed off: `signoff run --release` gives SIGNOFF FAIL for the slice
