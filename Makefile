@@ -39,10 +39,11 @@ all: slice-place slice-image slice-check-floorplan
 
 # Stage stamp
 # A stage is redone when the content of its inputs changes, not their dates. Its .inputs file holds a hash of
-# its scripts, input files, settings and tool versions, and is rewritten only when that hash changes.
+# its scripts, input files, settings and tool versions, and is rewritten only when that hash changes. Paths are
+# hashed relative to the checkout, so that a clone elsewhere keeps the stamps of the same content.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; echo '$(TOOL_VERSIONS)'; } | sha256sum > $@.new
+	@{ sha256sum $(1) | sed 's| $(CURDIR)/| |'; echo '$(subst $(CURDIR)/,,$(2))'; echo '$(TOOL_VERSIONS)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
