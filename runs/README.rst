@@ -103,6 +103,10 @@ markers.
 Landing checks
 --------------
 
+``.ci/run`` on a fresh clone of commit 58db845 (stamps with relative paths)
+with an empty ``HOME`` ended ``5 passed, 0 failed`` in 19 min 30 s on a
+quiet machine.
+
 ``.ci/run`` on a fresh clone of commit 23f52cc with an empty ``HOME``,
 the bench's reset release checks included, ended ``5 passed, 0 failed``
 in 27 min 40 s, beside the top's release run and two gate-level runs on
