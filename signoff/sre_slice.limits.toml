@@ -41,8 +41,9 @@ uncertainty_ns = [0.008, 0.025]
 figure = "die_area_um2"
 max = 14200
 
+# Height over width of the slice's die, by the run's own figures
 [[goal]]
 figure = "slice_aspect"
-value = "height_um / width_um"
+value = "die_height_um / die_width_um"
 min = 1.0
 max = 1.3
