@@ -194,15 +194,21 @@ build/%/eco.odb: build/%/eco.inputs
 	$(call run,eco,$(OPENROAD) flow/eco.tcl)
 	@head -2 $(@D)/eco_timing.rpt
 
-# Hold buffers on the routed layout where no swap could mend hold (the top only; the slice keeps its ECO's layout)
+# Hold buffers on the routed layout where no swap could mend hold, and a second pass of the ECO's swaps on the
+# rerouted layout. At the slice the buffers serve the scan capture crossings, listed first on the same extraction
+# with the capture SDC (flow/hold_eco_capture.tcl).
 build/%/hold_eco.inputs: build/%/eco.odb FORCE
-	$(call stamp,flow/hold_eco.tcl flow/hold_eco_timing.tcl flow/extract.tcl flow/libraries.tcl $(@D)/eco.odb $(@D)/routed.spef $(SDC_FILES) $(BLOCK_LIBS),$(SETTINGS))
+	$(call stamp,flow/hold_eco.tcl flow/hold_eco_capture.tcl flow/eco.tcl flow/hold_eco_timing.tcl flow/extract.tcl flow/libraries.tcl $(@D)/eco.odb $(@D)/routed.spef $(SDC_FILES) $(BLOCK_LIBS),$(SETTINGS))
 build/%/hold_eco.odb: build/%/hold_eco.inputs
+	$(if $(filter slice,$(LEVEL)),$(call run,hold_eco_capture,$(OPENROAD) flow/hold_eco_capture.tcl))
+	$(if $(filter slice,$(LEVEL)),@grep -E "^Capture ECO: (lag|[0-9]+ crossing)" $(@D)/hold_eco_capture.log)
 	$(call run,hold_eco,$(OPENROAD) flow/hold_eco.tcl)
-	@grep -E "^Hold ECO: (before|[0-9]+ (buffers|endpoints|signal nets))|Number of violations" $(@D)/hold_eco.log | tail -5
-	$(if $(filter top,$(LEVEL)),$(call run,hold_eco_extract,EXTRACT=hold_eco $(OPENROAD) flow/extract.tcl))
-	$(if $(filter top,$(LEVEL)),$(call run,hold_eco_timing,$(OPENROAD) flow/hold_eco_timing.tcl))
-	$(if $(filter top,$(LEVEL)),@head -2 $(@D)/hold_eco_timing.rpt)
+	@grep -E "^Hold ECO: (before|[0-9]+ (buffers|endpoints|signal nets|scan|driver))|Number of violations" $(@D)/hold_eco.log | tail -7
+	$(call run,hold_eco_extract,EXTRACT=hold_eco_buffers $(OPENROAD) flow/extract.tcl)
+	$(call run,hold_eco_swaps,ECO_PASS=2 $(OPENROAD) flow/eco.tcl)
+	@grep -E "^ECO: (pass|ss|ff|[0-9]+ threshold)" $(@D)/hold_eco_swaps.log | tail -6
+	$(call run,hold_eco_timing,$(OPENROAD) flow/hold_eco_timing.tcl)
+	@head -2 $(@D)/hold_eco_timing.rpt
 
 # Supplies and the layout's outputs
 build/%/finish.inputs: build/%/hold_eco.odb FORCE

@@ -142,6 +142,8 @@ foreach iterm $::loose_latches {
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+# Every net on a clock's path gets its clock mark here, ahead of the repairs and the router (flow/libraries.tcl).
+mark_clock_nets
 report_worst_slack -max
 report_worst_slack -min
 
@@ -162,7 +164,10 @@ foreach inst [$block getInsts] {
 }
 
 # A few picoseconds over the SDC's hold uncertainty cover the gap between placement estimates and extraction.
+# The slice's clk inputs get the allowance for the OCV that its views leave out (flow/libraries.tcl).
+input_hold_allowance_set
 repair_timing -hold -hold_margin 5
+input_hold_allowance_clear
 set_dont_use $hold_cells
 set_case_analysis 0 [get_ports scan_en]
 

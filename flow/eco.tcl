@@ -4,13 +4,23 @@
 source $::env(FLOW_DIR)/libraries.tcl
 
 set out $::env(OUT_DIR)
-read_db $out/routed.odb
+
+# The first pass repairs the routed layout. The second repeats the swaps after the hold ECO has routed its
+# buffers and every signal net again, which cost the closing top of 37b84e3 3.5 ps of setup at SS and 3.6 ps of
+# hold at FF against the first pass, with no repair after it.
+set pass 1
+if {[info exists ::env(ECO_PASS)]} {
+  set pass $::env(ECO_PASS)
+}
+set input [expr {$pass == 1 ? "routed" : "hold_eco_buffers"}]
+set output [expr {$pass == 1 ? "eco" : "hold_eco"}]
+read_db $out/$input.odb
 set_dont_use $dont_use
 
 # Parasitics from the routed wires, extracted in a session of their own (flow/extract.tcl), read ahead of the
 # SDC so that its port delays count from the register nearest the mean on these wires (see global_route.tcl)
 foreach corner $corners {
-  read_spef -corner $corner $out/routed.spef
+  read_spef -corner $corner $out/$input.spef
 }
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -28,15 +38,24 @@ proc eco_report {title} {
   }
   report_check_types -max_slew -max_capacitance -violators
 }
-eco_report "routed, before the swaps"
+eco_report "pass $pass on $input, before the swaps"
 
 # Slice clock trim at the top
 # Extraction moved the slices' clocks against the placement estimate that the tree edits balanced on, and the
 # east slices' header inputs missed setup by up to 9 ps at SS. Each slice's clock cells (its tap buffer, delay
 # buffers and pin buffer) are swapped one flavour slower or faster, one cell a round, until its registers lie
 # from 3 ps early to 8 ps late against the top registers' mean at SS. At up to 20 ps late, as the tree edits
-# allow, sign-off found the header inputs of slices 1 and 5 6.8 ps short of hold at FF.
-if {$::env(LEVEL) eq "top"} {
+# allow, sign-off found the header inputs of slices 1 and 5 6.8 ps short of hold at FF. The second pass keeps
+# the first pass's trim and port-input offset.
+if {$::env(LEVEL) eq "top" && $pass > 1} {
+  set fh [open $out/port_input_offset.txt]
+  set port_input_offset [string trim [read $fh]]
+  close $fh
+  if {![string is double -strict $port_input_offset]} {
+    error "port_input_offset.txt holds no figure"
+  }
+}
+if {$::env(LEVEL) eq "top" && $pass == 1} {
   set lib [lsearch -inline -glob $::env(BLOCK_LIBS) *_ss.lib]
   set file [open $lib]
   set text [read $file]
@@ -114,11 +133,28 @@ if {$::env(LEVEL) eq "top"} {
     }
   }
   set mean [top_register_mean]
+  set slice_errors {}
   foreach slice [get_cells -filter "ref_name == sre_slice" *] {
     set name [get_full_name $slice]
-    puts [format "ECO: %s registers %.1f ps against %.1f ps after the trim" $name \
-      [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $slice_insertion}] $mean]
+    set registers [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $slice_insertion}]
+    lappend slice_errors [expr {$registers - $mean}]
+    puts [format "ECO: %s registers %.1f ps against %.1f ps after the trim" $name $registers $mean]
   }
+
+  # Port-input offset of flat timing
+  # Flat timing counts each port delay from the register nearest the mean of all registers, most of them in the
+  # slices, and derates the slices' own clock paths late by 5%, which the views leave out. Its reference therefore
+  # arrives later than the top's by the slices' mean lead over the top's registers plus 5% of the slice's insertion
+  # at SS. On the closing run of 37b84e3 that gave 7.9 + 9.2 = 17.1 ps, against 13.5 ps between the two
+  # references' arrivals in flat timing and in the top's view (doc/plan.rst, Timing margins).
+  set port_input_offset [expr {max(0.0, [tcl::mathop::+ {*}$slice_errors] / [llength $slice_errors] \
+    + 0.05 * $slice_insertion)}]
+  puts [format "ECO: port-input offset %.1f ps (slices' mean lead %.1f ps, 5%% of the slice insertion %.1f ps)" \
+    $port_input_offset [expr {[tcl::mathop::+ {*}$slice_errors] / [llength $slice_errors]}] \
+    [expr {0.05 * $slice_insertion}]]
+  set fh [open $out/port_input_offset.txt w]
+  puts $fh [format %.1f $port_input_offset]
+  close $fh
   puts "ECO: $trims slice clock cells swapped"
   eco_report "after the slice clock trim"
 }
@@ -192,11 +228,14 @@ for {set pass 0} {$pass < 3} {incr pass} {
   }
 }
 
-# Setup: every cell on the failing paths, worst first, until no path fails or no cell can change.
-# The cells are gathered before any swap, since a swap frees the paths that the search returned.
+# Setup: every cell on the paths under the target, worst first, until none is left or no cell can change.
+# The cells are gathered before any swap, since a swap frees the paths that the search returned. The target of
+# 2 ps keeps a margin at sign-off, whose extraction read the closing slice of 37b84e3 at +0.4 ps against a 0 ps
+# target here.
+set setup_target 2.0
 for {set pass 0} {$pass < 20} {incr pass} {
   set candidates {}
-  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
+  foreach path [find_timing_paths -path_delay max -slack_max $setup_target -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
     foreach point [[$path path] pins] {
       set pin [sta::sta_to_db_pin $point]
       if {$pin ne "NULL" && ![$pin isInputSignal]} {
@@ -259,6 +298,50 @@ if {$::env(LEVEL) eq "top"} {
     }
   }
   puts "ECO: $boundary_swaps swaps on paths into the slices"
+
+  # Setup on the top's port inputs
+  # Each port delay counts from the register whose clock arrival lies nearest the mean (at_mean_arrival). In the
+  # top's view that mean is the top's own registers'; flat timing takes the mean of all registers, most of them
+  # inside the slices, whose clock paths carry the 5% OCV that the views leave out. On the closing run of
+  # 37b84e3 the flat pick arrived 12.5 ps after the top's at SS, so every port input had that much less setup
+  # flat than here (doc/plan.rst, Timing margins). Cells on the top's side of a path from an input port to a
+  # top register are swapped faster until the top's view reads that offset, where their hold at FF allows.
+  set port_input_setup $port_input_offset
+  set port_swaps 0
+  for {set pass 0} {$pass < 6} {incr pass} {
+    set candidates {}
+    foreach path [find_timing_paths -from [all_inputs -no_clocks] -to [all_registers -edge_triggered -data_pins] \
+        -path_delay max -slack_max $port_input_setup \
+        -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack] {
+      set endpoint [sta::sta_to_db_pin [get_property $path endpoint]]
+      if {$endpoint eq "NULL" || [[[$endpoint getInst] getMaster] isBlock]} {
+        continue
+      }
+      foreach point [[$path path] pins] {
+        set pin [sta::sta_to_db_pin $point]
+        if {$pin ne "NULL" && ![$pin isInputSignal] && ![[[$pin getInst] getMaster] isBlock]} {
+          dict set candidates [[$pin getInst] getName] [$pin getName]
+        }
+      }
+    }
+    set changed 0
+    dict for {name pin_name} $candidates {
+      set next [faster [$block findInst $name]]
+      if {$next ne "" && [get_property [get_pins $pin_name] slack_min] > $boundary_hold_room} {
+        replace_cell $name $next
+        incr swaps
+        incr port_swaps
+        incr changed
+      }
+    }
+    if {$changed == 0} {
+      break
+    }
+  }
+  set worst [lindex [find_timing_paths -from [all_inputs -no_clocks] -to [all_registers -edge_triggered -data_pins] \
+    -path_delay max -sort_by_slack] 0]
+  puts [format "ECO: %d swaps on paths from the top's input ports, worst port input setup %.1f ps (target %.1f ps)" \
+    $port_swaps [get_property $worst slack] $port_input_setup]
 }
 
 # Hold: a slower flavour for cells on the failing paths whose own setup slack leaves room for it
@@ -284,6 +367,8 @@ proc slower {inst} {
 # Hold is repaired to 4 ps, since sign-off read 1.3 ps less than this session on the first repaired slice.
 set hold_setup_room 50
 set hold_target 4
+# The slice's clk inputs get the allowance for the OCV that its views leave out (flow/libraries.tcl).
+input_hold_allowance_set
 for {set pass 0} {$pass < 10} {incr pass} {
   set candidates {}
   foreach path [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
@@ -308,12 +393,13 @@ for {set pass 0} {$pass < 10} {incr pass} {
   }
 }
 
+input_hold_allowance_clear
 puts "ECO: $swaps threshold-voltage swaps"
 eco_report "after the swaps"
-write_db $out/eco.odb
+write_db $out/$output.odb
 
 # Timing report of the repaired layout
-set report $out/eco_timing.rpt
+set report $out/[expr {$pass == 1 ? "eco_timing" : "hold_eco_swaps"}].rpt
 set fh [open $report w]
 foreach corner $corners {
   set setup_worst [get_property [lindex [find_timing_paths -path_delay max -scenes $corner -sort_by_slack] 0] slack]

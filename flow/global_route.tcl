@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/libraries.tcl
 set out $::env(OUT_DIR)
 read_db $out/capture.odb
 set_dont_use $dont_use
+set marks_before [net_marks]
 source $platform/setRC.tcl
 
 # Signals from M2, clocks from M4, both up to the level's top layer. M1 carries the cells' pins alone.
@@ -51,7 +52,9 @@ repair_timing -setup -setup_margin 10 -skip_buffer_removal
 set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
 unset_dont_use $hold_cells
 unset_case_analysis [get_ports scan_en]
+input_hold_allowance_set
 repair_timing -hold -hold_margin 5
+input_hold_allowance_clear
 set_dont_use $hold_cells
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 10 -skip_buffer_removal
@@ -59,6 +62,7 @@ route_incremental $out/congestion_repair_timing.rpt
 
 check_placement -verbose
 global_connect
+check_net_marks $marks_before "global route"
 write_db $out/global_route.odb
 
 # Timing on global-route parasitics

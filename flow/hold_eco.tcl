@@ -2,17 +2,11 @@
 # The threshold-voltage swaps of the ECO (flow/eco.tcl) cannot add delay where a path has no cell to slow, such
 # as a port input that reaches a slice's header pin through one input buffer, or a scan hop from one register
 # to the next. Each endpoint still short of hold at FF gets a buffer in front of its pin, placed beside the
-# driver, and only the nets that changed are routed again. The slice passes hold after its ECO and keeps its
-# layout as it is.
+# driver, and the signal nets are routed again. At the slice the functional endpoints pass after its ECO, and
+# the stage buffers the scan capture crossings that flow/hold_eco_capture.tcl found short on the same extraction.
 source $::env(FLOW_DIR)/libraries.tcl
 
 set out $::env(OUT_DIR)
-if {$::env(LEVEL) ne "top"} {
-  file copy -force $out/eco.odb $out/hold_eco.odb
-  puts "Hold ECO: 0 buffers, not run at the $::env(LEVEL) level"
-  exit
-}
-
 read_db $out/eco.odb
 set_dont_use $dont_use
 # The VT swaps keep every wire, so the routed layout's extraction still serves.
@@ -23,6 +17,8 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
 set block [ord::get_db_block]
+# The router marks nets as it starts (flow/libraries.tcl, Net classes): none may change class here.
+set marks_before [net_marks]
 set fast [lindex $corners end]
 set slow [lindex $corners 0]
 
@@ -39,39 +35,138 @@ hold_report "before"
 # A slice pin needs the boundary margin of the ECO's setup swaps (32 ps, flow/eco.tcl) as well, since flat
 # timing reads its setup that much worse than the top's view does.
 set target 4.0
+# The top ECO's port-input offset of flat timing (flow/eco.tcl)
+if {$::env(LEVEL) eq "top"} {
+  set fh [open $out/port_input_offset.txt]
+  set port_input_offset [string trim [read $fh]]
+  close $fh
+  if {![string is double -strict $port_input_offset]} {
+    error "port_input_offset.txt holds no figure"
+  }
+}
 set setup_room 40.0
 set boundary_room 64.0
+set setup_target 2.0
+set boundary_setup 32.0
+# Flat timing read hold at the slices' header pins 1.0 to 4.1 ps worse than the top's view on the closing top of
+# 37b84e3, so a slice pin is repaired to 8 ps.
+set boundary_target 8.0
 set buffer_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
 # The search's paths are freed by the next timing query, so the endpoints are gathered first.
 set found {}
-foreach path [find_timing_paths -path_delay min -scenes $fast -slack_max $target -group_path_count 5000 \
-    -endpoint_path_count 1 -sort_by_slack] {
-  lappend found [get_property $path endpoint] [get_property $path slack]
+# The slice's clk inputs are timed with the allowance for the OCV that its views leave out (flow/libraries.tcl).
+input_hold_allowance_set
+foreach path [find_timing_paths -path_delay min -scenes $fast -slack_max [expr {max($target, $boundary_target)}] \
+    -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack] {
+  set endpoint [sta::sta_to_db_pin [get_property $path endpoint]]
+  set slack [get_property $path slack]
+  if {$slack < $target || ($endpoint ne "NULL" && [[[$endpoint getInst] getMaster] isBlock])} {
+    lappend found [get_property $path endpoint] $slack
+  }
+}
+input_hold_allowance_clear
+# The slice's scan capture crossings, timed with the capture SDC in a session of their own. Their setup room is
+# judged here on the functional SDC, which times the same cells in use.
+if {$::env(LEVEL) eq "slice"} {
+  set fh [open $out/hold_eco_capture.txt]
+  set capture_count 0
+  foreach line [split [string trim [read $fh]] \n] {
+    if {$line eq ""} {
+      continue
+    }
+    if {[llength $line] != 2 || ![string is double [lindex $line 1]]} {
+      error "unparsed line in hold_eco_capture.txt: $line"
+    }
+    lassign $line name slack
+    set pin [get_pins $name]
+    if {[lsearch -exact [lmap {p h} $found {get_full_name $p}] $name] < 0} {
+      lappend found $pin $slack
+      incr capture_count
+    }
+  }
+  close $fh
+  puts "Hold ECO: $capture_count scan capture endpoints from hold_eco_capture.txt"
 }
 set load_pins {}
-set short 0
+set left {}
 foreach {pin hold} $found {
   set setup [get_property $pin slack_max]
   set db_pin [sta::sta_to_db_pin $pin]
   set room $setup_room
+  set keep $setup_target
   if {$db_pin ne "NULL" && [[[$db_pin getInst] getMaster] isBlock]} {
     set room $boundary_room
+    set keep $boundary_setup
+  } elseif {$::env(LEVEL) eq "top"} {
+    # A register whose worst setup path starts at an input port has the port offset less setup flat
+    # (port_input_offset.txt from flow/eco.tcl).
+    set worst_setup [lindex [find_timing_paths -to $pin -path_delay max -scenes $slow] 0]
+    if {$worst_setup ne "" && \
+        [llength [get_ports -quiet [get_full_name [get_property $worst_setup startpoint]]]] > 0} {
+      set room [expr {$setup_room + $port_input_offset}]
+      set keep [expr {$setup_target + $port_input_offset}]
+    }
   }
   if {$setup > $room} {
     lappend load_pins $pin
     set verdict buffered
   } else {
     set verdict "left, setup room under $room ps"
-    if {$hold < 0} {
-      incr short
-    }
+    lappend left $pin $hold $keep
   }
   puts [format "Hold ECO: endpoint %s hold %.1f ps setup %.1f ps, %s" [get_full_name $pin] $hold $setup $verdict]
 }
-puts "Hold ECO: [llength $load_pins] endpoints to buffer, $short short of hold without setup room"
+puts "Hold ECO: [llength $load_pins] endpoints to buffer, [expr {[llength $left] / 3}] without room for a buffer"
 
-if {[llength $load_pins] == 0} {
-  write_db $out/hold_eco.odb
+# Endpoints without room for a buffer
+# A BUFx2 costs about 30 ps of setup at SS. Where that is not there, the buffer that drives the endpoint is
+# swapped for a delay cell of the same or a smaller outline, the slower first, when every load of the buffer keeps
+# the setup that its kind of endpoint needs in this view (32 ps at a slice pin, the port-input offset at a register
+# behind an input port) and the endpoint gains hold. The header inputs of slice 7 were left at 2.7 to 3.9 ps on
+# the closing top of 37b84e3 with 46 to 52 ps of setup, and flat timing read them 1 to 4 ps worse. At the slice
+# the left endpoints are capture crossings, which this session does not time for hold.
+set swapped [dict create]
+foreach {pin hold keep} [expr {$::env(LEVEL) eq "top" ? $left : {}}] {
+  set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[dict exists $swapped $name] || ![regexp {^BUFx2_ASAP7_75t_(R|L|SL)$} $master]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[$driver getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  foreach cell {HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R} {
+    replace_cell $name $cell
+    set worst_setup [tcl::mathfunc::min {*}[lmap load $loads {get_property $load slack_max}]]
+    set new_hold [get_property $pin slack_min]
+    if {$worst_setup >= $keep && $new_hold > $hold} {
+      dict set swapped $name $cell
+      puts [format "Hold ECO: driver %s %s to %s, endpoint %s hold %.1f to %.1f ps, setup of its loads %.1f ps" \
+        $name $master $cell [get_full_name $pin] $hold $new_hold $worst_setup]
+      break
+    }
+    replace_cell $name $master
+  }
+}
+puts "Hold ECO: [dict size $swapped] driver buffers swapped for delay cells"
+set short 0
+foreach {pin hold keep} $left {
+  if {($::env(LEVEL) eq "top" && [get_property $pin slack_min] < 0) || ($::env(LEVEL) ne "top" && $hold < 0)} {
+    incr short
+  }
+}
+puts "Hold ECO: $short endpoints short of hold without room for a buffer or a delay cell"
+
+if {[llength $load_pins] == 0 && [dict size $swapped] == 0} {
+  write_db $out/hold_eco_buffers.odb
   puts "Hold ECO: 0 buffers"
   exit
 }
@@ -152,5 +247,6 @@ foreach net [$block getNets] {
 puts "Hold ECO: $unrouted signal nets routed again"
 detailed_route -droute_end_iter 20 -output_drc $out/hold_eco_drc.rpt -verbose 1
 check_antennas -report_file $out/hold_eco_antennas.rpt
-write_db $out/hold_eco.odb
+check_net_marks $marks_before "hold ECO"
+write_db $out/hold_eco_buffers.odb
 puts "Hold ECO: $count buffers"

@@ -1,10 +1,11 @@
-# Timing of the layout after the hold buffers, on its own extracted wires (flow/extract.tcl with EXTRACT=hold_eco)
+# Timing of the layout after the hold ECO and the second swap pass, on the extraction of the buffered layout
 source $::env(FLOW_DIR)/libraries.tcl
 
 set out $::env(OUT_DIR)
 read_db $out/hold_eco.odb
+# The second ECO pass swaps flavours only, so the extraction of the buffered layout still serves.
 foreach corner $corners {
-  read_spef -corner $corner $out/hold_eco.spef
+  read_spef -corner $corner $out/hold_eco_buffers.spef
 }
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

@@ -19,6 +19,7 @@ route_incremental $out/congestion_repair_hold.rpt
 
 check_placement -verbose
 global_connect
+check_net_marks $marks_before "global route"
 write_db $out/global_route.odb
 
 # Timing on global-route parasitics
