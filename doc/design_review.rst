@@ -484,3 +484,76 @@ change. No timing check failed at any latch. The findings:
      - The plan names both reads, and the closing run's figures are
        recorded in runs/signoff.rst.
      - runs/signoff.rst.
+
+Review of the boundary margins, the capture repair and the net marks
+--------------------------------------------------------------------
+
+The plan's Timing margins now give the slice a hold allowance on its
+``clk`` inputs, the top's ECO a port-input setup target, the slice a
+capture repair on its extraction and the tree stage the clock marks. A
+reviewer with only the requirements and the changed plan timed the closing
+layouts of 37b84e3 in the slice's own session, the top's view and flat
+timing, port by port. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 8 28 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1. The allowance misses the failing inputs
+     - The 22 header inputs of slice 7 that fail flat hold at FF (-3.05
+       to -0.27 ps) have 22.8 to 26.8 ps of hold in the slice's own
+       session, so a repair to 4 + 7 ps never touches them. The allowance
+       acts on 360 of 2,200 header inputs, 303 of which already carry the
+       top's hold buffers. The shortfall lies in the top's view, which
+       reads 12.9 ps less hold than the slice's session on slice 7's
+       inputs (12.3 on slice 5, 8 to 10 on slices 0 and 1), because those
+       slices' registers arrive late at FF. The top's view is only 1.0 to
+       4.1 ps kinder than flat timing.
+     - high
+     - Accepted. The allowance stays, as a margin for the OCV that the
+       views leave out, and the fix moved to the top's hold ECO. It now
+       repairs slice pins to 8 ps (4 ps and the largest gap above), and
+       where a pin lacks the setup room for a buffer it swaps the top's
+       buffer that drives the pin for an ``HB2xp67`` or ``HB1xp67`` of the
+       same or a smaller outline, if every load keeps 32 ps of setup in
+       the view. Balancing the slices at FF in the tree stays open.
+     - ``make check-flat``, FF hold in ``func``, ``mbist`` and ``shift``;
+       the hold ECO's log lists each swap.
+   * - M2. The setup cost rests on a wrong figure
+     - The plan said the header inputs keep well over 100 ps of setup at
+       SS inside the slice. In the slice's own session the largest is
+       94.2 ps and the median 23.8 ps, and flat setup at SS on the header
+       inputs has a median of 36.3 ps and a minimum of 4.2 ps. A delay
+       cell costs about 2.5 times as much at SS as at FF.
+     - medium
+     - The plan's sentence is corrected. The slice's repairs judge setup
+       against its own SDC, and the top's ECOs keep 32 ps of view setup at
+       a slice pin, which covers flat timing's 25 to 26 ps.
+     - ``make check-flat``, SS setup in ``func`` and ``mbist``.
+   * - M3. The slice's hold ECO reroutes after its last setup repair
+     - Eleven capture crossings lie under 4 ps at FF at the 200 ps lag,
+       so the slice's hold ECO buffers them and routes every signal net
+       again. At the top the same step took setup at SS from 14.4 to
+       10.9 ps and hold at FF from 4 to 0.4 ps, with no repair after it,
+       and the slice signed at +0.4 ps of setup.
+     - medium
+     - Both levels now run the ECO's swaps a second time on the rerouted
+       layout's extraction, with the trim and the port offset of the first
+       pass, before the final timing report.
+     - The hold ECO's timing report against the ECO's, and both levels'
+       sign-off setup and hold.
+   * - M4. The port offset acts on scan inputs alone
+     - In ``func`` the only ``clk`` paths from input ports to top registers
+       are the 16 ``scan_in`` paths into scan inputs, which ``scan_en`` at
+       0 leaves unused. The SDC budgets them at 40% of the core period in
+       every mode, while they matter only in shift, where flat setup is
+       362.6 ps.
+     - low
+     - Accepted. The constraint stays as the SDC gives it, and the pass
+       costs a few swaps (two on the closing top's routed layout).
+     - The ECO's log; ``make check-flat``, SS setup in ``func``.

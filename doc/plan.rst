@@ -632,18 +632,86 @@ in 23 minutes on 14 threads, and sign-off read +0.8 ps of hold at FF and
 +11.5 ps of setup at SS (-5.7 and +14.4 ps before the stage, on the
 flow's extraction).
 
-Two terms are still not held anywhere, and flat timing shows both on that
-run. A slice's input paths have no margin for the 5% OCV along the
-slice's own clock path, which the view cannot carry. Flat timing read the
-header inputs of slice 7 3.2 to 3.4 ps worse in hold at FF than the top's
-view, and those inputs have 22 to 28 ps of flat setup at SS, too little
-for a buffer on the top's side. The slice's own hold repair on its inputs
-should therefore aim 4 ps above the top's, with its input hold buffers
-sized to it. The second term is the port budget. Flat timing counts each
-port delay from the register nearest the mean of all registers, which lies
-inside a slice, and at SS a scan input into a top register read 12.5 ps
-worse flat than in the top's view. The top's ECO therefore needs 12.5 ps
-more setup target on its port inputs than on its own paths.
+Two terms were not held anywhere on that run, and flat timing showed both.
+We timed the two worst paths on its sign-off netlists and SPEF in flat
+timing and in the top's view (``sta``, ``func``):
+
+* Hold at FF, ``hdr7_data[66]`` into ``u_slice7/u_parser.beat_data[66]``:
+  the view asks 65.9 ps of hold at the slice's ``clk`` pin, 67.2 ps after
+  the output of the slice's pin buffer. Flat timing asks 79.2 ps there,
+  since it derates the slice's own clock path late (131.4 ps from that
+  buffer to the register, about 6.3 ps of it the derate) and its input
+  path early (56.8 ps, about 3.0 ps), which the view gives neither. Flat
+  timing also counts the port from a register inside slice 3 that arrives
+  7.0 ps after the top's reference, which gives some of it back: -3.05 ps
+  flat against +0.83 ps in the view.
+* Setup at SS, ``scan_in[14]`` into ``u_result_stage7.near_tag[10]/SI``:
+  both sessions give the path the same arrival and the same capture clock,
+  but flat timing counts the port delay from a register in slice 2 that
+  arrives at 457.1 ps, and the top's view from one of its own registers at
+  443.7 ps: -1.63 ps against +11.85 ps.
+
+The slice therefore repairs hold on its ``clk`` data inputs (header,
+MBIST and scan inputs) to a margin above the SDC's, equal to 5% of its
+mean register insertion at FF: 138.2 ps in the tree stage of that run,
+which gives 7.0 ps. The tree stage, global route, the ECO and the hold
+ECO count those inputs that much earlier while they repair hold, and
+count them from the SDC again afterwards, so the views and sign-off keep
+the specification's budgets. The allowance is larger than the 3.9 ps that
+the path above lacks, because the reference that flat timing picks is a
+property of each layout and can as well fall early.
+
+The allowance does not reach the inputs that failed, though. In the
+slice's own session they have 22.8 to 26.8 ps of hold, because the
+slice counts them from its own registers, while the top's view reads them
+12.9 ps worse on slice 7. That slice's registers arrive late at FF, since
+its clock chain has long wires that speed up less than the top's cells
+from SS to FF. The top's hold ECO therefore repairs a slice pin to 8 ps
+rather than 4, which covers the 1.0 to 4.1 ps by which flat timing reads
+header hold worse than the view. A pin without the setup room for a
+buffer (a ``BUFx2`` costs about 30 ps at SS) gets its driving buffer
+swapped for an ``HB2xp67`` or ``HB1xp67`` delay cell of the same or a
+smaller outline, the slower first, if every load of that buffer keeps
+32 ps of setup in the view. On the closing top's routed layout this took
+slice 7's ``hdr_data[66]`` from +0.5 to +2.9 ps in the view. Balancing the
+slices at FF in the tree stage would go to the cause, and is open.
+
+The top's ECO works out the port offset from the two references. Flat
+timing's reference is near the mean of all registers, nearly all of them
+in the slices, and each slice's registers arrive at its pin's arrival
+plus the view's insertion, late by 5% of that insertion, which the view
+leaves out. The offset is the slices' mean lead over the top's registers
+after the ECO's clock trim plus 5% of the slice's insertion at SS: 7.9 +
+9.2 = 17.1 ps on that run, against the 13.5 ps between the two references
+(the slices' registers do not all lie at the mean). The ECO swaps the
+cells on the top's side of each path from an input port to a top
+register faster until the top's view reads that offset, where their hold
+at FF keeps 12 ps, and the hold ECO asks that much more setup room at
+such an endpoint before it adds a buffer.
+
+Scan capture is repaired on placement estimates in the tree stage, and
+on the closing run one core-to-ring crossing of the slice came out 0.8 ps
+short at FF on the extraction, at the capture SDC's 200 ps ring lag. The
+slice's hold ECO now times the crossings with the capture SDC on the
+routed layout's extraction at 200 and 0 ps of lag, the same figures as
+the capture check, and buffers each crossing endpoint under the hold
+ECO's 4 ps where functional setup leaves room.
+
+A net's clock mark decides its routing layers and its wire model in the
+estimates. The global router marks every net that the timer finds on a
+clock's path when it starts in a session whose SDC is read. Global route
+starts it before the SDC, so on the closing run the top's hold ECO was the
+first to do so, and it marked ``ring_clk`` and the two nets into the test
+clock mux. The tree stage now marks every such net as soon as the SDC is
+read with the built tree, and global route and the hold ECO fail if a net
+changes its class.
+
+Both ECOs repair setup to 2 ps rather than 0, since the closing slice
+signed at +0.4 ps after a 0 ps repair. The hold ECO routes every signal
+net again, which cost the closing top 3.5 ps of setup at SS and 3.6 ps of
+hold at FF, so both levels then run the ECO's swaps a second time on the
+extraction of the rerouted layout, with the first pass's trim and port
+offset.
 
 Memory BIST length
 ~~~~~~~~~~~~~~~~~~
