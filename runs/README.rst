@@ -59,6 +59,10 @@ top, sixth, global route     top     global route +4.1     0          +9.7 (FF) 
 top, sixth, after ECO        top     routed       +14.4    0          -5.7 (FF)    n/a      0      n/r
 top, sixth, after hold ECO   top     routed       +10.9    0          +0.4 (FF)    n/a      0      n/r
 top, sixth, sign-off         top     sign-off     +11.5    0          +0.8 (FF)    0        0      3,397
+slice, margins (trial)       slice   global route +2.7     0          -5.2 (FF)    n/r      n/r    n/r
+slice, margins, ECO (trial)  slice   routed       +2.5     0          +3.0 (FF)    n/a      0      n/r
+slice, hold ECO (trial)      slice   routed       +5.1     0          +4.4 (FF)    n/a      0      n/r
+top, port pass (trial)       top     routed       +22.3    0          -5.7 (FF)    n/a      n/r    n/r
 ============================ ======= ============ ======== ========== ============ ======== ====== ============
 
 n/r means not recorded in the run's logs, and n/a not applicable. The area

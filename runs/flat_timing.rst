@@ -219,3 +219,70 @@ repair took 501 endpoints and 160 buffers (151 without it), setup at SS
 stayed at +3.8 ps, and the worst ring inputs at FF, timed without the
 allowance, went from +15.3 to +30.3 ps (slice 0) and from +10.7 to +27.9 ps
 (slice 3). The other slices' ring inputs had 32 ps or more already.
+
+The last two terms, on the closing layouts of 37b84e3
+------------------------------------------------------
+
+Flat timing of the closing run (runs/signoff.rst) missed by 3.05 ps of
+hold at FF on ``hdr7_data[66]`` into slice 7 and by 1.63 ps of setup at SS
+on ``scan_in[14]`` into ``u_result_stage7.near_tag[10]``. We timed both
+paths in ``sta`` on that run's sign-off netlists and SPEF, once flat and
+once in the top's view (a scratch script built from
+``checks/flat_timing.tcl``, ``func``, full clock paths):
+
+========================================== ============ ============
+figure                                     top's view   flat
+========================================== ============ ============
+FF hold, ``hdr7_data[66]``: port reference 254.9 ps     261.9 ps
+register's clock (early)                   (a top       (in slice 3)
+                                           register)
+data at the slice's pin                    268.6 ps     275.2 ps
+hold asked after slice 7's pin buffer      67.2 ps      79.2 ps
+slack                                      +0.83 ps     -3.05 ps
+SS setup, ``scan_in[14]``: port reference  443.7 ps     457.1 ps
+register's clock (late)                    (a top       (in slice 2)
+                                           register)
+slack                                      +11.85 ps    -1.63 ps
+========================================== ============ ============
+
+Flat timing asks 12 ps more hold inside slice 7 than its view, because it
+derates the slice's clock path late (131.4 ps from the pin buffer to the
+register, 6.3 ps of derate) and the input path early (56.8 ps, 3.0 ps),
+and the slice's pin buffer drives the real clock net. It also counts the
+port from a later register, which gives 7 ps back. The setup miss is the
+reference alone: both sessions give the path the same arrival and the same
+capture clock.
+
+A review of the change found that the slice's own session gives the 22
+failing inputs 22.8 to 26.8 ps of hold, so an allowance inside the slice
+never reaches them (doc/design_review.rst, M1). The top's view reads them
+12.9 ps worse than the slice's session, because slice 7's registers come
+late at FF. The fix therefore went to the top's hold ECO as well.
+
+Each change was tried before the rebuild, on the closing run's databases
+(a trial folder, scripts of commit 9afaffb, 8 threads for the slice and 4
+for the top):
+
+=========================================== ==================== ====================
+trial                                       before               after
+=========================================== ==================== ====================
+slice from its stitched database, tree      --                   7.0 ps (tree), 7.2
+stage to the second swap pass: input hold                        (global route), 6.4
+allowance                                                        (ECO)
+slice ECO, SS setup / FF hold (flow's       +0.4 / +2.4 ps       +2.5 / +3.0 ps
+extraction)
+slice capture crossings at FF, 200 ps lag   -0.4 ps (11 under    +4.0 ps, capture
+(flow's extraction)                         4 ps)                check passes
+slice after the hold ECO (41 buffers,       --                   +5.1 / +4.4 ps
+21 min of routing) and the second pass
+top ECO on the closing routed top: port     +11.9 ps             +27.6 ps (2 swaps,
+input ``scan_in[14]`` in the view                                offset 17.1 ps)
+top hold ECO's endpoint pass on that ECO:   152 buffers, 0 swaps 331 buffers, 131
+slice pins to 8 ps, delay-cell swaps                             driver swaps
+slice 7 ``hdr_data[66]`` in the view        +0.5 ps              +2.9 ps (BUFx2_R to
+                                                                 HB1xp67_R)
+=========================================== ==================== ====================
+
+With the gap of 3.9 ps on that pin, the delay-cell swap alone leaves it
+about 1 ps short flat on the closing layout. The rebuild's figures are in
+runs/signoff.rst.
