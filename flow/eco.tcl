@@ -8,12 +8,13 @@ set out $::env(OUT_DIR)
 # The first pass repairs the routed layout. The second repeats the swaps after the hold ECO has routed its
 # buffers and every signal net again, which cost the closing top of 37b84e3 3.5 ps of setup at SS and 3.6 ps of
 # hold at FF against the first pass, with no repair after it.
-set pass 1
+set eco_pass 1
 if {[info exists ::env(ECO_PASS)]} {
-  set pass $::env(ECO_PASS)
+  set eco_pass $::env(ECO_PASS)
 }
-set input [expr {$pass == 1 ? "routed" : "hold_eco_buffers"}]
-set output [expr {$pass == 1 ? "eco" : "hold_eco"}]
+set input [expr {$eco_pass == 1 ? "routed" : "hold_eco_buffers"}]
+set output [expr {$eco_pass == 1 ? "eco" : "hold_eco"}]
+set report $out/[expr {$eco_pass == 1 ? "eco_timing" : "hold_eco_swaps"}].rpt
 read_db $out/$input.odb
 set_dont_use $dont_use
 
@@ -38,7 +39,7 @@ proc eco_report {title} {
   }
   report_check_types -max_slew -max_capacitance -violators
 }
-eco_report "pass $pass on $input, before the swaps"
+eco_report "pass $eco_pass on $input, before the swaps"
 
 # Slice clock trim at the top
 # Extraction moved the slices' clocks against the placement estimate that the tree edits balanced on, and the
@@ -47,7 +48,7 @@ eco_report "pass $pass on $input, before the swaps"
 # from 3 ps early to 8 ps late against the top registers' mean at SS. At up to 20 ps late, as the tree edits
 # allow, sign-off found the header inputs of slices 1 and 5 6.8 ps short of hold at FF. The second pass keeps
 # the first pass's trim and port-input offset.
-if {$::env(LEVEL) eq "top" && $pass > 1} {
+if {$::env(LEVEL) eq "top" && $eco_pass > 1} {
   set fh [open $out/port_input_offset.txt]
   set port_input_offset [string trim [read $fh]]
   close $fh
@@ -55,7 +56,7 @@ if {$::env(LEVEL) eq "top" && $pass > 1} {
     error "port_input_offset.txt holds no figure"
   }
 }
-if {$::env(LEVEL) eq "top" && $pass == 1} {
+if {$::env(LEVEL) eq "top" && $eco_pass == 1} {
   set lib [lsearch -inline -glob $::env(BLOCK_LIBS) *_ss.lib]
   set file [open $lib]
   set text [read $file]
@@ -399,7 +400,6 @@ eco_report "after the swaps"
 write_db $out/$output.odb
 
 # Timing report of the repaired layout
-set report $out/[expr {$pass == 1 ? "eco_timing" : "hold_eco_swaps"}].rpt
 set fh [open $report w]
 foreach corner $corners {
   set setup_worst [get_property [lindex [find_timing_paths -path_delay max -scenes $corner -sort_by_slack] 0] slack]
