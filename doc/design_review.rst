@@ -224,8 +224,11 @@ that they make.
      - medium
      - Capture is timed at both levels with a stated skew between the
        slice's clock pins, and hold is closed on the crossings.
-     - The capture timing check (flow/capture_timing.tcl). On the placed
-       slice it fails hold by 171 ps at FF, so the case is still open.
+     - The capture timing check (flow/capture_timing.tcl, ``make
+       check-capture``). It failed the placed slice by 171 ps at FF, and
+       passes both levels of commit 567afd4 on sign-off's extraction
+       (slice +3.4 ps, top +13.2 ps at FF), after the slice's hold ECO
+       buffered 11 crossings found on its own extraction.
    * - S5. IPv4 and IPv6 routes of one VRF share one key space
      - In one VRF the IPv4 route 10.0.0.0/8 and the IPv6 route a00::/8 give
        the same trie key, so one route answers for the other's packets.
@@ -352,9 +355,11 @@ cases at SS and FF. The findings and where each stands:
        layout, and the ECO window was narrowed from 20 to 8 ps late after
        two slices missed header hold at FF. The routed slice holds +2.3 ps
        at FF, so the header paths pass at the top with the narrower
-       window. Balancing at FF as well is open.
-     - ``make check-flat`` at SS and FF in every mode (FF hold -10.0 ps,
-       in pending); the top's sign-off, FF hold.
+       window. Balancing at FF as well is open. Its effect on hold is now
+       held by the top's hold ECO, which repairs slice pins to 8 ps (M1).
+     - ``make check-flat`` at SS and FF in every mode: FF hold +0.4 ps in
+       ``func`` and ``mbist`` and +3.6 ps in ``shift`` on 567afd4 (-3.1
+       and -1.3 ps on 37b84e3); the top's sign-off, FF hold +4.9 ps.
    * - K2. Root delay cannot fix a late east slice
      - If an east slice took its clock below the buffers added ahead of
        the register tree's root, delaying the root would move the slice
@@ -371,17 +376,22 @@ cases at SS and FF. The findings and where each stands:
        which is no answer for hold. OCV applies to the whole path from the
        tap on both sides, about 25 ps at SS.
      - medium
-     - Restated in Timing margins. A larger hold margin for the top's
-       boundary and port endpoints at global route is open.
-     - The top's sign-off, FF hold (-4.7 ps on port inputs, in pending).
+     - Restated in Timing margins. The margin is now held after routing,
+       not at global route: the top's hold ECO repairs slice pins to 8 ps
+       on the extraction, and its ECO gives port inputs the flat
+       reference's offset as a setup target (14.5 ps on 567afd4).
+     - The top's sign-off, FF hold (+4.9 ps on 567afd4); ``make
+       check-flat`` (hold passes, setup -6.3 ps on ``scan_in[15]``, M4).
    * - K4. Scan hops have no headroom
      - Routing cost the scan hops 10 ps of hold, so a 10 ps repair leaves
        none.
      - medium
      - The fourth top's scan hops pass, and the repair frees ``scan_en``
-       so shift paths are repaired. The same loss now shows on port
-       inputs; a 20 ps target at the top's global route is open.
-     - The top's sign-off, shift and func FF hold.
+       so shift paths are repaired. The hold ECO buffers every endpoint
+       still under 4 ps on the routed extraction, so the 20 ps target at
+       global route was not needed.
+     - The top's sign-off, shift and func FF hold (+4.9 ps on 567afd4,
+       on a scan hop between ``mbist_status`` bits).
    * - K5. The slice's margin finding does not follow
      - Repairs to 5 and to 10 ps of hold left the identical 5.7 ps miss at
        global route, so the repair is not acting on those paths, and the
@@ -401,8 +411,9 @@ cases at SS and FF. The findings and where each stands:
        tree pin is early enough for the mux. In capture this skew falls on
        the crossings between the two domains.
      - medium
-     - Open. The capture hold check passes at both levels on the final
-       layouts, and shift hold passes apart from the port inputs.
+     - Open as a balance. The capture hold check passes at both levels on
+       sign-off's extraction of 567afd4 (slice +3.4 ps, top +13.2 ps at
+       FF), and shift hold passes.
      - ``make check-capture``; the top's sign-off, shift FF hold.
 
 Review of the lockup latch clocking and the constraint reading order
@@ -522,8 +533,10 @@ timing, port by port. The findings:
        buffer that drives the pin for an ``HB2xp67`` or ``HB1xp67`` of the
        same or a smaller outline, if every load keeps 32 ps of setup in
        the view. Balancing the slices at FF in the tree stays open.
-     - ``make check-flat``, FF hold in ``func``, ``mbist`` and ``shift``;
-       the hold ECO's log lists each swap.
+     - ``make check-flat`` on 567afd4: FF hold +0.4 ps in ``func`` and
+       ``mbist`` and +3.6 ps in ``shift``. On that layout no slice pin
+       was left under 8 ps without room, so the hold ECO buffered 33
+       endpoints and swapped no driver.
    * - M2. The setup cost rests on a wrong figure
      - The plan said the header inputs keep well over 100 ps of setup at
        SS inside the slice. In the slice's own session the largest is
@@ -534,7 +547,8 @@ timing, port by port. The findings:
      - The plan's sentence is corrected. The slice's repairs judge setup
        against its own SDC, and the top's ECOs keep 32 ps of view setup at
        a slice pin, which covers flat timing's 25 to 26 ps.
-     - ``make check-flat``, SS setup in ``func`` and ``mbist``.
+     - ``make check-flat``, SS setup in ``func`` and ``mbist``: on
+       567afd4 the only miss is the port input of M4.
    * - M3. The slice's hold ECO reroutes after its last setup repair
      - Eleven capture crossings lie under 4 ps at FF at the 200 ps lag,
        so the slice's hold ECO buffers them and routes every signal net
@@ -545,15 +559,22 @@ timing, port by port. The findings:
      - Both levels now run the ECO's swaps a second time on the rerouted
        layout's extraction, with the trim and the port offset of the first
        pass, before the final timing report.
-     - The hold ECO's timing report against the ECO's, and both levels'
-       sign-off setup and hold.
+     - On 567afd4 the slice went from +2.5 / +3.0 ps (setup SS / hold FF)
+       after its ECO to +5.8 / +4.4 ps after the hold ECO and the second
+       pass, and signed at +5.6 / +4.8 ps; the top went from +5.8 / -0.4
+       to +7.0 / +4.9 ps, and signed at +7.5 / +4.9 ps.
    * - M4. The port offset acts on scan inputs alone
      - In ``func`` the only ``clk`` paths from input ports to top registers
        are the 16 ``scan_in`` paths into scan inputs, which ``scan_en`` at
        0 leaves unused. The SDC budgets them at 40% of the core period in
        every mode, while they matter only in shift, where flat setup is
        362.6 ps.
-     - low
-     - Accepted. The constraint stays as the SDC gives it, and the pass
-       costs a few swaps (two on the closing top's routed layout).
-     - The ECO's log; ``make check-flat``, SS setup in ``func``.
+     - low, borne out
+     - Accepted at first. On 567afd4 this is the one flat miss: -6.3 ps
+       at SS on ``scan_in[15]`` into a scan input, whose five buffers are
+       already SLVT, so the pass made no swap. Sizing two of them was
+       timed at +8.5 ps. Either a sizing step on port inputs in the hold
+       ECO or scan inputs timed in shift alone would close it; neither
+       was built.
+     - ``make check-flat``, SS setup in ``func`` and ``mbist`` (in
+       pending); the ECO's log.

@@ -8,10 +8,10 @@ bumps over its whole area, and reaches it from the host through the table
 ring and from the tester through scan and the TAP.
 
 The views and figures below come from the project's flow, and the
-figures from the ``make signoff`` run of commit 81d39dd. Neither level is
-signed off (see Open items at the end), so timing, power and IR figures
-can still move, and every figure that rests on the typical-only SRAM
-views is an estimate.
+figures from the ``make signoff`` run of commit 81d39dd unless a later run
+is named. Both levels of commit 567afd4 pass ``signoff``, and one project
+check is open (see Open items at the end). Every figure that rests on the
+typical-only SRAM views is an estimate.
 
 Hand-off views
 --------------
@@ -452,20 +452,26 @@ code and on a description whose MBIST_STATUS is one bit too long.
 Open items
 ----------
 
-The block is not signed off. These items are open at commit 37b84e3,
-with their figures from its ``make signoff`` run (``signoff/pending``):
+Both levels of commit 567afd4 pass ``signoff`` and its release bars.
+These items are open at that commit, with their figures from its
+``make signoff`` run (``signoff/pending``):
 
-* Flat timing across the hierarchy: hold -3.1 ps at FF on header inputs
-  of slice 7, and setup -1.6 ps at SS on ``scan_in[14]`` into a top
-  register. The top's own sign-off passes both, by +0.8 ps and +11.5 ps.
-* Scan capture: on the routed extraction, hold -0.8 ps at FF inside the
-  slice on one crossing from its core into its ring node, at the largest
-  ``ring_clk`` lag that the slice's capture SDC allows (200 ps). The top
-  passes at +10.3 ps. A chip-level capture analysis with the capture SDC
-  files will show the slice's miss if it gives the slice that lag.
+* Flat timing across the hierarchy: setup -6.3 ps at SS in ``func`` and
+  ``mbist`` on ``scan_in[15]`` into a top result register's scan input.
+  Flat timing counts the port's budget from a register inside slice 6,
+  13.6 ps later than the top's own reference; the top's sign-off passes
+  the path at +7.5 ps. The scan inputs matter only in shift, where flat
+  setup has 361.9 ps, but a chip-level analysis that keeps the 40% budget
+  in ``func`` will see the miss. Flat hold passes in every mode (+0.4 ps
+  at FF).
+* Clock tree at FF: the lockup latch ``scan_lockup_12`` clocks 50.2 ps
+  before the top registers' mean (282.9 ps), outside the 42 ps window
+  that the project holds; at SS every register lies within 30.9 ps. The
+  latch serves only the scan chains.
+* The top's hand-off model gives ``scan_out[8]`` a clock-to-output up to
+  4.6 ps from the routed top (the other ports agree within 1.7 ps), so a
+  chip-level shift analysis on the model should allow 5 ps there.
 * The top's own layout flow and sign-off read only the slice's max
   library, so they see the slices' outputs late by up to 16 ps at SS and
   9 ps at FF in hold checks. The hand-off pairs carry the earliest
   arrivals, and flat timing covers the true case.
-* The slice's aspect goal reads figures that the sign-off run does not
-  give, though the aspect (1.149) is inside the specification's range.

@@ -63,6 +63,14 @@ slice, margins (trial)       slice   global route +2.7     0          -5.2 (FF) 
 slice, margins, ECO (trial)  slice   routed       +2.5     0          +3.0 (FF)    n/a      0      n/r
 slice, hold ECO (trial)      slice   routed       +5.1     0          +4.4 (FF)    n/a      0      n/r
 top, port pass (trial)       top     routed       +22.3    0          -5.7 (FF)    n/a      n/r    n/r
+slice, eighth, global route  slice   global route +2.7     0          -5.2 (FF)    n/r      n/r    n/r
+slice, eighth, after ECO     slice   routed       +2.5     0          +3.0 (FF)    n/a      0      n/r
+slice, eighth, hold ECO      slice   routed       +5.8     0          +4.4 (FF)    n/a      0      n/r
+slice, eighth, sign-off      slice   sign-off     +5.6     0          +4.8 (FF)    0        0      3,873
+top, seventh, global route   top     global route -56.2    -56.2      +8.9 (FF)    n/r      n/r    n/r
+top, seventh, after ECO      top     routed       +5.8     n/r        -0.4 (FF)    n/a      0      n/r
+top, seventh, hold ECO       top     routed       +7.0     0          +4.9 (FF)    n/a      0      n/r
+top, seventh, sign-off       top     sign-off     +7.5     0          +4.9 (FF)    0        0      3,343
 ============================ ======= ============ ======== ========== ============ ======== ====== ============
 
 n/r means not recorded in the run's logs, and n/a not applicable. The area
@@ -95,7 +103,14 @@ commit d5f8143, which came out the same layout as the fourth, and the top
 from its floorplan with the flow of commit addab0f. The sixth slice and
 fifth top are those of one ``make signoff`` on a clean clone of commit
 81d39dd, and the seventh slice and sixth top those of one on a clean clone
-of commit 37b84e3, whose slice is the sixth rebuilt by the same flow. The rows marked trial were built in a scratch folder from the
+of commit 37b84e3, whose slice is the sixth rebuilt by the same flow. The
+eighth slice and seventh top are those of one ``make signoff`` on a clean
+clone of commit 567afd4, whose slice stages through detailed route came
+from a first start on commit c7a1379 in the same build folder with the
+same inputs (runs/signoff.rst). The ECO row of the seventh top gives no
+TNS, since the ECO session's figure was an artefact of its searches. The
+rows marked trial of this pass were built from the closing run's
+databases of 37b84e3 (runs/flat_timing.rst). The other rows marked trial were built in a scratch folder from the
 fourth top's stitched database with the fifth slice's views, on 6 or 8
 threads, and were not committed as layouts. The DRC column of a sign-off
 row gives the deck's judged markers.
@@ -106,6 +121,12 @@ markers.
 
 Landing checks
 --------------
+
+``.ci/run`` on a fresh clone of commit c7a1379 (the flow of this pass, the
+ECO's pass counter not yet mended) with an empty ``HOME`` ended ``5
+passed, 0 failed`` in 22 min 8 s, beside the slice's build. The later
+commits change the ECO's pass counter, records and the pending list,
+none of which the landing checks run.
 
 ``.ci/run`` on a fresh clone of commit 58db845 (stamps with relative paths)
 with an empty ``HOME`` ended ``5 passed, 0 failed`` in 19 min 30 s on a

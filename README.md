@@ -19,48 +19,50 @@ and the review of the plan is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The block is **not signed off**, and neither release 1.0 nor release 1.1
-is signed off. One `make signoff` on a clean clone of commit `37b84e3`
-built both levels, signed each with a whole `signoff run`, built the
-hand-off views and ran every project check (3 h 34 min, runs/signoff.rst).
-The slice ends SIGNOFF OPEN with one open item: the locked `slice_aspect`
-goal names the figures `height_um` and `width_um`, which no run measures
-(by the run's `die_height_um` and `die_width_um` the aspect is 1.149,
-inside 1.0 to 1.3). The top ends SIGNOFF OPEN with 27 checks passed. Its
-setup and hold now pass in every mode and at every corner, and its only
-open item is `levels`, which stays open while the slice is.
+Both levels are signed off by `signoff`. One `make signoff` on a clean
+clone of commit `567afd4`, with the lock beside it, built both levels,
+signed each with a whole `signoff run`, built the hand-off views and ran
+the project's own checks (runs/signoff.rst). It gave SIGNOFF PASS for
+`sre_slice` (28 passed) and for `sre_top` (29 passed, `levels` and `lock`
+included). Release 1.2 is the layout of commit `567afd4` from that run:
+`signoff run --release`, each level with its own `--out`, gives SIGNOFF
+PASS for `sre_slice` (29 passed) and for `sre_top` (30 passed), the
+project's first release that the sign-off passes. Releases 1.0 (`81d39dd`)
+and 1.1 (`37b84e3`) were not signed off.
 
-Two of the project's own checks fail on that run. Flat timing misses by
-3.1 ps of hold at FF on header inputs of slice 7, which flat timing reads
-3.2 to 3.4 ps worse than the top's view and which have no setup room for
-a buffer, and by 1.6 ps of setup at SS on a scan input into a top register,
-whose port budget flat timing counts from a register inside a slice. The
-top's scan capture check missed by 4.9 ps of hold at FF on one crossing
-from the ring master into the core. It read placement parasitics on the
-routed layout, where the hold ECO's clock mark on two nets of the test
-clock mux changes their wire model. The check now reads sign-off's
-extraction, and run again on the same layouts it passes the top (+10.3
-ps) and finds the slice 0.8 ps short on one crossing from its core into
-its ring node. Each is in [signoff/pending](signoff/pending) with its
-figure and cause, and runs/signoff.rst gives the analysis and the fixes
-that were timed but not built.
+Three of the project's own checks fail on that run, so the block is not
+closed, and `make signoff` ended with make's error because the last two
+were not yet in the pending list:
 
-Release 1.1 is the layout of commit `37b84e3` from that run, and it is not
-signed off: `signoff run --release` gives SIGNOFF FAIL for the slice
-(goals, 27 passed) and for the top (levels alone, 28 passed). Release 1.0
-was the layout of commit `81d39dd`, whose top missed hold.
+- Flat timing across both levels meets hold in every mode, but misses
+  setup at SS in `func` and `mbist` by 6.3 ps on `scan_in[15]` into a top
+  result register's scan input. Flat timing counts that port's budget
+  from a register inside slice 6, 13.6 ps later than the top's own
+  reference, and every buffer on the path is already SLVT, so the ECO's
+  threshold-voltage swaps cannot reach it. Sizing two of its buffers was
+  timed at +8.5 ps but not built.
+- The clock tree check finds one lockup latch (`scan_lockup_12`) 50.2 ps
+  before the top registers' mean at FF, against the 42 ps window. The
+  earliest register lay 41.5 ps early on the layout of 37b84e3. The
+  latches and the slices are balanced at SS only.
+- The view check finds the top's model 3.1 to 4.6 ps from the routed top
+  on the clock-to-output of `scan_out[8]`, against a 2 ps limit. Every
+  other port group agrees within 1.7 ps. The cause was not analysed.
 
-This pass closed the top's hold. The top's ECO now swaps the cells on its
-side of every path into a slice to faster flavours, since flat timing reads
-such setup about 26 ps worse than the top's view, and a new hold-ECO stage
-puts a buffer ahead of each endpoint still short of hold at FF and routes
-every signal net again from the global route's guides, which the
-incremental router could not do on the read-back layout. The timing
-models of both levels now come as a pair at each corner, with a min
-library that carries each output's earliest clock-to-output, and the
-view check passes within 2 ps at SS, TT and FF.
+Each is in [signoff/pending](signoff/pending) with its figure and cause.
+Every other project check passes, the scan capture check included (slice
++3.4 ps, top +13.2 ps at FF on sign-off's extraction).
 
-The figures below come from that run of commit `37b84e3`. Both levels are
+This pass gave the slice's inputs a hold margin for the OCV that the
+timing views leave out, repairs the slice's scan capture crossings on its
+routed extraction, lets the top's hold ECO repair slice pins to 8 ps and
+swap a pin's driving buffer for a delay cell where a buffer does not fit,
+raises the setup target of the top's port inputs by the flat reference's
+offset, marks every net on a clock's path in the tree stage so that no
+later stage changes a net's class, and repeats the ECO's swaps after the
+hold ECO's reroute (doc/plan.rst, Timing margins).
+
+The figures below come from that run of commit `567afd4`. Both levels are
 signed on the concurrent MBIST workload, the heavier of the two. The
 freeze candidate is the RTL of commit `6b5a5a2`, unchanged since. The
 runs are listed in [runs/README.rst](runs/README.rst).
@@ -71,38 +73,38 @@ runs are listed in [runs/README.rst](runs/README.rst).
 | top cells of its own | about 15,000 (ceiling 30,000) | 18,337 synthesized, 17,147 logic cells | top sign-off |
 | cells at all levels | about 207,000 | 196,531 | top sign-off |
 | slice outline | | die 111.132 x 127.71 um, core 108.972 x 125.55 um, 55.0% utilization | slice sign-off |
-| slice outline goals | die at most 14,200 um2, height over width 1.0 to 1.3 | 14,193 um2; aspect 1.149 by die_height_um / die_width_um, but the locked formula names figures no run gives, in pending | slice sign-off goals |
+| slice outline goals | die at most 14,200 um2, height over width 1.0 to 1.3 | 14,193 um2; aspect 1.149, both pass | slice sign-off goals |
 | top outline | | die 520 x 313.74 um, core 517.806 x 311.58 um, 72.7% utilization with the slices as macros | top sign-off |
 | top outline goal | die at most 163,200 um2 | 163,145 um2, passes | top sign-off goals |
-| setup at SS, slice | met in func, shift and mbist | +0.4 ps (func, mbist), +812.7 ps (shift) | slice sign-off |
-| hold, slice | met at every corner | +2.7 ps worst (FF) | slice sign-off |
-| setup at SS, top | met | +11.5 ps (func, mbist), +358.1 ps (shift) | top sign-off |
-| hold, top | met | +0.8 ps worst (FF, func and mbist), +1.9 ps (FF, shift), +10.2 ps (TT) | top sign-off |
+| setup at SS, slice | met in func, shift and mbist | +5.6 ps (func, mbist), +812.1 ps (shift) | slice sign-off |
+| hold, slice | met at every corner | +4.8 ps worst (FF, every mode), +11.5 ps (TT) | slice sign-off |
+| setup at SS, top | met | +7.5 ps (func, mbist), +357.6 ps (shift) | top sign-off |
+| hold, top | met | +4.9 ps worst (FF, every mode), +10.9 ps (TT) | top sign-off |
 | slews | under 320 ps | none over at either level | sign-off electrical |
-| clock slew | at most 60 ps | slice 15.7 ps; top 35.6 ps | sign-off clocks |
+| clock slew | at most 60 ps | slice 16.5 ps; top 31.3 ps | sign-off clocks |
 | routing | no marker | slice 0, top 0 | sign-off routing |
 | DRC | clean | slice 0, top 0 judged markers | sign-off drc |
-| static IR, MBIST workload | 0.5% inside the slice, 1.9% from the bumps | slice 0.17% (1.2 mV); top 1.60% (11.2 mV) | sign-off ir |
-| power, MBIST workload | | slice 17.85 mW; top 153.7 mW | sign-off power |
+| static IR, MBIST workload | 0.5% inside the slice, 1.9% from the bumps | slice 0.17% (1.2 mV); top 0.86% (6.0 mV) | sign-off ir |
+| power, MBIST workload | | slice 17.84 mW; top 153.6 mW | sign-off power |
 | power, line-rate workload | | slice 12.23 mW (layout of `81d39dd`, the same slice flow) | `signoff run --only power,ir -D workload=test=workload` |
-| SLVT share | at most 25% of cells | slice 13.42%, top 7.97% | `make check-slvt` |
-| hold buffers | under 8% of cell area | slice 2.02%, top 3.07% | `make check-hold` |
+| SLVT share | at most 25% of cells | slice 13.32%, top 8.33% | `make check-slvt` |
+| hold buffers | under 8% of cell area | slice 2.02%, top 2.41% | `make check-hold` |
 | chain lengths | within 1% | 16 chains of 2,396 or 2,397 flops, 0.04% apart | `make check-chains` |
 | chain shift on the routed netlist | every bit | slice: both chains of 2,169 flops pass, and the negative copies fail; assembled top: all 16 chains pass (4,858 shifts) | `make netsim-slice-scan`, `make netsim-top-scan` |
 | MBIST through the TAP, routed top | under 50,000 cycles, a stuck bit found | the bench drives the TAP from handoff/sre_top.bsdl, .icl and .pdl; done 17,990 core cycles after the request with 0 of 48 macros failed; one stuck bit (slice 5, `u_trie_level2`, word 154) fails that macro alone | `make netsim-top-mbist` |
-| clock insertion and skew | registers within 42 ps of the mean | slice 181.3 to 228.0 ps about 193.5 ps at SS; top 384.6 to 454.1 ps about 414.4 ps; port skew slice 34.4 ps, top 56.4 ps | sign-off clocks, `make check-clocks` |
-| scan capture hold (own check) | no negative slack | on sign-off's extraction (the check since the run, run again on its layouts): slice -0.8 ps at FF on one core-to-ring crossing, top +10.3 ps; on placement estimates in the run: slice passes, top -4.9 ps; in pending | `make check-capture` |
-| flat timing, every mode | met | hold -3.1 ps at FF (func, mbist) and -1.3 ps (shift) on slice 7's header inputs; setup -1.6 ps at SS (func, mbist) on `scan_in[14]` into a top register; in pending | `make check-flat` |
+| clock insertion and skew | registers within 42 ps of the mean | SS: slice 181.0 to 227.8 ps about 193.2 ps, top 393.4 to 454.6 ps about 424.3 ps; FF: slice 110.0 to 141.8 ps about 119.0 ps, top 232.7 to 305.4 ps about 282.9 ps, where `scan_lockup_12` lies 50.2 ps early (fails, in pending); port skew slice 20.0 ps, top 27.1 ps (func, SS) | sign-off clocks, `make check-clocks` |
+| scan capture hold (own check) | no negative slack | on sign-off's extraction: slice +3.4 ps at FF (core to ring at the 200 ps ring lag), top +13.2 ps | `make check-capture` |
+| flat timing, every mode | met | hold met in every mode (+0.4 ps at FF in func and mbist, +3.6 ps in shift); setup -6.3 ps at SS (func, mbist) on `scan_in[15]` into a top register's scan input; in pending | `make check-flat` |
 | throughput | 4.0 cycles per packet | 4.00 | bench `+test=workload` |
 | latency | at most 18 cycles | 15 cycles | bench `+test=workload` |
 | MBIST | under 50,000 cycles | 18,119 to 18,262 cycles | bench `+test=mbist` |
 | testbench | every run passes on the RTL | every run passes at both levels | sign-off bench |
-| gate-level simulation | every run passes | slice 24 of 24; top 24 of 24, and the same with the bench's reset release checks of commit 23f52cc on the same layouts | sign-off gatesim |
+| gate-level simulation | every run passes | slice 24 of 24; top 24 of 24 | sign-off gatesim |
 | coverage | 90% of lines and branches | slice 100% and 98.8%; top 99.4% and 98.7% | sign-off coverage |
 | mutants | 26 of 30, and 14 of 20 in control logic | slice 96.7% and 100%; top 93.3% and 95%; the three top survivors are analysed in runs/mutants.rst | sign-off mutants |
 | four-state simulation | no control output unknown after reset | passes | `make fourstate` |
 | chain and TAP descriptions | traced from the routed netlists, driving the benches | 16 chains of 2,396 to 2,397 flops; check-chain-file passes and fails on three bad inputs; a wrong register length in the TAP description fails the MBIST bench | `make check-chain-file`, `make netsim-tap-negative` |
-| hand-off views | the top's Liberty agrees with the routed top | every figure within 2 ps at SS, TT and FF, read as max and min library pairs | `make views`, `make check-views` |
+| hand-off views | the top's Liberty agrees with the routed top | every port group within 1.7 ps at SS, TT and FF but `scan_out` (3.1 to 4.6 ps on `scan_out[8]`, limit 2 ps; in pending) | `make views`, `make check-views` |
 
 ## Tools
 
