@@ -47,7 +47,9 @@ were not yet in the pending list:
   latches and the slices are balanced at SS only.
 - The view check finds the top's model 3.1 to 4.6 ps from the routed top
   on the clock-to-output of `scan_out[8]`, against a 2 ps limit. Every
-  other port group agrees within 1.7 ps. The cause was not analysed.
+  other port group agrees within 1.7 ps, and `scan_out[9]`, which ends
+  the same slice's other chain, within 0.2 ps. The cause inside the
+  model was not found.
 
 Each is in [signoff/pending](signoff/pending) with its figure and cause.
 Every other project check passes, the scan capture check included (slice
