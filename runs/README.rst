@@ -122,6 +122,10 @@ markers.
 Landing checks
 --------------
 
+``.ci/run`` on a fresh clone of commit 6cd1a5c (the records of the run of
+567afd4) with an empty ``HOME`` ended ``5 passed, 0 failed`` in 18 min
+47 s on an otherwise quiet machine.
+
 ``.ci/run`` on a fresh clone of commit c7a1379 (the flow of this pass, the
 ECO's pass counter not yet mended) with an empty ``HOME`` ended ``5
 passed, 0 failed`` in 22 min 8 s, beside the slice's build. The later
