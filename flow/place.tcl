@@ -66,6 +66,37 @@ if {$::env(LEVEL) eq "top"} {
   set routability {}
 }
 global_placement -timing_driven {*}$routability -density 0.60
+
+# Output port buffers beside their pins
+# The placer drew some output port buffers far from their pins (scan_out[8] at the top: 76 um), which left the
+# port a long wire behind its last cell, with 115 ps of slew at SS. Each one more than 10 um away is moved to
+# its pin, and repair then buffers the net ahead of it.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  set master [$buffer getMaster]
+  if {![string match BUF* [$master getName]]} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  set box [$buffer getBBox]
+  if {abs([$box xMin] - $x) + abs([$box yMin] - $y) > 10 * $dbu} {
+    $buffer setLocation $x $y
+    incr moved
+  }
+}
+puts "Port buffers: $moved output buffers moved to their pins"
 estimate_parasitics -placement
 
 # Electrical and setup repair at the slow corner
