@@ -236,50 +236,96 @@ clock mux are taken off the clock while it works, and would otherwise be
 met by delay buffers across the whole register tree.
 
 Each slice's registers should share the mean arrival of the top's
-registers. Its ``clk`` pin is therefore clocked early by the slice's
-insertion delay, which we take from the slice's slow-corner timing view as
-the mean of its minimum and maximum clock-tree paths (183 ps on the fourth
-slice). Each slice takes the clock from the latest pin of the clock tree
-within 80 um of its own ``clk`` pin, or else 160 um, that is still early
-enough. A ``BUFx12`` at that pin drives the wire to a chain of ``BUFx4``
-delay buffers and a ``BUFx12`` beside the slice's pin, so that the shared
-tree nets carry no long branch. The chain lengths are set by timing on
-placement parasitics, one buffer (about 23 ps at SS) at a time, until each
-slice's registers lie from 3 ps before to 20 ps after the top's mean at
-SS. An early slice costs its header inputs setup, and a late one costs
-hold, where the flow has more room. Where even the earliest pin leaves a
+registers at every corner. Its ``clk`` pin is therefore clocked early by
+the slice's insertion delay, which we take from the slice's timing view at
+each corner as the mean of its minimum and maximum clock-tree paths (183.6
+ps at SS and 120.1 ps at FF on the slice of 567afd4). Each slice takes the
+clock from the latest pin of the clock tree within 80 um of its own
+``clk`` pin, or else 160 um, that is early enough at both corners. A
+``BUFx12`` at that pin drives the wire to a chain of ``BUFx4`` delay
+buffers and a ``BUFx12`` beside the slice's pin, so that the shared tree
+nets carry no long branch. The chain lengths are set by timing on
+placement parasitics, one buffer at a time, until each slice's registers
+lie no more than 3 ps early at SS and no more than 20 ps late at either
+corner, and within that as near the top's mean at both corners as one
+buffer allows. An early slice costs its header inputs setup at SS, and a
+late one costs them hold at FF. Where even the earliest pin leaves a
 slice late, as for the east slices, buffers ahead of the register tree's
 root delay the top's registers instead. The taps are chosen before those
-buffers go in and lie above them. Placement parasitics put the top's
-mean 68 ps later than extraction did, so the ECO on the routed top swaps
-each slice's chain cells one threshold-voltage flavour at a time until its
-registers lie from 3 ps early to 8 ps late on the extracted wires. At up to
-20 ps late the header inputs of two slices missed hold at FF.
+buffers go in and lie above them, and each slice then takes its tap again
+from the delayed tree, which gives the middle slices a later tap. Placement
+parasitics put the top's mean 68 ps later than extraction did, so the ECO
+on the routed top swaps each slice's chain cells one threshold-voltage
+flavour at a time until its registers lie no more than 3 ps early at SS
+and no more than 8 ps late at either corner on the extracted wires. At up to 20 ps late the header inputs
+of two slices missed hold at FF.
 
 The lockup latches on ``clk`` stand along the spine beside the slices'
 scan ports, where the top has few registers of its own. The tree builder
 gave them small leaves at the ends of long branches, 60 to 80 ps after the
 registers' mean at SS, with 65 ps of clock slew at TT on the longest
-leaf wire. They are therefore taken off the clock with the slices. Each group
-of latches at one place (a pair at a slice's scan port, or one latch
+leaf wire. They are therefore taken off the clock with the slices. Each
+group of latches at one place (a pair at a slice's scan port, or one latch
 where a chain changes domain in the top's share) is hung afterwards on a
-chain of its own: a ``BUFx12`` at the latest tree pin within 60 um (or
-else 120 um) that is early enough, a ``BUFx8`` beside the latches, one
-more midway past 50 um, and ``BUFx4`` delay buffers beside the latches
-until the group lies within 10 ps before its target. The target is 5 ps
-before the registers' mean at SS. A latch opens on the falling edge,
-which reaches it about 45 ps after the rising edge down the same buffers
-at SS and about 22 ps at FF, and the clock tree check counts a latch by
-the edge that opens it, so the falling edge is the one aimed. The rising
-edge, which closes the latch, then comes early, which is the safe side
-for hold into the latch. A lockup latch that joins a ring register to a
-slice's chain stays on the ring master's tree with the register that
-launches into it.
+chain of its own: a ``BUFx12`` at a pin of the register tree within 60 um
+(or else 120 or 200 um), a ``BUFx8`` beside the latches, one or two more
+on the way past 50 and 100 um, and ``BUFx4`` delay buffers beside the
+latches where they bring the group nearer its target. The target is 5 ps
+before the registers' mean at each corner. A latch opens on the falling
+edge, which reaches it about 45 ps after the rising edge down the same
+buffers at SS and about 22 ps at FF, and the clock tree check counts a
+latch by the edge that opens it, so the falling edge is the one aimed.
+The rising edge, which closes the latch, then comes early, which is the
+safe side for hold into the latch. A lockup latch that joins a ring
+register to a slice's chain stays on the ring master's tree with the
+register that launches into it.
 
 Without this the slices' capture and ``hdr_ready`` flops would run 85 to
 200 ps late against the top, which breaks the ``hdr_ready`` budget below
 and turns header hold at FF into thousands of top-level buffers. The SRAM
 clock pins hang on the register tree, and there is no separate macro tree.
+
+Tracking over corners
+~~~~~~~~~~~~~~~~~~~~~
+
+A branch that is balanced at SS stays balanced at FF only if it speeds up
+as much as the top's register tree does. The upper levels of that tree
+drive long wires, whose delay changes little with the corner, and the
+top's mean goes from 424.3 ps at SS to 282.9 ps at FF (a ratio of 1.50 on
+the layout of 567afd4). A chain of small cells speeds up more: an LVT
+``BUFx4`` goes from 26 to 15 ps (1.7) and an SLVT one from 22 to 14 ps
+(1.56). The more of a branch's delay lies in its own cells, the earlier it
+runs at FF. On that layout ``scan_lockup_12`` hung from slice 0's clock
+chain behind nine delay cells, lay 14.3 ps early at SS and 50.2 ps early
+at FF, and failed the clock tree check.
+
+Each branch is therefore built to track the tree:
+
+* A branch hangs as late on the register tree as its target allows, so
+  that most of its delay is common tree. A latch group's tap is chosen for
+  the smallest worst error over SS and FF, and every delay buffer that the
+  tap needs counts 4 ps against it, so a later tap with fewer buffers wins.
+* Latches never hang from a slice's clock chain, since the ECO trims those
+  chains after extraction and would move the latches with them.
+* A latch group that is still late with no delay buffer loses its
+  latch-side buffer where a middle buffer drives its wire.
+* The slices' delay buffers are SLVT, whose ratio lies nearest the tree's.
+  The west slices need about 257 ps at SS and 171 ps at FF between their
+  tap and their pin, and seven LVT buffers left them 14 to 20 ps early at
+  FF when they were balanced at SS. A slice whose branch is mostly wire,
+  as the east slices' is, runs later at FF than at SS instead, and takes
+  LVT delay buffers, after which its chain is balanced again.
+* In the ECO a slower flavour moves a slice's chain about four times as
+  much at SS as at FF, so a swap that mends one corner can push the other
+  out. A swap that leaves the slice further outside its window at either
+  corner is undone, and ends that slice's trim.
+
+The tree stage and the ECO load SS and FF in one session (flow/libraries.tcl
+defines both corners, unless ``CORNERS`` names one). In that session an
+arrival property of a pin (``arrival_max_rise``) gives the latest over
+both corners, which is the SS figure. Both stages therefore read each
+corner's arrival from the pin's clock paths, whose tags name their corner,
+and the clock tree check reads one corner a session.
 
 Resets and crossings
 --------------------
@@ -590,9 +636,8 @@ What no timing view carries falls on the paths across a slice's edge. The
 view gives one insertion for the slice's ``clk`` pin at each corner, while
 flat timing applies the 5% OCV along the whole clock path from the tap on
 both sides (about 25 ps at SS) and drives the pin from a real buffer rather
-than an ideal edge. The balance itself lies within 3 ps early to 8 ps late
-at SS after the ECO, and is not set at FF, where the slices' chains of
-cells run ahead of the top's tree. Paths that stay inside the slice keep
+than an ideal edge. The balance itself lies within 3 ps early at SS and
+8 ps late at either corner after the ECO (see Tracking over corners). Paths that stay inside the slice keep
 their margin, because both ends share its tree and the pessimism is
 removed. The boundary and port endpoints need a larger hold margin at the
 top's global route than the 10 ps it has. For the paths into the slices'
@@ -673,8 +718,9 @@ buffer (a ``BUFx2`` costs about 30 ps at SS) gets its driving buffer
 swapped for an ``HB2xp67`` or ``HB1xp67`` delay cell of the same or a
 smaller outline, the slower first, if every load of that buffer keeps
 32 ps of setup in the view. On the closing top's routed layout this took
-slice 7's ``hdr_data[66]`` from +0.5 to +2.9 ps in the view. Balancing the
-slices at FF in the tree stage would go to the cause, and is open.
+slice 7's ``hdr_data[66]`` from +0.5 to +2.9 ps in the view. The tree
+stage and the ECO now balance the slices at SS and FF together (see
+Tracking over corners).
 
 The top's ECO works out the port offset from the two references. Flat
 timing's reference is near the mean of all registers, nearly all of them

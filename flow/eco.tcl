@@ -45,9 +45,9 @@ eco_report "pass $eco_pass on $input, before the swaps"
 # Extraction moved the slices' clocks against the placement estimate that the tree edits balanced on, and the
 # east slices' header inputs missed setup by up to 9 ps at SS. Each slice's clock cells (its tap buffer, delay
 # buffers and pin buffer) are swapped one flavour slower or faster, one cell a round, until its registers lie
-# from 3 ps early to 8 ps late against the top registers' mean at SS. At up to 20 ps late, as the tree edits
-# allow, sign-off found the header inputs of slices 1 and 5 6.8 ps short of hold at FF. The second pass keeps
-# the first pass's trim and port-input offset.
+# from 3 ps early at SS to 8 ps late at SS and at FF against the top registers' mean, each corner with its own
+# view insertion. At up to 20 ps late, as the tree edits allow, sign-off found the header inputs of slices 1 and 5
+# 6.8 ps short of hold at FF. The second pass keeps the first pass's trim and port-input offset.
 if {$::env(LEVEL) eq "top" && $eco_pass > 1} {
   set fh [open $out/port_input_offset.txt]
   set port_input_offset [string trim [read $fh]]
@@ -57,26 +57,93 @@ if {$::env(LEVEL) eq "top" && $eco_pass > 1} {
   }
 }
 if {$::env(LEVEL) eq "top" && $eco_pass == 1} {
-  set lib [lsearch -inline -glob $::env(BLOCK_LIBS) *_ss.lib]
-  set file [open $lib]
-  set text [read $file]
-  close $file
-  set start [string first "pin(\"clk\")" $text]
-  set values {}
-  foreach kind {min_clock_tree_path max_clock_tree_path} {
-    regexp -start [string first $kind $text $start] {cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value
-    lappend values $value
+  set view_insertion [dict create]
+  foreach corner $corners {
+    set lib [lsearch -inline -glob $::env(BLOCK_LIBS) *_${corner}.lib]
+    if {$lib eq ""} {
+      error "BLOCK_LIBS holds no $corner view"
+    }
+    set file [open $lib]
+    set text [read $file]
+    close $file
+    set start [string first "pin(\"clk\")" $text]
+    set values {}
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+      regexp -start [string first $kind $text $start] {cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value
+      lappend values $value
+    }
+    dict set view_insertion $corner [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
   }
-  set slice_insertion [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+  set slice_insertion [dict get $view_insertion ss]
 
-  proc top_register_mean {} {
-    set arrivals {}
-    foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-      if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
-        lappend arrivals [get_property $pin arrival_max_rise]
+  # Late clock arrival of a pin at each corner. get_property's arrival_max_rise is the latest over the corners
+  # of the session, which is SS, so each corner is read from the clock paths' tags.
+  proc late_arrivals {pin} {
+    global corners
+    get_property $pin arrival_max_rise
+    set times {}
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (\S+) \S+ clk \^ \(clock prop} [$path tag] -> corner]} {
+        set time [expr {[$path arrival] * 1e12}]
+        if {![dict exists $times $corner] || $time > [dict get $times $corner]} {
+          dict set times $corner $time
+        }
       }
     }
-    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    $paths finish
+    if {[dict size $times] != [llength $corners]} {
+      error "no clk arrival at [get_full_name $pin] for every corner"
+    }
+    return $times
+  }
+
+  # The ring master's registers count among the registers of clk, since clk reaches them through the test clock
+  # mux, but in this mode they run on ring_clk alone, and are left out.
+  proc top_register_means {} {
+    set sums [dict create]
+    set count 0
+    foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+      if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]] && \
+          ![catch {late_arrivals $pin} arrivals]} {
+        dict for {corner time} $arrivals {
+          dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0.0) + $time}]
+        }
+        incr count
+      }
+    }
+    return [dict map {corner sum} $sums {expr {$sum / $count}}]
+  }
+
+  proc slice_errors {name means} {
+    global view_insertion
+    return [dict map {corner time} [late_arrivals [get_pins $name/clk]] {
+      expr {$time + [dict get $view_insertion $corner] - [dict get $means $corner]}
+    }]
+  }
+
+  proc error_text {errors} {
+    set text {}
+    dict for {corner error} $errors {
+      lappend text [format "%+.1f ps at %s" $error [string toupper $corner]]
+    }
+    return [join $text ", "]
+  }
+
+  # How far a slice lies outside its window, early at SS (setup of its header inputs) and late at either corner
+  # (hold of them at FF, and hdr_ready at SS). Early at FF costs the slice's outputs hold at the top, where the
+  # hold ECO still buffers, so FF has no early limit.
+  set early_limit -3.0
+  set late_limit 8.0
+  proc outside {errors} {
+    global early_limit late_limit
+    set early [expr {max(0.0, $early_limit - [dict get $errors ss])}]
+    set late 0.0
+    dict for {corner error} $errors {
+      set late [expr {max($late, $error - $late_limit)}]
+    }
+    return [list $early $late]
   }
 
   proc flavour {inst direction} {
@@ -98,48 +165,61 @@ if {$::env(LEVEL) eq "top" && $eco_pass == 1} {
       dict lappend clock_cells $slice_name $inst
     }
   }
+  set slice_names [lmap slice [get_cells -filter "ref_name == sre_slice" *] {get_full_name $slice}]
 
+  # A slower flavour moves a chain much more at SS than at FF (a BUFx4 from SLVT to LVT by 4.3 ps at SS and
+  # 1.2 ps at FF on the layout of 567afd4), so a swap that mends one corner can push the other out. Each round
+  # swaps one cell of every slice outside the window, and a swap that leaves the slice further out is undone and
+  # ends that slice's trim.
   set trims 0
+  set settled {}
+  set means [top_register_means]
+  foreach name $slice_names {
+    puts [format "ECO: %s registers %s against the top registers' mean (%s)" $name \
+      [error_text [slice_errors $name $means]] [error_text $means]]
+  }
   for {set round 0} {$round < 20} {incr round} {
-    set mean [top_register_mean]
-    set changed 0
-    foreach slice [get_cells -filter "ref_name == sre_slice" *] {
-      set name [get_full_name $slice]
-      set error [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $slice_insertion - $mean}]
-      if {$round == 0} {
-        puts [format "ECO: %s registers %.1f ps against the top registers' mean %.1f ps at SS" $name \
-          [expr {$error + $mean}] $mean]
-      }
-      set direction 0
-      if {$error < -3.0} {
-        set direction 1
-      } elseif {$error > 8.0} {
-        set direction -1
-      }
-      if {$direction == 0} {
+    set swapped {}
+    foreach name $slice_names {
+      if {$name in $settled} {
         continue
       }
+      set errors [slice_errors $name $means]
+      lassign [outside $errors] early late
+      if {$early > 0 && $late > 0 || $early == 0 && $late == 0} {
+        continue
+      }
+      set direction [expr {$early > 0 ? 1 : -1}]
       foreach inst [dict get $clock_cells $name] {
         set next [flavour $inst $direction]
         if {$next ne ""} {
+          dict set swapped $name [list $inst [$inst getMaster] [expr {max($early, $late)}]]
           $inst swapMaster $next
-          incr trims
-          incr changed
           break
         }
       }
     }
-    if {$changed == 0} {
+    if {[dict size $swapped] == 0} {
       break
     }
+    set means [top_register_means]
+    dict for {name swap} $swapped {
+      lassign $swap inst master before
+      lassign [outside [slice_errors $name $means]] early late
+      if {max($early, $late) >= $before} {
+        $inst swapMaster $master
+        lappend settled $name
+      } else {
+        incr trims
+      }
+    }
+    set means [top_register_means]
   }
-  set mean [top_register_mean]
   set slice_errors {}
-  foreach slice [get_cells -filter "ref_name == sre_slice" *] {
-    set name [get_full_name $slice]
-    set registers [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $slice_insertion}]
-    lappend slice_errors [expr {$registers - $mean}]
-    puts [format "ECO: %s registers %.1f ps against %.1f ps after the trim" $name $registers $mean]
+  foreach name $slice_names {
+    set errors [slice_errors $name $means]
+    lappend slice_errors [dict get $errors ss]
+    puts [format "ECO: %s registers %s against the top registers' mean after the trim" $name [error_text $errors]]
   }
 
   # Port-input offset of flat timing

@@ -34,6 +34,41 @@ proc arrival {iterm} {
   return $value
 }
 
+# Clock arrival at each corner
+# The session holds both corners, and get_property's arrivals are the latest over them, which is SS. Each
+# corner's latency of one edge is read from the pin's clock paths instead, whose tags name their corner: midway
+# between the early and late latency as the port budgets and the clock check count it, or the late one.
+proc corner_arrivals {iterm edge {side middle}} {
+  set pin [get_pins [$iterm getName]]
+  get_property $pin arrival_max_$edge
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach path_side {min max} {
+    if {$side eq "late" && $path_side eq "min"} {
+      continue
+    }
+    set paths [$vertex path_iterator $edge $path_side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ (\S+) \S+ clk ([v^]) \(clock prop} [$path tag] -> corner mark]} {
+        continue
+      }
+      set source_edge [expr {$mark eq "^" ? "rise" : "fall"}]
+      dict lappend times $corner [expr {([$path arrival] - [[sta::find_clock clk] time $source_edge]) * 1e12}]
+    }
+    $paths finish
+  }
+  if {[dict size $times] != [llength $::corners]} {
+    error "no clk arrival at [$iterm getName] for every corner"
+  }
+  if {$side eq "late"} {
+    return [dict map {corner values} $times {tcl::mathfunc::max {*}$values}]
+  }
+  return [dict map {corner values} $times {
+    expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}
+  }]
+}
+
 # Insertion of a block's clock pin at the slow corner, from its Liberty view
 proc view_insertion {pin} {
   set lib [lsearch -inline -glob $::env(BLOCK_LIBS) *_ss.lib]
@@ -199,11 +234,14 @@ foreach sink $sinks {
 
 # Slice clock pins
 # The slices' registers must share the top registers' mean arrival, so each slice clk pin is clocked early by
-# the slice's insertion, from its SS view. The builder's macro tree reached the pins over wires of up to 100 um
-# and came out 43 to 126 ps late in flat timing. Each slice now takes the clock from a tree pin near its own clk
-# pin that is early enough, through a chain of delay buffers sized by timing and a buffer beside the pin.
-proc view_clock_insertion {pin} {
-  set lib [lsearch -inline -glob $::env(BLOCK_LIBS) *_ss.lib]
+# the slice's insertion, from its view at each corner. The builder's macro tree reached the pins over wires of up
+# to 100 um and came out 43 to 126 ps late in flat timing. Each slice now takes the clock from a tree pin near its
+# own clk pin that is early enough, through a chain of delay buffers sized by timing and a buffer beside the pin.
+proc view_clock_insertion {pin corner} {
+  set lib [lsearch -inline -glob $::env(BLOCK_LIBS) *_${corner}.lib]
+  if {$lib eq ""} {
+    error "BLOCK_LIBS holds no $corner view"
+  }
   set file [open $lib]
   set text [read $file]
   close $file
@@ -216,8 +254,27 @@ proc view_clock_insertion {pin} {
   }
   return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
 }
-set slice_insertion [view_clock_insertion clk]
-set wanted [expr {$core_mean - $slice_insertion}]
+set slice_insertion [dict create]
+foreach corner $corners {
+  dict set slice_insertion $corner [view_clock_insertion clk $corner]
+}
+
+# Core registers' mean at each corner
+proc core_register_means {side} {
+  global sinks corners
+  set sums [dict create]
+  set count 0
+  foreach iterm $sinks {
+    if {![string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    dict for {corner time} [corner_arrivals $iterm rise $side] {
+      dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0.0) + $time}]
+    }
+    incr count
+  }
+  return [dict map {corner sum} $sums {expr {$sum / $count}}]
+}
 
 # A net never takes its driver's name, since Yosys can't read a netlist in which a cell and a wire share one.
 proc new_buffer {name master x y input} {
@@ -234,6 +291,11 @@ proc new_buffer {name master x y input} {
 
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+
+# The slices' delay buffers are SLVT. The west slices need about 257 ps at SS and 171 ps at FF between their tap
+# and their pin, the ratio of the top's register tree (1.50). An LVT BUFx4 goes from 26 to 15 ps (1.7), an SLVT
+# one from 22 to 14 ps (1.56), so seven LVT ones left those slices 14 to 20 ps early at FF when balanced at SS.
+set slice_delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
 
 # Gates on the tree (the test clock muxes' clk gate) drive their loads through a BUFx12 of their own. The
 # AND2 that passes clk to the ring clock mux in shift stood 163 um from it, and its clock net, which no
@@ -271,55 +333,105 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Taps: each input pin on the clock tree's nets from the port down to the registers, with its place and arrival
-set taps {}
-set pending [list [[$block findBTerm clk] getNet]]
-while {[llength $pending] > 0} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
+# Taps: each input pin on the clock tree's nets from the port down to the registers, with its place and its
+# arrival at each corner. Pins of the slices and of their clock chains are no taps, since the ECO trims those
+# chains after extraction. A latch on slice 0's chain on the layout of 567afd4 ran 50 ps early at FF.
+proc tree_taps {side} {
+  global block
+  set slice_names {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sre_slice"} {
+      lappend slice_names [$inst getName]
     }
-    set inst [$iterm getInst]
-    if {[is_buffer $inst]} {
-      lappend pending [output_net $inst]
-    }
-    lassign [$inst getLocation] x y
-    lappend taps [list $net $x $y [arrival $iterm]]
   }
+  set taps {}
+  set pending [list [[$block findBTerm clk] getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [regexp {^(.*)_clk_(tap|buffer|delay_\d+)$} [$inst getName] -> owner] \
+          && $owner in $slice_names} {
+        continue
+      }
+      if {[is_buffer $inst]} {
+        lappend pending [output_net $inst]
+      }
+      # A pin that the clock doesn't reach at every corner (behind a gate held by case analysis) is no tap.
+      if {[catch {corner_arrivals $iterm rise $side} arrivals]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      lappend taps [list $net $x $y $arrivals]
+    }
+  }
+  return $taps
 }
 
-# Each slice hangs on the latest tap within 80 um, or else 160 um, whose estimated arrival at the pin is not late.
-# A buffer at the tap drives the wire to a delay buffer and the pin's buffer, and delay buffers make up the rest.
-# Without the tap's own buffer, four slices' wires on the clk port's net took its slew to 322 ps at SS and
-# delayed the whole register tree by 66 ps.
-set slice_chains {}
-foreach slice_pin $slice_pins {
-  lassign $slice_pin pin_x pin_y pin
-  set slice [$pin getInst]
-  set name [$slice getName]
-  lassign [$slice getLocation] - slice_y
-  set buffer_y [expr {$pin_y > $slice_y ? $pin_y - 2500 : $pin_y + 2500}]
+# Largest error over the corners of a branch whose delay adds to a tap's arrival, against a target at each corner
+proc corner_error {arrivals delay target} {
+  set worst 0.0
+  dict for {corner time} $arrivals {
+    set error [expr {$time + [dict get $delay $corner] - [dict get $target $corner]}]
+    if {abs($error) > abs($worst)} {
+      set worst $error
+    }
+  }
+  return $worst
+}
+
+proc corner_sum {first second {scale 1.0}} {
+  return [dict map {corner time} $first {expr {$time + $scale * [dict get $second $corner]}}]
+}
+
+proc corner_format {values} {
+  set text {}
+  dict for {corner time} $values {
+    lappend text [format "%.1f at %s" $time [string toupper $corner]]
+  }
+  return [join $text ", "]
+}
+
+set core_late [core_register_means late]
+set wanted [dict map {corner mean} $core_late {expr {$mean - [dict get $slice_insertion $corner]}}]
+set taps [tree_taps late]
+
+# Each slice hangs on the latest tap within 80 um, or else 160 um, whose estimated arrival at the pin is late at
+# no corner. A buffer at the tap drives the wire to a delay buffer and the pin's buffer, and delay buffers make
+# up the rest. Without the tap's own buffer, four slices' wires on the clk port's net took its slew to 322 ps at
+# SS and delayed the whole register tree by 66 ps.
+set slice_chain_delay {ss 120.0 tt 95.0 ff 75.0}
+proc slice_tap {pin_x buffer_y name} {
+  global taps slice_chain_delay wanted
   set best ""
-  set best_estimate -inf
+  set best_arrival -inf
   set earliest ""
-  set earliest_estimate inf
+  set earliest_arrival inf
   foreach reach {80.0 160.0} {
     foreach tap $taps {
-      lassign $tap net x y tap_arrival
+      lassign $tap net x y tap_arrivals
       set distance [expr {(abs($x - $pin_x) + abs($y - $buffer_y)) / 1000.0}]
       if {$distance > $reach} {
         continue
       }
-      set estimate [expr {$tap_arrival + 120.0 + 0.3 * $distance}]
-      if {$estimate <= $wanted && $estimate > $best_estimate} {
-        set best $tap
-        set best_estimate $estimate
+      set late 0
+      dict for {corner time} $tap_arrivals {
+        if {$time + [dict get $slice_chain_delay $corner] + 0.3 * $distance > [dict get $wanted $corner]} {
+          set late 1
+        }
       }
-      if {$estimate < $earliest_estimate} {
+      set tap_arrival [dict get $tap_arrivals ss]
+      if {!$late && $tap_arrival > $best_arrival} {
+        set best $tap
+        set best_arrival $tap_arrival
+      }
+      if {$tap_arrival < $earliest_arrival} {
         set earliest $tap
-        set earliest_estimate $estimate
+        set earliest_arrival $tap_arrival
       }
     }
     if {$best ne ""} {
@@ -332,7 +444,17 @@ foreach slice_pin $slice_pins {
   if {$best eq ""} {
     error "no clock tree pin within 160 um of $name's clk pin"
   }
-  lassign $best tap_net tap_x tap_y tap_arrival
+  return $best
+}
+
+set slice_chains {}
+foreach slice_pin $slice_pins {
+  lassign $slice_pin pin_x pin_y pin
+  set slice [$pin getInst]
+  set name [$slice getName]
+  lassign [$slice getLocation] - slice_y
+  set buffer_y [expr {$pin_y > $slice_y ? $pin_y - 2500 : $pin_y + 2500}]
+  lassign [slice_tap $pin_x $buffer_y $name] tap_net tap_x tap_y tap_arrivals
   set old_net [$pin getNet]
   if {$old_net ne "NULL"} {
     $pin disconnect
@@ -340,29 +462,30 @@ foreach slice_pin $slice_pins {
   set tap_out [new_buffer ${name}_clk_tap $buffer_master $tap_x $tap_y $tap_net]
   set delay_x $pin_x
   set delay_y [expr {($tap_y + $buffer_y) / 2}]
-  set chain_start [new_buffer ${name}_clk_delay_0 $delay_master $delay_x $delay_y $tap_out]
+  set chain_start [new_buffer ${name}_clk_delay_0 $slice_delay_master $delay_x $delay_y $tap_out]
   set pin_net [new_buffer ${name}_clk_buffer $buffer_master $pin_x $buffer_y $chain_start]
   $pin connect $pin_net
-  dict set slice_chains $name [list $pin [$block findInst ${name}_clk_buffer] 1 $delay_x $delay_y]
-  puts [format "Tree edits: %s clk pin from %s at (%.1f, %.1f) um, %.1f ps" $name [$tap_net getName] \
-    [expr {$tap_x / 1000.0}] [expr {$tap_y / 1000.0}] $tap_arrival]
+  dict set slice_chains $name [list $pin [$block findInst ${name}_clk_buffer] 1 $delay_x $delay_y $buffer_y]
+  puts [format "Tree edits: %s clk pin from %s at (%.1f, %.1f) um, %s" $name [$tap_net getName] \
+    [expr {$tap_x / 1000.0}] [expr {$tap_y / 1000.0}] [corner_format $tap_arrivals]]
 }
 
 # Delay buffers ahead of each pin's buffer, sized by timing over every slice at once
 proc add_delay {name} {
-  global block delay_master slice_chains
-  lassign [dict get $slice_chains $name] pin buffer count x y
+  global block slice_chains
+  lassign [dict get $slice_chains $name] pin buffer count x y buffer_y
+  set master [[$block findInst ${name}_clk_delay_0] getMaster]
   set input [$buffer findITerm A]
   set source [$input getNet]
   $input disconnect
-  set delayed [new_buffer ${name}_clk_delay_$count $delay_master $x $y $source]
+  set delayed [new_buffer ${name}_clk_delay_$count $master $x $y $source]
   $input connect $delayed
-  dict set slice_chains $name [list $pin $buffer [expr {$count + 1}] $x $y]
+  dict set slice_chains $name [list $pin $buffer [expr {$count + 1}] $x $y $buffer_y]
 }
 
 proc remove_delay {name} {
   global block slice_chains
-  lassign [dict get $slice_chains $name] pin buffer count x y
+  lassign [dict get $slice_chains $name] pin buffer count x y buffer_y
   if {$count <= 1} {
     return 0
   }
@@ -374,30 +497,29 @@ proc remove_delay {name} {
   odb::dbInst_destroy $delay
   odb::dbNet_destroy $delayed
   $input connect $source
-  dict set slice_chains $name [list $pin $buffer [expr {$count - 1}] $x $y]
+  dict set slice_chains $name [list $pin $buffer [expr {$count - 1}] $x $y $buffer_y]
   return 1
+}
+
+# Slice registers at each corner against the core registers' mean, both late
+proc slice_errors {name mean} {
+  global slice_chains slice_insertion
+  set registers [corner_sum [corner_arrivals [lindex [dict get $slice_chains $name] 0] rise late] $slice_insertion]
+  return [corner_sum $registers $mean -1.0]
 }
 
 # Register tree delay
 # A slice far from the clk port can't be early enough: slices 3 and 7 came out 58 ps late with a single delay
 # buffer. The register tree's root is delayed instead, by buffers ahead of the builder's root buffer, until
-# the latest slice is no longer late. The slices' taps lie above that point, so they keep their arrival.
-proc core_register_mean {} {
-  global sinks
-  set arrivals {}
-  foreach iterm $sinks {
-    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      lappend arrivals [arrival $iterm]
-    }
-  }
-  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-}
-
-proc latest_slice {} {
-  global slice_chains slice_insertion
+# the latest slice is late at no corner. The slices' taps lie above that point, so they keep their arrival.
+proc latest_slice_error {} {
+  global slice_chains
+  set mean [core_register_means late]
   set latest -inf
   dict for {name chain} $slice_chains {
-    set latest [expr {max($latest, [arrival [lindex $chain 0]] + $slice_insertion)}]
+    dict for {corner error} [slice_errors $name $mean] {
+      set latest [expr {max($latest, $error)}]
+    }
   }
   return $latest
 }
@@ -409,9 +531,7 @@ if {$root eq "NULL"} {
 set root_delays 0
 for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
-  set core_mean [core_register_mean]
-  set late [expr {[latest_slice] - $core_mean}]
-  if {$late <= 0} {
+  if {[latest_slice_error] <= 0} {
     break
   }
   set root_input [$root findITerm A]
@@ -421,68 +541,124 @@ for {set round 0} {$round < 6} {incr round} {
   $root_input connect $delayed
   incr root_delays
 }
-set wanted [expr {$core_mean - $slice_insertion}]
-puts [format "Tree edits: %d buffers ahead of the register tree's root, core registers' mean %.1f ps" $root_delays $core_mean]
+puts [format "Tree edits: %d buffers ahead of the register tree's root, core registers' late mean %s" $root_delays \
+  [corner_format [core_register_means late]]]
 
-# Each slice is held from 3 ps early to 20 ps late. An early slice costs its header inputs setup: slice 5 at
-# 8.4 ps early missed by 12.0 ps at global route, while hold there had 9.5 ps to spare at FF.
-set delay_step 23.0
-set early_limit -3.0
-set late_limit 20.0
-for {set round 0} {$round < 8} {incr round} {
+# The root's buffers make the register tree later, so each slice takes its tap again from the tree as it now
+# stands. A later tap leaves more of the slice's delay in the common tree, which tracks the top's registers from
+# SS to FF, and fewer delay buffers, which speed up more: with seven of them the west slices ran 14 to 19 ps
+# early at FF against 0 to 8 ps late at SS on placement estimates.
+if {$root_delays > 0} {
   estimate_parasitics -placement
-  set changed 0
+  set core_late [core_register_means late]
+  set wanted [dict map {corner mean} $core_late {expr {$mean - [dict get $slice_insertion $corner]}}]
+  set taps [tree_taps late]
   dict for {name chain} $slice_chains {
-    set error [expr {[arrival [lindex $chain 0]] - $wanted}]
-    if {$error < $early_limit} {
-      set count [expr {$round == 0 ? max(1, int(-$error / $delay_step)) : 1}]
-      for {set k 0} {$k < $count} {incr k} {
-        add_delay $name
-      }
-      incr changed
-    } elseif {$error > $late_limit && [remove_delay $name]} {
-      incr changed
+    lassign $chain pin buffer count delay_x delay_y buffer_y
+    lassign [slice_tap $delay_x $buffer_y $name] tap_net tap_x tap_y tap_arrivals
+    set tap_buffer [$block findInst ${name}_clk_tap]
+    set input [$tap_buffer findITerm A]
+    if {[$input getNet] eq $tap_net} {
+      continue
     }
-  }
-  if {$changed == 0} {
-    break
+    $input disconnect
+    $input connect $tap_net
+    $tap_buffer setLocation [expr {round($tap_x)}] [expr {round($tap_y)}]
+    set delay_y [expr {($tap_y + $buffer_y) / 2}]
+    for {set k 0} {$k < $count} {incr k} {
+      [$block findInst ${name}_clk_delay_$k] setLocation [expr {round($delay_x)}] [expr {round($delay_y)}]
+    }
+    dict set slice_chains $name [list $pin $buffer $count $delay_x $delay_y $buffer_y]
+    puts [format "Tree edits: %s clk pin moves to %s at (%.1f, %.1f) um, %s" $name [$tap_net getName] \
+      [expr {$tap_x / 1000.0}] [expr {$tap_y / 1000.0}] [corner_format $tap_arrivals]]
   }
 }
 
+# Each slice is held from 3 ps early at SS to 20 ps late at any corner, and within that a delay buffer goes in
+# or out where it brings the slice's worst error over the corners nearer zero. An early slice costs its header
+# inputs setup at SS: slice 5 at 8.4 ps early missed by 12.0 ps at global route, while hold there had 9.5 ps to
+# spare at FF. A late one costs them hold at FF.
+set delay_step 22.0
+set slice_delay_step [dict filter {ss 22.0 tt 17.0 ff 14.0} script {corner step} {expr {$corner in $corners}}]
+set early_limit -3.0
+set late_limit 20.0
+proc worst_error {errors} {
+  return [tcl::mathfunc::max {*}[lmap error [dict values $errors] {expr {abs($error)}}]]
+}
+proc balance_slice_chains {} {
+  global slice_chains slice_delay_step delay_step early_limit late_limit
+  for {set round 0} {$round < 8} {incr round} {
+    estimate_parasitics -placement
+    set core_late [core_register_means late]
+    set changed 0
+    dict for {name chain} $slice_chains {
+      set errors [slice_errors $name $core_late]
+      set added [corner_sum $errors $slice_delay_step]
+      set removed [corner_sum $errors $slice_delay_step -1.0]
+      set slow [dict get $errors ss]
+      set latest [tcl::mathfunc::max {*}[dict values $errors]]
+      if {$slow < $early_limit} {
+        set count [expr {$round == 0 ? max(1, int(-$slow / $delay_step)) : 1}]
+        for {set k 0} {$k < $count} {incr k} {
+          add_delay $name
+        }
+        incr changed
+      } elseif {$latest > $late_limit && [dict get $removed ss] >= $early_limit} {
+        incr changed [remove_delay $name]
+      } elseif {[worst_error $added] < [worst_error $errors] - 1.0 && \
+          [tcl::mathfunc::max {*}[dict values $added]] <= $late_limit} {
+        add_delay $name
+        incr changed
+      } elseif {[worst_error $removed] < [worst_error $errors] - 1.0 && [dict get $removed ss] >= $early_limit} {
+        incr changed [remove_delay $name]
+      }
+    }
+    if {$changed == 0} {
+      break
+    }
+  }
+}
+balance_slice_chains
+
+# A slice that runs later at FF than at SS has a branch of long wire, as the east slices have, and takes LVT
+# delay buffers, which speed up more from SS to FF. The chains are then balanced again.
 estimate_parasitics -placement
+set core_late [core_register_means late]
+set lvt_chains 0
 dict for {name chain} $slice_chains {
-  puts [format "Tree edits: %s registers at %.1f ps in shift at SS (%d delay buffers, view insertion %.1f), against %.1f" \
-    $name [expr {[arrival [lindex $chain 0]] + $slice_insertion}] [lindex $chain 2] $slice_insertion $core_mean]
+  set errors [slice_errors $name $core_late]
+  if {[dict get $errors ff] <= [dict get $errors ss]} {
+    continue
+  }
+  for {set k 0} {$k < [lindex $chain 2]} {incr k} {
+    [$block findInst ${name}_clk_delay_$k] swapMaster $delay_master
+  }
+  incr lvt_chains
+}
+if {$lvt_chains > 0} {
+  balance_slice_chains
+}
+
+estimate_parasitics -placement
+set core_late [core_register_means late]
+dict for {name chain} $slice_chains {
+  puts [format "Tree edits: %s registers against the core registers' late mean in shift: %s (%d delay buffers, view insertion %s)" \
+    $name [corner_format [slice_errors $name $core_late]] [lindex $chain 2] [corner_format $slice_insertion]]
 }
 
 # Lockup latches
 # The tree stage took the lockup latches on clk off the tree (flow/cts.tcl). Each group at one place hangs on the
-# tree pin within 60 um, or else 120 um, whose estimated arrival at the latches comes nearest the core registers'
-# mean, through a buffer at that pin (so the branch above sees one small input), a buffer beside the latches and,
-# past 50 um, one more midway. With the first buffer alone, a latch 99 um away saw 125 ps of clock slew at TT on
-# global-route parasitics.
+# tree pin within 60 um, or else 120 um, from which its branch comes nearest the core registers' mean at every
+# corner, through a buffer at that pin (so the branch above sees one small input), a buffer beside the latches
+# and, past 50 um, one more midway. With the first buffer alone, a latch 99 um away saw 125 ps of clock slew at
+# TT on global-route parasitics.
+# A branch of cells speeds up more from SS to FF than the register tree, whose upper levels drive long wires:
+# BUFx4 delay buffers went from 26 to 16 ps and the tree's buffers from 40 to 26 ps on the layout of 567afd4.
+# The branch is therefore judged at SS and FF together, and a later tap with fewer delay buffers wins over an
+# earlier one with more.
 estimate_parasitics -placement
-set core_mean [core_register_mean]
-set taps {}
-set pending [list [[$block findBTerm clk] getNet]]
-while {[llength $pending] > 0} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[is_buffer $inst]} {
-      lappend pending [output_net $inst]
-    }
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    lappend taps [list $net $x $y [arrival $iterm]]
-  }
-}
+set core_mean [core_register_means middle]
+set taps [tree_taps middle]
 
 set latch_groups {}
 foreach iterm $::loose_latches {
@@ -492,73 +668,92 @@ foreach iterm $::loose_latches {
 }
 
 set latch_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set latch_delay_step [dict filter {ss 26.0 tt 20.0 ff 16.0} script {corner step} {expr {$corner in $corners}}]
 
-# Latest tree pin whose estimated arrival at the latches, through the chain and its wire, is not after the
-# target, else the earliest. Delay buffers make up the rest.
+# Best count of delay buffers after a branch, and the worst error over the corners that it leaves
+proc delay_count {arrivals target} {
+  global latch_delay_step
+  set best_error inf
+  set best_count 0
+  for {set count 0} {$count <= 8} {incr count} {
+    set error [corner_error $arrivals [dict map {corner step} $latch_delay_step {expr {$count * $step}}] $target]
+    if {abs($error) < abs($best_error) - 1.0} {
+      set best_error $error
+      set best_count $count
+    }
+  }
+  return [list $best_count $best_error]
+}
+
+# Tree pin whose branch to the latches, with its best count of delay buffers, comes nearest the target at every
+# corner. The branch delay is an estimate at each corner before the wire's 0.3 ps per um. Each delay buffer
+# counts 4 ps against its tap, since a chain of them speeds up more from SS to FF than the tree: two groups that
+# took the clk port's net behind eight buffers on placement estimates ran 24 ps early at SS and 36 ps at FF.
 proc latch_tap {x y delay target} {
   global taps
   set best ""
-  set best_estimate -inf
-  set earliest ""
-  set earliest_estimate inf
-  foreach reach {60.0 120.0} {
+  set best_cost inf
+  set best_error inf
+  set best_count 0
+  foreach reach {60.0 120.0 200.0} {
     foreach tap $taps {
-      lassign $tap net tap_x tap_y tap_arrival
+      lassign $tap net tap_x tap_y tap_arrivals
       set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / 1000.0}]
       if {$distance > $reach} {
         continue
       }
-      set estimate [expr {$tap_arrival + $delay + 0.3 * $distance}]
-      if {$estimate <= $target && $estimate > $best_estimate} {
+      set estimate [dict map {corner time} $tap_arrivals {expr {$time + [dict get $delay $corner] + 0.3 * $distance}}]
+      lassign [delay_count $estimate $target] count error
+      set cost [expr {abs($error) + 4.0 * $count}]
+      if {$cost < $best_cost - 1.0 || ($cost < $best_cost + 1.0 && $count < $best_count)} {
         set best $tap
-        set best_estimate $estimate
-      }
-      if {$estimate < $earliest_estimate} {
-        set earliest $tap
-        set earliest_estimate $estimate
+        set best_cost $cost
+        set best_error $error
+        set best_count $count
       }
     }
-    if {$best ne "" && $best_estimate >= $target - 15.0} {
+    if {$best ne "" && abs($best_error) <= 10.0} {
       break
     }
   }
   if {$best eq ""} {
-    set best $earliest
+    error "no clock tree pin within 200 um of ($x, $y)"
   }
-  if {$best eq ""} {
-    error "no clock tree pin within 120 um of ($x, $y)"
-  }
-  return $best
+  return [concat $best $best_count $best_error]
 }
 
 # The latches open on the falling edge, whose latency at SS is about 45 ps over the rising edge's down the
-# same buffers, so that is the one aimed at the registers' mean. A second round corrects each group's buffer
-# delay by what the first one measured.
-set clock_fall [expr {[get_property [get_clocks clk] period] / 2.0}]
-proc latch_arrival {iterm} {
-  global clock_fall
-  return [expr {[get_property [get_pins [$iterm getName]] arrival_max_fall] - $clock_fall}]
+# same buffers (22 ps at FF), so that is the one aimed at the registers' mean. A second round corrects each
+# group's branch delay by what the first one measured.
+proc latch_arrivals {iterm} {
+  return [corner_arrivals $iterm fall]
 }
-set latch_target [expr {$core_mean - 5.0}]
+set latch_target [dict map {corner mean} $core_mean {expr {$mean - 5.0}}]
+set latch_first_delay {ss 85.0 tt 65.0 ff 50.0}
+set latch_first_delay [dict filter $latch_first_delay script {corner delay} {expr {$corner in $corners}}]
 set tap_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set latch_chains {}
 dict for {key pins} $latch_groups {
   set first [[lindex $pins 0] getInst]
   set name [$first getName]
   lassign [$first getLocation] latch_x latch_y
-  lassign [latch_tap $latch_x $latch_y 85.0 $latch_target] tap_net tap_x tap_y tap_arrival
+  lassign [latch_tap $latch_x $latch_y $latch_first_delay $latch_target] tap_net tap_x tap_y tap_arrivals count error
+  puts [format "Tree edits: %s group from %s (%s), %d delay buffers expected, %+.1f ps" $name [$tap_net getName] \
+    [corner_format $tap_arrivals] $count $error]
   set distance [expr {(abs($tap_x - $latch_x) + abs($tap_y - $latch_y)) / 1000.0}]
   set net [new_buffer ${name}_clock_tap $tap_master $tap_x $tap_y $tap_net]
-  if {$distance > 50.0} {
-    set net [new_buffer ${name}_clock_middle $latch_master [expr {($tap_x + $latch_x) / 2}] \
-      [expr {($tap_y + $latch_y) / 2}] $net]
+  set middles [expr {min(2, int($distance / 50.0))}]
+  for {set k 1} {$k <= $middles} {incr k} {
+    set share [expr {double($k) / ($middles + 1)}]
+    set net [new_buffer ${name}_clock_middle[expr {$k > 1 ? "_$k" : ""}] $latch_master \
+      [expr {$tap_x + $share * ($latch_x - $tap_x)}] [expr {$tap_y + $share * ($latch_y - $tap_y)}] $net]
   }
   set net [new_buffer ${name}_clock_buffer $latch_master $latch_x $latch_y $net]
   foreach pin $pins {
     $pin connect $net
   }
   dict set latch_chains $key [list [$block findInst ${name}_clock_tap] [lindex $pins 0] \
-    [expr {$tap_arrival + 0.3 * $distance}]]
+    [dict map {corner time} $tap_arrivals {expr {$time + 0.3 * $distance}}]]
 }
 
 # The second round may move a chain's tap buffer, and its middle buffer with it.
@@ -566,41 +761,87 @@ estimate_parasitics -placement
 dict for {key entry} $latch_chains {
   lassign $entry tap_buffer pin base
   lassign [[$pin getInst] getLocation] latch_x latch_y
-  set delay [expr {[latch_arrival $pin] - $base}]
-  lassign [latch_tap $latch_x $latch_y $delay $latch_target] tap_net tap_x tap_y
+  set delay [corner_sum [latch_arrivals $pin] $base -1.0]
+  lassign [latch_tap $latch_x $latch_y $delay $latch_target] tap_net tap_x tap_y tap_arrivals count error
+  puts [format "Tree edits: %s group, branch %s, from %s (%s), %d delay buffers expected, %+.1f ps" \
+    [[$pin getInst] getName] [corner_format $delay] [$tap_net getName] [corner_format $tap_arrivals] $count $error]
   set input [$tap_buffer findITerm A]
   if {[$input getNet] ne $tap_net} {
     $input disconnect
     $input connect $tap_net
     $tap_buffer setLocation $tap_x $tap_y
-    set middle [$block findInst [[$pin getInst] getName]_clock_middle]
-    if {$middle ne "NULL"} {
-      $middle setLocation [expr {($tap_x + $latch_x) / 2}] [expr {($tap_y + $latch_y) / 2}]
+    set middles {}
+    foreach suffix {"" _2} {
+      set middle [$block findInst [[$pin getInst] getName]_clock_middle$suffix]
+      if {$middle ne "NULL"} {
+        lappend middles $middle
+      }
+    }
+    set k 0
+    foreach middle $middles {
+      incr k
+      set share [expr {double($k) / ([llength $middles] + 1)}]
+      $middle setLocation [expr {round($tap_x + $share * ($latch_x - $tap_x))}] \
+        [expr {round($tap_y + $share * ($latch_y - $tap_y))}]
     }
   }
 }
 
-# Delay buffers beside the latches bring each early group to within 10 ps of the target.
-for {set round 0} {$round < 6} {incr round} {
+# Delay buffers beside the latches, one in or out a round, while that brings the group's worst error over the
+# corners nearer its target. A group still late without any has its latch-side buffer taken out where a middle
+# buffer drives its wire: the latch at the west end of the spine (scan_lockup_12) lies 95 um from the nearest
+# register tree net, which came 43 ps late at SS through three buffers.
+set zero [dict map {corner time} $latch_target {expr {0.0}}]
+set latch_buffer_step {ss 25.0 tt 20.0 ff 15.0}
+for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
   set changed 0
   dict for {key entry} $latch_chains {
     lassign $entry tap_buffer pin
-    if {[latch_arrival $pin] - $latch_target >= -10.0} {
-      continue
-    }
+    set arrivals [latch_arrivals $pin]
+    set now [corner_error $arrivals $zero $latch_target]
+    set added [corner_error $arrivals $latch_delay_step $latch_target]
+    set removed [corner_error [corner_sum $arrivals $latch_delay_step -1.0] $zero $latch_target]
     set name [[$pin getInst] getName]
     set buffer [$block findInst ${name}_clock_buffer]
-    set input [$buffer findITerm A]
-    set source [$input getNet]
-    $input disconnect
-    lassign [$buffer getLocation] x y
     set count 0
     while {[$block findInst ${name}_clock_delay_$count] ne "NULL"} {
       incr count
     }
-    $input connect [new_buffer ${name}_clock_delay_$count $delay_master $x $y $source]
-    incr changed
+    set input [expr {$buffer eq "NULL" ? "NULL" : [$buffer findITerm A]}]
+    if {$buffer ne "NULL" && abs($added) < abs($now) - 1.0} {
+      set source [$input getNet]
+      $input disconnect
+      lassign [$buffer getLocation] x y
+      $input connect [new_buffer ${name}_clock_delay_$count $delay_master $x $y $source]
+      incr changed
+    } elseif {$count > 0 && abs($removed) < abs($now) - 1.0} {
+      set last [$block findInst ${name}_clock_delay_[expr {$count - 1}]]
+      set delayed [[$last findITerm Y] getNet]
+      set source [[$last findITerm A] getNet]
+      $input disconnect
+      odb::dbInst_destroy $last
+      odb::dbNet_destroy $delayed
+      $input connect $source
+      incr changed
+    } elseif {$count == 0 && $buffer ne "NULL" && [$block findInst ${name}_clock_middle] ne "NULL" && \
+        abs([corner_error [corner_sum $arrivals $latch_buffer_step -1.0] $zero $latch_target]) < abs($now) - 1.0} {
+      set source [$input getNet]
+      set latch_net [[$buffer findITerm Y] getNet]
+      set loads {}
+      foreach iterm [$latch_net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $latch_net
+      foreach load $loads {
+        $load connect $source
+      }
+      puts "Tree edits: $name group loses its latch-side buffer"
+      incr changed
+    }
   }
   if {$changed == 0} {
     break
@@ -608,10 +849,11 @@ for {set round 0} {$round < 6} {incr round} {
 }
 
 estimate_parasitics -placement
-set core_mean [core_register_mean]
+set core_mean [core_register_means middle]
+puts [format "Tree edits: core registers' mean in shift %s" [corner_format $core_mean]]
 foreach iterm $::loose_latches {
-  puts [format "Tree edits: %s falls at %.1f ps in shift at SS, against %.1f" [$iterm getName] [latch_arrival $iterm] \
-    $core_mean]
+  puts [format "Tree edits: %s falls against the core registers' mean: %s" [$iterm getName] \
+    [corner_format [corner_sum [latch_arrivals $iterm] $core_mean -1.0]]]
 }
 
 unset_case_analysis [get_ports test_mode]
