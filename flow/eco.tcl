@@ -306,7 +306,8 @@ if {$::env(LEVEL) eq "top"} {
   # inside the slices, whose clock paths carry the 5% OCV that the views leave out. On the closing run of
   # 37b84e3 the flat pick arrived 12.5 ps after the top's at SS, so every port input had that much less setup
   # flat than here (doc/plan.rst, Timing margins). Cells on the top's side of a path from an input port to a
-  # top register are swapped faster until the top's view reads that offset, where their hold at FF allows.
+  # top register are swapped faster until the top's view reads that offset, where their hold at FF allows. A path
+  # whose cells are all SLVT already is sized in the hold ECO (flow/hold_eco.tcl), which legalises and routes again.
   set port_input_setup $port_input_offset
   set port_swaps 0
   for {set pass 0} {$pass < 6} {incr pass} {

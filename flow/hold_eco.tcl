@@ -47,6 +47,125 @@ if {$::env(LEVEL) eq "top"} {
 set setup_room 40.0
 set boundary_room 64.0
 set setup_target 2.0
+
+# Sizing on the top's port inputs
+# The ECO's swaps cannot help a port input whose cells are all SLVT already, as scan_in[15] into a result register
+# on the top of 567afd4 was (+5.8 ps in this view against the 14.5 ps offset, -6.3 ps flat). Each cell on the top's
+# side of a port input short of the offset plus 2 ps is tried at every drive of its family and flavour, and keeps
+# the one with the best setup over the path's end, its own output and the drivers of its inputs, as long as hold
+# through its output keeps the 4 ps target (or does not fall, where it was under). The sized cells move in the
+# legalisation below and get new wires in the reroute, and the second ECO pass times them again.
+set resized {}
+if {$::env(LEVEL) eq "top"} {
+  set port_target [expr {$port_input_offset + $setup_target}]
+  set db [ord::get_db]
+  set masters {}
+  foreach lib [$db getLibs] {
+    foreach master [$lib getMasters] {
+      set name [$master getName]
+      if {[regexp {^([A-Z0-9]+)x([0-9]+f?)_ASAP7_75t_(SL|L|R)$} $name -> family drive vt] && \
+          ![regexp {^(SDF|DFF|ICG|DLL|DHL|TAP|DECAP|FILL|HB)} $name] && \
+          [lsearch -exact [lmap pattern $dont_use {string match $pattern $name}] 1] < 0} {
+        dict lappend masters $family/$vt $name
+      }
+    }
+  }
+
+  proc sizing_slack {inst endpoint} {
+    set slacks [list [get_property $endpoint slack_max]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        lappend slacks [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+      } elseif {[$iterm isInputSignal]} {
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} {
+          lappend slacks [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] slack_max]
+        } elseif {[$net getBTerms] ne ""} {
+          lappend slacks [get_property [get_ports [[lindex [$net getBTerms] 0] getName]] slack_max]
+        }
+      }
+    }
+    return [tcl::mathfunc::min {*}$slacks]
+  }
+
+  for {set round 0} {$round < 4} {incr round} {
+    set work {}
+    foreach path [find_timing_paths -from [all_inputs -no_clocks] -to [all_registers -edge_triggered -data_pins] \
+        -path_delay max -scenes $slow -slack_max $port_target -group_path_count 2000 -endpoint_path_count 1 \
+        -sort_by_slack] {
+      set endpoint [get_property $path endpoint]
+      set db_endpoint [sta::sta_to_db_pin $endpoint]
+      if {$db_endpoint eq "NULL" || [[[$db_endpoint getInst] getMaster] isBlock]} {
+        continue
+      }
+      set names {}
+      foreach point [[$path path] pins] {
+        set pin [sta::sta_to_db_pin $point]
+        if {$pin ne "NULL" && [$pin isOutputSignal] && ![[[$pin getInst] getMaster] isBlock]} {
+          lappend names [[$pin getInst] getName]
+        }
+      }
+      lappend work [get_full_name $endpoint] $names
+    }
+    set changed 0
+    foreach {endpoint_name names} $work {
+      set endpoint [get_pins $endpoint_name]
+      if {[get_property $endpoint slack_max] >= $port_target} {
+        continue
+      }
+      foreach name $names {
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        set output ""
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set output $iterm
+            break
+          }
+        }
+        if {$output eq "" || [[$output getNet] getSigType] ne "SIGNAL" || \
+            ![regexp {^([A-Z0-9]+)x([0-9]+f?)_ASAP7_75t_(SL|L|R)$} $master -> family - vt] || \
+            ![dict exists $masters $family/$vt]} {
+          continue
+        }
+        set output_pin [get_pins $name/[[$output getMTerm] getName]]
+        set hold_floor [expr {min($target, [get_property $output_pin slack_min])}]
+        set best $master
+        set best_slack [sizing_slack $inst $endpoint]
+        foreach candidate [dict get $masters $family/$vt] {
+          if {$candidate eq $master} {
+            continue
+          }
+          replace_cell $name $candidate
+          set slack [sizing_slack $inst $endpoint]
+          if {$slack > $best_slack + 0.05 && [get_property $output_pin slack_min] >= $hold_floor} {
+            set best $candidate
+            set best_slack $slack
+          }
+        }
+        replace_cell $name $best
+        if {$best ne $master} {
+          puts [format "Hold ECO: sized %s %s to %s, %s setup %.1f ps, hold %.1f ps" $name $master $best \
+            $endpoint_name [get_property $endpoint slack_max] [get_property $endpoint slack_min]]
+          lappend resized $name
+          incr changed
+        }
+      }
+    }
+    if {$changed == 0} {
+      break
+    }
+  }
+  set resized [lsort -unique $resized]
+  set worst [lindex [find_timing_paths -from [all_inputs -no_clocks] -to [all_registers -edge_triggered -data_pins] \
+    -path_delay max -scenes $slow -sort_by_slack] 0]
+  puts [format "Hold ECO: %d cells sized on the port inputs, worst port input setup at %s %.1f ps (target %.1f ps)" \
+    [llength $resized] $slow [get_property $worst slack] $port_target]
+}
 set boundary_setup 32.0
 # Flat timing read hold at the slices' header pins 1.0 to 4.1 ps worse than the top's view on the closing top of
 # 37b84e3, so a slice pin is repaired to 8 ps.
@@ -165,17 +284,17 @@ foreach {pin hold keep} $left {
 }
 puts "Hold ECO: $short endpoints short of hold without room for a buffer or a delay cell"
 
-if {[llength $load_pins] == 0 && [dict size $swapped] == 0} {
+if {[llength $load_pins] == 0 && [dict size $swapped] == 0 && [llength $resized] == 0} {
   write_db $out/hold_eco_buffers.odb
   puts "Hold ECO: 0 buffers"
   exit
 }
 
-# Only the new buffers move in legalisation.
+# Only the new buffers and the sized cells move in legalisation.
 remove_fillers
 set placed {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $resized [$inst getName]] < 0} {
     $inst setPlacementStatus LOCKED
     lappend placed $inst
   }
@@ -187,6 +306,13 @@ set_global_routing_layer_adjustment M2-$top_layer 0.25
 global_route -start_incremental
 set count 0
 set touched {}
+foreach name $resized {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      lappend touched [$iterm getNet]
+    }
+  }
+}
 set new_names {}
 foreach pin $load_pins {
   set db_pin [sta::sta_to_db_pin $pin]
@@ -206,7 +332,9 @@ foreach pin $load_pins {
   incr count
 }
 # A free site on either side of each buffer
-set_placement_padding -instances [get_cells $new_names] -left 1 -right 1
+if {[llength $new_names] > 0} {
+  set_placement_padding -instances [get_cells $new_names] -left 1 -right 1
+}
 detailed_placement
 foreach inst $placed {
   $inst setPlacementStatus PLACED
