@@ -137,7 +137,7 @@ build/%/global_place.odb: build/%/global_place.inputs
 
 # Detailed placement and placed timing
 build/%/placed.inputs: build/%/global_place.odb FORCE
-	$(call stamp,flow/detail_place.tcl flow/libraries.tcl $(@D)/global_place.odb $(SDC_FILES) $(BLOCK_LIBS),$(SETTINGS))
+	$(call stamp,flow/detail_place.tcl flow/spares.tcl flow/libraries.tcl $(@D)/global_place.odb $(SDC_FILES) $(BLOCK_LIBS),$(SETTINGS))
 build/%/placed.odb: build/%/placed.inputs
 	$(call run,detail_place,$(OPENROAD) flow/detail_place.tcl)
 	@grep -E "^(worst slack|tns)" $(@D)/placed_timing.rpt
@@ -237,15 +237,15 @@ build/%/final.gds: build/%/gds.inputs
 	  -rd in_files="$(KIT_GDS) $(BLOCK_GDS)" -rd seal_file= -rd out_file=$(@D)/final.gds \
 	  -rd tech_file=$(@D)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
 
-# Picture of the placed level
+# Pictures of the placed level, plain and with the spare cells selected
 build/%/image.inputs: build/%/placed.odb FORCE
 	$(call stamp,flow/image.tcl $(@D)/placed.odb,$(SETTINGS))
-build/%/placed.png: build/%/image.inputs
-	$(call run,image,$(OPENROAD) flow/image.tcl)
+build/%/placed.png build/%/placed_spares.png: build/%/image.inputs
+	$(call run,image,$(OPENROAD) -gui flow/image.tcl)
 
 # Picture of the routed level
 build/%/final.png: build/%/final.odb flow/image.tcl
-	IMAGE_STAGE=final $(OPENROAD) flow/image.tcl > $(@D)/image_final.log 2>&1
+	IMAGE_STAGE=final $(OPENROAD) -gui flow/image.tcl > $(@D)/image_final.log 2>&1
 
 # Floorplan and scan targets on the placed level
 build/%/check_floorplan.inputs: build/%/placed.odb FORCE
@@ -336,6 +336,8 @@ pictures: slice-image top-image $(SLICE)/final.png $(TOP)/final.png
 	convert $(TOP)/placed.png -resize 1000x1000 runs/pictures/sre_top_placed.png
 	convert $(SLICE)/final.png -resize 800x800 runs/pictures/sre_slice_routed.png
 	convert $(TOP)/final.png -resize 1000x1000 runs/pictures/sre_top_routed.png
+	convert $(SLICE)/placed_spares.png -resize 800x800 runs/pictures/sre_slice_spares.png
+	convert $(TOP)/placed_spares.png -resize 1000x1000 runs/pictures/sre_top_spares.png
 
 # Four-state simulation of the top: no control output unknown after reset, TRST with TCK stopped too
 fourstate:

@@ -460,6 +460,83 @@ output register bank stands along the east edge beside the result pins,
 which spread along that edge as far as routing needs. The top routes on M1
 to M7.
 
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a small
+functional change can be made later by remaking metal and vias alone
+(the procedure is in Functional ECO). A change of that kind is
+typically a few dozen gates and a few registers in one unit, such as a new
+punt condition or a changed field in the result. We therefore place the
+spares in clusters of 20 cells next to the units' own registers, and each
+cluster on its own can build a small cone with its register:
+
+=============== =============== ===== ======================================
+kind            cell            count inputs tied
+=============== =============== ===== ======================================
+inverter        ``INVx1``       3     low
+NAND2           ``NAND2x1``     3     high
+NOR2            ``NOR2x1``      3     low
+AOI22           ``AOI22x1``     2     high
+OAI22           ``OAI22x1``     2     low
+XOR2            ``XOR2x1``      1     high
+XNOR2           ``XNOR2x1``     1     low
+AO22            ``AO22x1``      1     high
+buffer          ``BUFx2``       2     low
+scan flop       ``SDFHx1``      2     data low
+=============== =============== ===== ======================================
+
+NAND2, NOR2 and inverters build any function, and the AOI, OAI and AO22
+cells save a level on the selects and merges that the lookup path is made
+of. The XOR2 and XNOR2 serve compares and parity. The buffers repair
+drive or hold on a rerouted net. The gates are RVT, the most common flavour
+in the layout, since a metal-only change cannot swap a threshold voltage
+later. The flops take the flavour of the registers beside them (LVT).
+
+About 1% of each level's own cells are spares: 12 clusters (240 cells) in
+the slice against 24,667 synthesized cells, and 10 clusters (200 cells) in
+the top against its own 18,345. A unit of the slice has one to three
+clusters, so a change in one unit finds 18 to 54 gates and 2 to 6 flops
+within a few microns of its registers, and more in the neighbouring
+units' clusters. More would cost area and leakage in all
+eight slices for a change that has not been asked for.
+
+Each cluster has a ``TIELOx1`` and a ``TIEHIx1`` of its own, each driving
+fewer than 32 pins. The gates' outputs are open. Gates, ties and tie nets
+are ``dont_touch``, so repair neither sizes, buffers nor removes them. The
+flops are not, because the tree builder stops on a ``dont_touch`` sink.
+They take ``scan_en`` from the register they stand next to and hang on the
+free-running core clock, so the tree balances them like every other
+register and the clock window of 5% of the period covers them. They are
+stitched into the chains in placement order, so full scan holds with no
+flop added to the unscanned list, and a register that a change adds is
+already clocked, scanned and balanced. Each slice chain grows by 12 flops
+to 2,181.
+
+``flow/spares.tcl`` makes them in the placement stage, after global
+placement and before legalization. It finds each unit's scan flops by
+name, orders them along the unit's longer side, and places one cluster at
+the middle register of each equal share, so the clusters land in the rows
+that the unit already uses and legalization spreads each one over a few
+microns:
+
+========= =============================================== ========
+level     unit (registers)                                clusters
+========= =============================================== ========
+slice     header capture (``u_parser``)                   2
+slice     parser window (``outer_destination``, ``slot``) 2
+slice     locator match (``u_locator_match``)             2
+slice     SID table (``u_sid_table``, ``sid_key``)        1
+slice     VRF table (``u_vrf_table``)                     1
+slice     trie levels 1 to 3 (``u_trie.u_level1`` to 3)   3
+slice     formatter (``res_data``)                        1
+top       result staging (``u_result_stage0`` to 7 near)  8
+top       counters (``u_counters``)                       2
+========= =============================================== ========
+
+The placement stage writes each cluster's place and anchor register to
+``spares.txt``, and the pictures mark the cells (``placed_spares.png``).
+
 Power grid
 ----------
 

@@ -8,6 +8,9 @@ read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 
+# Spare cells join before legalization
+source $::env(FLOW_DIR)/spares.tcl
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -5,11 +5,12 @@ design = "designs/sre_slice.json"
 # MBIST is: on the third slice layout it read 17.85 mW against 12.25 mW. -D workload=test=workload runs the other.
 [vars]
 workload = "test=mbist"
+layout = "build/sre_slice"
 
 [files]
 synth = "build/sre_slice/synth.v"
-odb = "build/sre_slice/final.odb"
-gds = "build/sre_slice/final.gds"
+odb = "$layout/final.odb"
+gds = "$layout/final.gds"
 
 # Modes
 [[mode]]
