@@ -347,8 +347,9 @@ into an even number of strips about 4 um wide, and the chain runs up one
 strip and down the next, so it starts and ends at the spine edge. In the
 slice, chain 0 takes the western half of the core flops, and chain 1 takes
 the ring flops first (229 of them), a lockup latch on ``ring_clk``, and then
-the eastern core flops, so both hold 2,169 flops. The ``SDFH`` scan flop has
-only an inverted output, so the shifted bit is inverted at every flop, and
+the eastern core flops, so both hold 2,181 flops, spares included. The
+``SDFH`` scan flop has only an inverted output, so the shifted bit is
+inverted at every flop, and
 the hand-off file ``scan_chains.txt`` lists each chain in shift order for
 the tester.
 
@@ -510,15 +511,15 @@ free-running core clock, so the tree balances them like every other
 register and the clock window of 5% of the period covers them. They are
 stitched into the chains in placement order, so full scan holds with no
 flop added to the unscanned list, and a register that a change adds is
-already clocked, scanned and balanced. Each slice chain grows by 12 flops
-to 2,181.
+already clocked, scanned and balanced. The slice's two chains hold 2,181
+flops each with the spares, against 2,169 without.
 
 ``flow/spares.tcl`` makes them in the placement stage, after global
 placement and before legalization. It finds each unit's scan flops by
-name, orders them along the unit's longer side, and places one cluster at
-the middle register of each equal share, so the clusters land in the rows
-that the unit already uses and legalization spreads each one over a few
-microns:
+name, orders them along the unit's longer side, cuts them into equal
+shares and places one cluster at the register nearest the middle of each
+share. The clusters therefore land in the rows that the unit already uses,
+and legalization spreads each one over a few microns:
 
 ========= =============================================== ========
 level     unit (registers)                                clusters
@@ -526,9 +527,9 @@ level     unit (registers)                                clusters
 slice     header capture (``u_parser``)                   2
 slice     parser window (``outer_destination``, ``slot``) 2
 slice     locator match (``u_locator_match``)             2
-slice     SID table (``u_sid_table``, ``sid_key``)        1
-slice     VRF table (``u_vrf_table``)                     1
-slice     trie levels 1 to 3 (``u_trie.u_level1`` to 3)   3
+slice     SID result (``sid_function``, ``sid_carry``)     1
+slice     VRF root word (``root_*``)                      1
+slice     trie levels (``u_trie.u_level1`` to 3)          3
 slice     formatter (``res_data``)                        1
 top       result staging (``u_result_stage0`` to 7 near)  8
 top       counters (``u_counters``)                       2

@@ -71,6 +71,8 @@ top, seventh, global route   top     global route -56.2    -56.2      +8.9 (FF) 
 top, seventh, after ECO      top     routed       +5.8     n/r        -0.4 (FF)    n/a      0      n/r
 top, seventh, hold ECO       top     routed       +7.0     0          +4.9 (FF)    n/a      0      n/r
 top, seventh, sign-off       top     sign-off     +7.5     0          +4.9 (FF)    0        0      3,343
+slice, spares (trial)        slice   global route +6.3     0          -3.0 (FF)    0        n/r    n/r
+top, spares (trial)          top     placed       -404.4   -7,281.3   -0.0         n/r      n/r    n/r
 ============================ ======= ============ ======== ========== ============ ======== ====== ============
 
 n/r means not recorded in the run's logs, and n/a not applicable. The area
@@ -87,6 +89,8 @@ of the top's. The records:
 * ``top_layout.rst``: the top's chains, its tree against the slices'
   insertion, and its routing.
 * ``signoff.rst``: the whole sign-off runs of each level.
+* ``spares.rst``: the spare cells of both levels, their count, mix and
+  places, and the trial builds that carried them.
 * ``flat_timing.rst``: why flat timing found the slices' registers late,
   the views without wires, the tree experiments and the routed tops that
   followed.
@@ -113,7 +117,9 @@ rows marked trial of this pass were built from the closing run's
 databases of 37b84e3 (runs/flat_timing.rst). The other rows marked trial were built in a scratch folder from the
 fourth top's stitched database with the fifth slice's views, on 6 or 8
 threads, and were not committed as layouts. The DRC column of a sign-off
-row gives the deck's judged markers.
+row gives the deck's judged markers. The spares rows were built on 3
+threads in a folder of their own, the slice from its floorplan and the top
+from release 1.2's global placement (runs/spares.rst).
 
 From the clock tree on, slack is at SS with propagated clocks; the area is
 the standard-cell area alone, and the DRC column gives the router's
