@@ -71,6 +71,7 @@ $(SLICE)/%: export BLOCK_CHAINS :=
 $(SLICE)/%: export PINS := $(CURDIR)/flow/pins.tcl
 $(SLICE)/%: FLOORPLAN := flow/floorplan.tcl
 $(SLICE)/%: PDN := flow/pdn.tcl
+$(SLICE)/%: PDN_SOURCES :=
 
 # Top settings: the slice is a black box in synthesis, and its placed abstract and timing model afterwards.
 $(TOP)/%: export DESIGN := sre_top
@@ -89,6 +90,7 @@ $(TOP)/%: export BLOCK_CHAINS := $(CURDIR)/$(SLICE)/scan_chains.txt
 $(TOP)/%: export PINS := $(CURDIR)/flow/top_pins.tcl
 $(TOP)/%: FLOORPLAN := flow/top_floorplan.tcl
 $(TOP)/%: PDN := flow/top_pdn.tcl
+$(TOP)/%: PDN_SOURCES := flow/rail_jumpers.tcl
 $(TOP)/floorplan.inputs: $(SLICE)/sre_slice.lef $(SLICE)/sre_slice_ss.lib $(SLICE)/sre_slice_ff.lib
 
 build/%: export OUT_DIR = $(CURDIR)/$(@D)
@@ -118,7 +120,7 @@ build/%/scan.odb: build/%/scan.inputs
 
 # Power grid
 build/%/pdn.inputs: build/%/scan.odb FORCE
-	$(call stamp,$(PDN) $(@D)/scan.odb,$(SETTINGS))
+	$(call stamp,$(PDN) $(PDN_SOURCES) $(@D)/scan.odb,$(SETTINGS))
 build/%/pdn.odb: build/%/pdn.inputs
 	$(call run,pdn,$(OPENROAD) $(PDN))
 

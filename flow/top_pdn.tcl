@@ -41,6 +41,9 @@ add_pdn_connect -grid slice -layers {M7 M8}
 
 pdngen
 
+# Rails starved in front of the slices' edge pins
+source $::env(FLOW_DIR)/rail_jumpers.tcl
+
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }
