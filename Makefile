@@ -432,6 +432,21 @@ check-bumps-negative: $(TOP)/pdn.odb
 	@grep "^FAIL" $(TOP)/bumps_negative.log
 
 PROJECT_CHECKS += bump_sources:check-bumps bump_sources_negative:check-bumps-negative
+
+# Power and static IR of both workloads at both levels on the built layouts, each run in its own folder under
+# build/power, apart from the signed runs. The top counts each slice with the slice's own run of the same workload,
+# but signoff prefers a whole run to a partial one and takes only a run that read the slice's GDS. So each slice
+# run includes lvs, and the top is given that run's report by name.
+POWER_WORKLOADS := workload mbist
+.PHONY: power-workloads
+power-workloads:
+	@for workload in $(POWER_WORKLOADS); do \
+	  signoff run signoff/sre_slice.toml --only power,ir,lvs -D workload=test=$$workload -j $(NUM_THREADS) -v \
+	    --out build/power/$$workload/sre_slice | grep -E "^(SIGNOFF|FAIL|PASS|ERROR)|(total|drop/)" || exit 1; \
+	  signoff run signoff/sre_top.toml --only power,ir -D workload=test=$$workload \
+	    -D slice_report=build/power/$$workload/sre_slice/report.json -j $(NUM_THREADS) -v \
+	    --out build/power/$$workload/sre_top | grep -E "^(SIGNOFF|FAIL|PASS|ERROR)|(total|drop/|counts with)" || exit 1; \
+	done
 PROJECT_CHECKS += four_state_sim:fourstate capture_hold:check-capture scan_shift:netsim-slice-scan
 PROJECT_CHECKS += scan_shift_negative:netsim-scan-negative scan_shift_top:netsim-top-scan mbist_netlist:netsim-top-mbist
 PROJECT_CHECKS += views:check-views views_negative:check-views-negative

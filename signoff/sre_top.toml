@@ -8,6 +8,9 @@ design = "design.json"
 [vars]
 workload = "test=mbist"
 layout = "build/sre_top"
+# Empty: the slice's newest whole run on the same GDS, as the signed run needs. A run of the other workload
+# must name that workload's slice report here, because signoff prefers a whole run to a partial one.
+slice_report = ""
 
 [files]
 synth = "build/sre_top/synth.v"
@@ -33,6 +36,7 @@ name = "sre_slice"
 lef = "build/sre_slice/sre_slice.lef"
 gds = "build/sre_slice/final.gds"
 lib = { slow = "build/sre_slice/sre_slice_ss.lib", typical = "build/sre_slice/sre_slice_tt.lib", fast = "build/sre_slice/sre_slice_ff.lib" }
+report = "$slice_report"
 
 [[macro]]
 name = "fakeram_256x64"
