@@ -120,9 +120,9 @@ through ``-D slice_report``. The top then reads:
 ============= ========== ========== ================== ================== ======================
 level         workload   power      VDD                VSS                run
 ============= ========== ========== ================== ================== ======================
-``sre_slice`` MBIST      17.84 mW   0.163% (1.14 mV)   0.166% (1.16 mV)   1.2 sign-off
+``sre_slice`` MBIST      17.84 mW   0.163% (1.14 mV)   0.166% (1.16 mV)   power-workloads trial
 ``sre_slice`` line rate  12.23 mW   0.160% (1.12 mV)   0.158% (1.10 mV)   power-workloads trial
-``sre_top``   MBIST      153.6 mW   0.839% (5.87 mV)   0.859% (6.01 mV)   1.2 sign-off
+``sre_top``   MBIST      153.6 mW   0.839% (5.87 mV)   0.859% (6.01 mV)   power-workloads trial
 ``sre_top``   line rate  108.2 mW   0.651% (4.56 mV)   0.627% (4.39 mV)   power-workloads trial
 ============= ========== ========== ================== ================== ======================
 
