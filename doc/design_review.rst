@@ -578,3 +578,82 @@ timing, port by port. The findings:
        was built.
      - ``make check-flat``, SS setup in ``func`` and ``mbist`` (in
        pending); the ECO's log.
+
+Review of the spare cells and the tracking over corners
+-------------------------------------------------------
+
+The reviewer had the requirements and the changed plan (Clocking of the
+top, Tracking over corners, Spare cells, Timing margins), and timed cases
+on the layout of 567afd4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 8 28 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1. The trim can carry a slice past both limits
+     - A slice at +2 ps at SS and +20 ps at FF, which the tree edits
+       allow, moves 4.3 ps at SS and 1.2 ps at FF with each slower swap.
+       Two swaps leave it at -6.6 / +17.6 ps, and the undo rule kept both,
+       since each lowered the larger of the two misses. The trim then
+       stopped with the slice outside at both ends and said nothing.
+     - high
+     - Accepted. A swap is undone when it takes the slice further past
+       either limit, not only the larger one, and a slice left outside its
+       window is named in the ECO's log. Sign-off and flat timing judge its
+       header paths.
+     - The ECO's trim lines in ``eco.log`` of the 1.3 run; the top's
+       sign-off and ``make check-flat``.
+   * - R2. An SLVT chain cannot be trimmed faster
+     - Extraction put the west slices of 567afd4 25 to 31 ps later than
+       the placement estimate (u_slice0 +6.0 ps at placement, +37.0 ps
+       extracted), and the trim then needed faster swaps. With SLVT delay
+       buffers only the two ``BUFx12`` cells of a chain have a faster
+       flavour, about 12 ps in all.
+     - high
+     - Accepted. The slices' delay buffers are LVT again, so the trim has
+       both directions, and the trim judges SS and FF together. On a
+       trial of the ECO's first pass on the routed top of 567afd4 (LVT
+       chains) it left every slice at -0.7 to +7.3 ps at SS and -9.2 to
+       +5.2 ps at FF. The lockup latches keep the tracking rules.
+     - The ECO's trim lines in ``eco.log`` of the 1.3 run; ``make
+       check-clocks``.
+   * - R3. ``dont_touch`` stops the functional ECO at its first edit
+     - On the slice of 567afd4 an ``INVx1`` set ``dont_touch`` could not
+       be disconnected from its input (ODB-0370), and with only its net
+       set the net refused the edit (ODB-0372).
+     - medium
+     - Accepted. doc/eco.rst now clears ``dont_touch`` on each used spare
+       and its cluster's tie nets before the edit, and sets it again on
+       the unused ones.
+     - The reviewer's reproduction only. No functional ECO has been run.
+   * - R4. The ECO routes only the changed nets
+     - The plan already records that an incremental route of only the
+       changed nets stopped with DRT-1231 on the read-back layout, even
+       with no edit, and doc/eco.rst asked for exactly that.
+     - medium
+     - Accepted. The procedure routes every signal net again from the
+       guides, as the hold ECO does, and says that every signal mask can
+       change.
+     - No functional ECO has been run.
+   * - R5. Three units have one cluster each
+     - The SID result, the VRF root word and the formatter have 18 gates
+       (two of them XOR or XNOR) and 2 flops each, and the next clusters
+       lie 57 to 69 um from the formatter's.
+     - medium
+     - Not changed in this build. A change of a few dozen gates in one of
+       these units takes its own cluster and the nearest one or two others
+       of the slice, whose nets then run up to 70 um (not timed). The count
+       stays at about 1% of the slice's cells.
+     - Not covered by a run.
+   * - R6. Two of the plan's sums do not add up
+     - The port offset adds the slices' mean lag, which the plan called a
+       lead, and 32 + 30 ps is not the 64 ps of room at a slice pin.
+     - low
+     - Corrected: the offset is the mean lag plus 5% of the slice's
+       insertion, and the room is 32 + 30 + the 2 ps setup target.
+     - The ECO's log, which prints the lag and the offset.

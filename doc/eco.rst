@@ -28,15 +28,21 @@ Steps
    nearest its registers. A cone that needs more cells than one cluster
    holds takes the next cluster of the same unit.
 3. The ECO script reads the released ``final.odb`` with sign-off's
-   parasitics (``read_spef -corner`` for each corner), starts
-   ``global_route -start_incremental``, disconnects each used spare from
-   its tie and connects it into the logic, and disconnects the old drivers
-   that the change replaces. Old gates stay in place with their outputs
-   open, because removing a cell is a base-layer change. Every net whose
-   pins changed has its wires destroyed (``odb::dbWire_destroy``), then
-   ``global_route -end_incremental`` and ``detailed_route`` route them
-   again. No cell is placed, moved or resized, fill stays as it is, and
-   hold is mended with spare buffers only.
+   parasitics (``read_spef -corner`` for each corner) and starts
+   ``global_route -start_incremental``. It first clears ``dont_touch`` on
+   each spare that it uses and on that cluster's tie nets, since OpenROAD
+   refuses to disconnect a pin of a ``dont_touch`` cell or net (ODB-0370,
+   ODB-0372). It then disconnects each used spare from its tie, connects
+   it into the logic, disconnects the old drivers that the change
+   replaces, and sets ``dont_touch`` again on the spares left unused. Old
+   gates stay in place with their outputs open, because removing a cell is
+   a base-layer change. The script then routes every signal net again
+   from the global route's guides, keeping the clock nets, as the hold ECO
+   does. An incremental route of only the changed nets stopped on a pin
+   without an access point (DRT-1231) on the read-back layout, even with
+   no edit at all, so every signal mask from M1 up can change. No cell is
+   placed, moved or resized, fill stays as it is, and hold is mended with
+   spare buffers only.
 4. The script writes the level's layout outputs as the finish stage does
    (``final.odb``, DEF, netlist, GDS) into the ECO's own build folder, and
    the level is signed off from there.

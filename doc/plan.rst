@@ -309,16 +309,23 @@ Each branch is therefore built to track the tree:
   chains after extraction and would move the latches with them.
 * A latch group that is still late with no delay buffer loses its
   latch-side buffer where a middle buffer drives its wire.
-* The slices' delay buffers are SLVT, whose ratio lies nearest the tree's.
-  The west slices need about 257 ps at SS and 171 ps at FF between their
-  tap and their pin, and seven LVT buffers left them 14 to 20 ps early at
-  FF when they were balanced at SS. A slice whose branch is mostly wire,
-  as the east slices' is, runs later at FF than at SS instead, and takes
-  LVT delay buffers, after which its chain is balanced again.
+* The slices' delay buffers are LVT. An SLVT chain would track the tree
+  better from SS to FF, but routing moves the slices against the top's
+  registers more than the corners do. On 567afd4 extraction put the west
+  slices, whose branches are seven delay buffers, 25 to 31 ps later than
+  the placement estimate, and the east slices, whose branches are mostly
+  wire, 5 to 15 ps earlier. The ECO's trim takes that back after
+  extraction, and it needs a faster flavour for it, which an SLVT chain
+  lacks. With LVT chains the trim has both directions, and it judges SS
+  and FF together. Run as a trial on the routed top of 567afd4, it brought
+  every slice to -0.7 to +7.3 ps at SS and -9.2 to +5.2 ps at FF (late
+  arrivals, FF has no early limit).
 * In the ECO a slower flavour moves a slice's chain about four times as
   much at SS as at FF, so a swap that mends one corner can push the other
-  out. A swap that leaves the slice further outside its window at either
-  corner is undone, and ends that slice's trim.
+  out. A swap that leaves the slice further outside its window, or further
+  past either of its limits, is undone and ends that slice's trim. A slice
+  still outside its window is named in the ECO's log, and sign-off and
+  flat timing judge its header paths.
 
 The tree stage and the ECO load SS and FF in one session (flow/libraries.tcl
 defines both corners, unless ``CORNERS`` names one). In that session an
@@ -746,7 +753,8 @@ port that reaches a slice's header pin through one input buffer, or a
 scan hop from one register's output to the next one's scan input. The
 hold ECO puts a ``BUFx2`` ahead of every endpoint with less than 4 ps of
 hold at FF on the extracted wires, when its setup at SS has 40 ps to give
-(64 ps at a slice pin, the 32 ps above and the buffer's own 30 ps). It then
+(64 ps at a slice pin: the 32 ps above, the buffer's own 30 ps and the
+2 ps setup target). It then
 routes every signal net again from the global route's guides, keeping the
 clock nets. An incremental route of only the changed nets stopped on a
 pin without an access point (DRT-1231) on the read-back layout, also with
@@ -804,7 +812,7 @@ The top's ECO works out the port offset from the two references. Flat
 timing's reference is near the mean of all registers, nearly all of them
 in the slices, and each slice's registers arrive at its pin's arrival
 plus the view's insertion, late by 5% of that insertion, which the view
-leaves out. The offset is the slices' mean lead over the top's registers
+leaves out. The offset is the slices' mean lag behind the top's registers
 after the ECO's clock trim plus 5% of the slice's insertion at SS: 7.9 +
 9.2 = 17.1 ps on that run, against the 13.5 ps between the two references
 (the slices' registers do not all lie at the mean). The ECO swaps the

@@ -170,7 +170,8 @@ if {$::env(LEVEL) eq "top" && $eco_pass == 1} {
   # A slower flavour moves a chain much more at SS than at FF (a BUFx4 from SLVT to LVT by 4.3 ps at SS and
   # 1.2 ps at FF on the layout of 567afd4), so a swap that mends one corner can push the other out. Each round
   # swaps one cell of every slice outside the window, and a swap that leaves the slice further out is undone and
-  # ends that slice's trim.
+  # ends that slice's trim, as is one that takes the slice further past either limit, since a swap that mends a
+  # late FF could otherwise carry a slice past the early limit at SS.
   set trims 0
   set settled {}
   set means [top_register_means]
@@ -193,7 +194,7 @@ if {$::env(LEVEL) eq "top" && $eco_pass == 1} {
       foreach inst [dict get $clock_cells $name] {
         set next [flavour $inst $direction]
         if {$next ne ""} {
-          dict set swapped $name [list $inst [$inst getMaster] [expr {max($early, $late)}]]
+          dict set swapped $name [list $inst [$inst getMaster] $early $late]
           $inst swapMaster $next
           break
         }
@@ -204,9 +205,9 @@ if {$::env(LEVEL) eq "top" && $eco_pass == 1} {
     }
     set means [top_register_means]
     dict for {name swap} $swapped {
-      lassign $swap inst master before
+      lassign $swap inst master early_before late_before
       lassign [outside [slice_errors $name $means]] early late
-      if {max($early, $late) >= $before} {
+      if {max($early, $late) >= max($early_before, $late_before) || $early > $early_before || $late > $late_before} {
         $inst swapMaster $master
         lappend settled $name
       } else {
@@ -220,17 +221,21 @@ if {$::env(LEVEL) eq "top" && $eco_pass == 1} {
     set errors [slice_errors $name $means]
     lappend slice_errors [dict get $errors ss]
     puts [format "ECO: %s registers %s against the top registers' mean after the trim" $name [error_text $errors]]
+    lassign [outside $errors] early late
+    if {$early > 0 || $late > 0} {
+      puts [format "ECO: %s is outside its window after the trim, %.1f ps early at SS, %.1f ps late" $name $early $late]
+    }
   }
 
   # Port-input offset of flat timing
   # Flat timing counts each port delay from the register nearest the mean of all registers, most of them in the
   # slices, and derates the slices' own clock paths late by 5%, which the views leave out. Its reference therefore
-  # arrives later than the top's by the slices' mean lead over the top's registers plus 5% of the slice's insertion
+  # arrives later than the top's by the slices' mean lag behind the top's registers plus 5% of the slice's insertion
   # at SS. On the closing run of 37b84e3 that gave 7.9 + 9.2 = 17.1 ps, against 13.5 ps between the two
   # references' arrivals in flat timing and in the top's view (doc/plan.rst, Timing margins).
   set port_input_offset [expr {max(0.0, [tcl::mathop::+ {*}$slice_errors] / [llength $slice_errors] \
     + 0.05 * $slice_insertion)}]
-  puts [format "ECO: port-input offset %.1f ps (slices' mean lead %.1f ps, 5%% of the slice insertion %.1f ps)" \
+  puts [format "ECO: port-input offset %.1f ps (slices' mean lag %.1f ps, 5%% of the slice insertion %.1f ps)" \
     $port_input_offset [expr {[tcl::mathop::+ {*}$slice_errors] / [llength $slice_errors]}] \
     [expr {0.05 * $slice_insertion}]]
   set fh [open $out/port_input_offset.txt w]

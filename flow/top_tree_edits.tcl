@@ -292,10 +292,11 @@ proc new_buffer {name master x y input} {
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 
-# The slices' delay buffers are SLVT. The west slices need about 257 ps at SS and 171 ps at FF between their tap
-# and their pin, the ratio of the top's register tree (1.50). An LVT BUFx4 goes from 26 to 15 ps (1.7), an SLVT
-# one from 22 to 14 ps (1.56), so seven LVT ones left those slices 14 to 20 ps early at FF when balanced at SS.
-set slice_delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+# The slices' delay buffers are LVT, so that the ECO's trim after extraction can move a chain both ways. An SLVT
+# BUFx4 tracks the top's register tree better from SS to FF (22 to 14 ps, 1.56, against 26 to 15 ps, 1.7, and
+# the tree's 1.50), but extraction moved the west slices of 567afd4 25 to 31 ps later than the placement
+# estimate, and an SLVT chain has no faster flavour to take that back. The trim judges both corners instead.
+set slice_delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 
 # Gates on the tree (the test clock muxes' clk gate) drive their loads through a BUFx12 of their own. The
 # AND2 that passes clk to the ring clock mux in shift stood 163 um from it, and its clock net, which no
@@ -620,24 +621,6 @@ proc balance_slice_chains {} {
 }
 balance_slice_chains
 
-# A slice that runs later at FF than at SS has a branch of long wire, as the east slices have, and takes LVT
-# delay buffers, which speed up more from SS to FF. The chains are then balanced again.
-estimate_parasitics -placement
-set core_late [core_register_means late]
-set lvt_chains 0
-dict for {name chain} $slice_chains {
-  set errors [slice_errors $name $core_late]
-  if {[dict get $errors ff] <= [dict get $errors ss]} {
-    continue
-  }
-  for {set k 0} {$k < [lindex $chain 2]} {incr k} {
-    [$block findInst ${name}_clk_delay_$k] swapMaster $delay_master
-  }
-  incr lvt_chains
-}
-if {$lvt_chains > 0} {
-  balance_slice_chains
-}
 
 estimate_parasitics -placement
 set core_late [core_register_means late]
