@@ -72,6 +72,7 @@ top, seventh, after ECO      top     routed       +5.8     n/r        -0.4 (FF) 
 top, seventh, hold ECO       top     routed       +7.0     0          +4.9 (FF)    n/a      0      n/r
 top, seventh, sign-off       top     sign-off     +7.5     0          +4.9 (FF)    0        0      3,343
 slice, spares (trial)        slice   global route +6.3     0          -3.0 (FF)    0        n/r    n/r
+slice, spares routed (trial) slice   routed       n/r      n/r        n/r          n/a      0      n/r
 top, spares (trial)          top     placed       -404.4   -7,281.3   -0.0         n/r      n/r    n/r
 ============================ ======= ============ ======== ========== ============ ======== ====== ============
 

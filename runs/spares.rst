@@ -102,7 +102,12 @@ PARTIAL. ``signoff run --only equiv,structure`` on the globally routed
 slice (``-D layout=`` a folder holding a copy of ``global_route.odb`` as
 ``final.odb``) gave ``PASS structure 7 of 7`` and ``PASS equiv 6 of 6``,
 compared with ``scan_en = 0``. The netlist that it wrote holds the spares,
-with each spare flop on a leaf of the clock tree.
+with each spare flop on a leaf of the clock tree. ``make slice-route`` then
+routed the slice in about 68 minutes on 3 threads, ending at ``Number of
+violations = 0`` (1.2: 0) with ``Found 0 pin violations`` from the
+antenna check. On a copy of that ``routed.odb``, equiv (``6 of 6``, 143 s)
+and structure (``7 of 7``) passed again, routing passed (``6 of 6``, no
+open or short), and antenna was N/A (``the kit has no antenna rules``).
 
 Top: placed WNS -404.43 ps, TNS -7,281.25 ps and hold -0.04 ps with ideal
 clocks, against -404.43, -7,269.25 and -0.04 ps for release 1.2's placed
@@ -114,7 +119,8 @@ gave ``16 chains of 2397 to 2398 flops at this level, 19 lockup latches``
 Not run
 -------
 
-The top's tree and everything after it, the slice's ECO stages, GDS,
+The top's tree and everything after it, the slice's stages after detailed
+route (ECO, hold ECO, finish), GDS,
 views and the whole sign-off of either level, DRC and LVS included, and
 the project's checks that need a routed layout and sign-off's extraction
 (clock tree, flat timing, chains on final netlists, SLVT and hold-buffer
