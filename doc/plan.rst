@@ -689,6 +689,27 @@ register faster until the top's view reads that offset, where their hold
 at FF keeps 12 ps, and the hold ECO asks that much more setup room at
 such an endpoint before it adds a buffer.
 
+A swap cannot help a port input whose cells are all SLVT already. On the
+top of 567afd4, ``scan_in[15]`` crosses about 360 um of the spine to
+``u_result_stage5.near_data[36]`` through five SLVT buffers, and the ECO
+left it at +5.8 ps in the top's view against an offset of 14.5 ps, which
+flat timing read as -6.3 ps. The hold ECO therefore sizes the cells of
+every port input that is still short of the offset plus 2 ps, before it
+legalises and routes again. Each cell is tried at every drive of its
+family and flavour, and it keeps the drive that gives the best setup over
+the path's end, its own output and the drivers of its inputs, as long as
+hold through its output keeps the ECO's 4 ps. A long wire wants a strong
+driver at each end, so the step can also size a buffer down where its
+input load slows the stage before it. Only the new hold buffers and the
+sized cells move in the legalisation, and the second swap pass times the
+rerouted layout. On that top the step sized the five buffers to
+``BUFx12f`` (two of them down from ``BUFx16f``), and the path read
++45.0 ps in the top's view on the old wires, with 189.6 ps of hold at FF.
+After the reroute the worst port input read +32.1 ps, and flat timing on
+that layout met setup in every mode (+6.0 ps at SS in ``func`` and
+``mbist``, now on a path inside slice 2) and hold at FF (+1.2 ps, on a
+header input of slice 6).
+
 Scan capture is repaired on placement estimates in the tree stage, and
 on the closing run one core-to-ring crossing of the slice came out 0.8 ps
 short at FF on the extraction, at the capture SDC's 200 ps ring lag. The
