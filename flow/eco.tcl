@@ -401,6 +401,11 @@ eco_report "after the swaps"
 write_db $out/$output.odb
 
 # Timing report of the repaired layout
+# After the hold swaps the timer's incremental update leaves stale slacks stored at some of the top's endpoints.
+# Path searches still give the right WNS, but the TNS sums the stored slacks: on the top of 567afd4 it read
+# -1,968,692 ps at SS beside a WNS of +5.8 ps, and -953.1 ps when the session had been updated in full just before
+# the hold swaps, where a fresh session gives 0. The report therefore forces a full update first.
+sta::arrivals_invalid
 set fh [open $report w]
 foreach corner $corners {
   set setup_worst [get_property [lindex [find_timing_paths -path_delay max -scenes $corner -sort_by_slack] 0] slack]
