@@ -205,7 +205,7 @@ build/%/hold_eco.odb: build/%/hold_eco.inputs
 	$(if $(filter slice,$(LEVEL)),$(call run,hold_eco_capture,$(OPENROAD) flow/hold_eco_capture.tcl))
 	$(if $(filter slice,$(LEVEL)),@grep -E "^Capture ECO: (lag|[0-9]+ crossing)" $(@D)/hold_eco_capture.log)
 	$(call run,hold_eco,$(OPENROAD) flow/hold_eco.tcl)
-	@grep -E "^Hold ECO: (before|[0-9]+ (buffers|endpoints|signal nets|scan|driver))|Number of violations" $(@D)/hold_eco.log | tail -7
+	@grep -E "^Hold ECO: (before|[0-9]+ (buffers|endpoints|signal nets|scan|driver|cells sized))|Number of violations" $(@D)/hold_eco.log | tail -8
 	$(call run,hold_eco_extract,EXTRACT=hold_eco_buffers $(OPENROAD) flow/extract.tcl)
 	$(call run,hold_eco_swaps,ECO_PASS=2 $(OPENROAD) flow/eco.tcl)
 	@grep -E "^ECO: (pass|ss|ff|[0-9]+ threshold)" $(@D)/hold_eco_swaps.log | tail -6
