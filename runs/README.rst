@@ -74,6 +74,9 @@ top, seventh, sign-off       top     sign-off     +7.5     0          +4.9 (FF) 
 slice, spares (trial)        slice   global route +6.3     0          -3.0 (FF)    0        n/r    n/r
 slice, spares routed (trial) slice   routed       n/r      n/r        n/r          n/a      0      n/r
 top, spares (trial)          top     placed       -404.4   -7,281.3   -0.0         n/r      n/r    n/r
+top, corner tracking (trial) top     global route -15.4    n/r        +9.9 (FF)    n/r      n/r    n/r
+top, two-corner trim (trial) top     routed       +5.8     0          -0.4 (FF)    n/a      n/r    n/r
+top, port sizing (trial)     top     routed       +28.8    0          +4.9 (FF)    n/a      0      n/r
 ============================ ======= ============ ======== ========== ============ ======== ====== ============
 
 n/r means not recorded in the run's logs, and n/a not applicable. The area
@@ -92,6 +95,12 @@ of the top's. The records:
 * ``signoff.rst``: the whole sign-off runs of each level.
 * ``spares.rst``: the spare cells of both levels, their count, mix and
   places, and the trial builds that carried them.
+* ``clock_balance.rst``: the lockup latches and slices balanced at SS and
+  FF together, with the insertion tables before and after.
+* ``views.rst``: why the top model's ``scan_out[8]`` missed the routed top,
+  and the measured output tables.
+* ``power_ir.rst``: the top's starved spine rails, the rail jumpers, and
+  both workloads' power and IR at both levels.
 * ``flat_timing.rst``: why flat timing found the slices' registers late,
   the views without wires, the tree experiments and the routed tops that
   followed.

@@ -286,3 +286,57 @@ slice 7 ``hdr_data[66]`` in the view        +0.5 ps              +2.9 ps (BUFx2_
 With the gap of 3.9 ps on that pin, the delay-cell swap alone leaves it
 about 1 ps short flat on the closing layout. The rebuild's figures are in
 runs/signoff.rst.
+
+Sizing on the top's port inputs
+-------------------------------
+
+On 567afd4 the one flat miss was ``scan_in[15]`` into
+``u_result_stage5.near_data[36]/SI``, -6.3 ps at SS in ``func`` and
+``mbist``, where the top's view read +7.3 ps against the port offset of
+14.5 ps. Every cell on it was already SLVT, so the ECO's port pass, which
+can only swap threshold voltage, made no change. The hold ECO now sizes
+each cell on the top's side of every port input short of the offset plus
+2 ps, within its family and flavour, and keeps the drive that gives the
+best setup over the path's end, its own output and the drivers of its
+inputs, where hold through its output keeps 4 ps. Only the sized cells and
+the new hold buffers move in legalisation, and the reroute and the second
+ECO pass follow.
+
+Trial on copies of the 567afd4 top (``eco.odb``, ``routed.spef``), 4
+threads: the hold ECO sized five cells, all on that path
+(``input2294`` from ``BUFx2``, ``place8958`` from ``BUFx3`` and ``place8957``
+from ``BUFx6f`` up to ``BUFx12f``, and two ``BUFx16f`` wire buffers down to
+``BUFx12f``), and reported ``worst port input setup at ss 32.0 ps (target
+16.5 ps)`` with 189.6 ps of hold at FF on the path. Legalisation moved
+cells at most 0.5 um, and the reroute took 51.6 min on 4 threads and ended
+with 0 violations. The flat check then read the new top (a netlist and an
+extraction written from the trial's layout) against 1.2's slice sign-off
+files:
+
+============ ========== ========= ============== =============
+mode, corner flat setup flat hold 1.2 flat setup 1.2 flat hold
+============ ========== ========= ============== =============
+func SS      +6.0       +14.0     -6.3           +13.5
+func FF      +132.8     +1.2      +114.5         +0.4
+shift SS     +364.0     +18.4     +361.9         +19.3
+shift FF     +531.9     +2.3      +530.7         +3.6
+mbist SS     +6.0       +14.0     -6.3           +13.5
+mbist FF     +132.8     +1.2      +114.5         +0.4
+============ ========== ========= ============== =============
+
+The worst flat setup then lay inside slice 2 (``u_locator_match.match_hit``).
+The worst port input into a top register read +32.8 ps flat and +45.6 ps in
+the top's view at SS in ``func`` (``scan_in[6]`` into
+``u_result_stage1.near_data[54]/SI``). Shift hold at FF fell from +3.6 to
++2.3 ps on ``u_slice6/u_parser.beat_data[53]``, a header input that the
+sizing did not touch.
+
+The ECO's report gave a TNS of -1,968,692 ps beside a WNS of +5.8 ps on
+567afd4. A copy of the ECO that compared TNS with and without a full timing
+update after each step found that only the hold swaps left stale stored
+slacks (``TNS ss -953.1 ff -721.3, after arrivals_invalid ss 0.0 ff 0.0``).
+The same sequence on the slice did not reproduce it, and the cause inside
+the timer was not found. The report now forces a full update
+(``sta::arrivals_invalid``) before it sums TNS, after the database is
+written. On the trial it read TNS 0.0 at both corners with the same 146
+swaps.
