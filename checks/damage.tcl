@@ -5,7 +5,7 @@ set block [ord::get_db_block]
 set damage $::env(CHECK_DAMAGE)
 
 # SLVT: RVT and LVT cells are swapped to their SLVT twins of the same footprint until 26% of all instances
-# are SLVT, just over the limit.
+# are SLVT, just over the limit. Spare cells are dont_touch, and OpenROAD refuses to swap them (ODB-0368).
 if {$damage eq "slvt"} {
   set insts [$block getInsts]
   set slvt 0
@@ -18,7 +18,7 @@ if {$damage eq "slvt"} {
       break
     }
     set name [[$inst getMaster] getName]
-    if {[regexp {^(.+_ASAP7_75t_)(R|L)$} $name -> stem]} {
+    if {![$inst isDoNotTouch] && [regexp {^(.+_ASAP7_75t_)(R|L)$} $name -> stem]} {
       set twin [$db findMaster ${stem}SL]
       if {$twin ne "NULL" && [$inst swapMaster $twin]} {
         incr swapped
