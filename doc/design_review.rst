@@ -352,14 +352,17 @@ cases at SS and FF. The findings and where each stands:
      - high
      - Partly borne out. Flat timing of the fourth top put the slices 8 to
        20 ps ahead of the top's registers at FF on the first trimmed
-       layout, and the ECO window was narrowed from 20 to 8 ps late after
-       two slices missed header hold at FF. The routed slice holds +2.3 ps
-       at FF, so the header paths pass at the top with the narrower
-       window. Balancing at FF as well is open. Its effect on hold is now
-       held by the top's hold ECO, which repairs slice pins to 8 ps (M1).
-     - ``make check-flat`` at SS and FF in every mode: FF hold +0.4 ps in
-       ``func`` and ``mbist`` and +3.6 ps in ``shift`` on 567afd4 (-3.1
-       and -1.3 ps on 37b84e3); the top's sign-off, FF hold +4.9 ps.
+       layout. The tree edits and the ECO's trim now read each corner's
+       arrival and judge SS and FF together, and the lockup latches hang
+       on the register tree on branches chosen over both corners (plan,
+       Tracking over corners). On 7ba516d every register lies within the
+       42 ps window at SS, TT and FF. Slice 3, whose branch is mostly
+       wire, still arrived 31.2 ps after the top's mean at FF against
+       17.0 ps at SS, since the trim stops at its early limit at SS, and
+       flat hold missed by 0.4 ps on its header inputs.
+     - ``make check-clocks`` on 7ba516d (latches -26.7 to +3.7 ps at FF,
+       -50.3 to -3.7 on 567afd4); ``make check-flat``, FF hold -0.4 ps in
+       ``func`` and ``mbist`` on 7ba516d (in pending).
    * - K2. Root delay cannot fix a late east slice
      - If an east slice took its clock below the buffers added ahead of
        the register tree's root, delaying the root would move the slice
@@ -570,14 +573,15 @@ timing, port by port. The findings:
        every mode, while they matter only in shift, where flat setup is
        362.6 ps.
      - low, borne out
-     - Accepted at first. On 567afd4 this is the one flat miss: -6.3 ps
-       at SS on ``scan_in[15]`` into a scan input, whose five buffers are
-       already SLVT, so the pass made no swap. Sizing two of them was
-       timed at +8.5 ps. Either a sizing step on port inputs in the hold
-       ECO or scan inputs timed in shift alone would close it; neither
-       was built.
-     - ``make check-flat``, SS setup in ``func`` and ``mbist`` (in
-       pending); the ECO's log.
+     - Accepted at first. On 567afd4 this was the one flat miss: -6.3 ps
+       at SS on ``scan_in[15]`` into a scan input, whose five buffers were
+       already SLVT, so the pass made no swap. The hold ECO now sizes the
+       cells of every port input short of the offset plus 2 ps before its
+       reroute. A trial on the 567afd4 top sized five cells on that path
+       and took flat setup to +6.0 ps. On 7ba516d no port input was short
+       (worst +25.9 ps against 15.0 ps), and flat setup passes at +2.2 ps.
+     - ``make check-flat``, SS setup in every mode (+2.2 ps on 7ba516d);
+       the hold ECO's log.
 
 Review of the spare cells and the tracking over corners
 -------------------------------------------------------

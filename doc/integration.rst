@@ -9,8 +9,9 @@ ring and from the tester through scan and the TAP.
 
 The views and figures below come from the project's flow, and the
 figures from the ``make signoff`` run of commit 81d39dd unless a later run
-is named. Both levels of commit 567afd4 pass ``signoff``, and one project
-check is open (see Open items at the end). Every figure that rests on the
+is named. Both levels of commit 7ba516d (release 1.3) pass ``signoff``,
+and one project check is open (see Open items at the end). Both levels
+carry spare cells for a metal-only change (doc/eco.rst). Every figure that rests on the
 typical-only SRAM views is an estimate.
 
 Hand-off views
@@ -452,25 +453,16 @@ code and on a description whose MBIST_STATUS is one bit too long.
 Open items
 ----------
 
-Both levels of commit 567afd4 pass ``signoff`` and its release bars.
-These items are open at that commit, with their figures from its
+Both levels of commit 7ba516d pass ``signoff`` and its release bars.
+This item is open at that commit, with its figure from its
 ``make signoff`` run (``signoff/pending``):
 
-* Flat timing across the hierarchy: setup -6.3 ps at SS in ``func`` and
-  ``mbist`` on ``scan_in[15]`` into a top result register's scan input.
-  Flat timing counts the port's budget from a register inside slice 6,
-  13.6 ps later than the top's own reference; the top's sign-off passes
-  the path at +7.5 ps. The scan inputs matter only in shift, where flat
-  setup has 361.9 ps, but a chip-level analysis that keeps the 40% budget
-  in ``func`` will see the miss. Flat hold passes in every mode (+0.4 ps
-  at FF).
-* Clock tree at FF: the lockup latch ``scan_lockup_12`` clocks 50.2 ps
-  before the top registers' mean (282.9 ps), outside the 42 ps window
-  that the project holds; at SS every register lies within 30.9 ps. The
-  latch serves only the scan chains.
-* The top's hand-off model gives ``scan_out[8]`` a clock-to-output up to
-  4.6 ps from the routed top (the other ports agree within 1.7 ps), so a
-  chip-level shift analysis on the model should allow 5 ps there.
+* Flat timing across the hierarchy: hold -0.4 ps at FF in ``func`` and
+  ``mbist`` on ``hdr3_data[208]`` into slice 3's header register, where
+  the top's sign-off reads +1.2 ps. Slice 3's registers arrive about
+  31 ps after the top registers' mean at FF. A chip-level analysis that
+  times the header inputs flat at FF should expect slice 3's inputs at
+  about 0 ps of hold. Flat setup passes in every mode (+2.2 ps at SS).
 * The top's own layout flow and sign-off read only the slice's max
   library, so they see the slices' outputs late by up to 16 ps at SS and
   9 ps at FF in hold checks. The hand-off pairs carry the earliest

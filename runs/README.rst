@@ -77,6 +77,13 @@ top, spares (trial)          top     placed       -404.4   -7,281.3   -0.0      
 top, corner tracking (trial) top     global route -15.4    n/r        +9.9 (FF)    n/r      n/r    n/r
 top, two-corner trim (trial) top     routed       +5.8     0          -0.4 (FF)    n/a      n/r    n/r
 top, port sizing (trial)     top     routed       +28.8    0          +4.9 (FF)    n/a      0      n/r
+slice, ninth, global route   slice   global route +5.2     0          -5.3 (FF)    n/r      n/r    n/r
+slice, ninth, hold ECO       slice   routed       +6.7     0          +4.2 (FF)    n/a      0      n/r
+slice, ninth, sign-off       slice   sign-off     +6.7     0          +4.2 (FF)    0        0      3,912
+top, eighth, global route    top     global route -2.3     -2.3       +8.3 (FF)    n/r      n/r    n/r
+top, eighth, after ECO       top     routed       +24.2    0          -1.0 (FF)    n/a      0      n/r
+top, eighth, hold ECO        top     routed       +22.1    0          +1.0 (FF)    n/a      0      n/r
+top, eighth, sign-off        top     sign-off     +22.1    0          +1.2 (FF)    0        0      3,388
 ============================ ======= ============ ======== ========== ============ ======== ====== ============
 
 n/r means not recorded in the run's logs, and n/a not applicable. The area
@@ -175,3 +182,9 @@ four-state simulation, ``signoff run --only lock,design,bench,coverage,mutants``
 at both levels, the slice's flow through placement with its floorplan check
 and the check's negative test, and the slice's early check. The commits
 after it change records and the clock check's negative test only.
+
+``.ci/run`` on a fresh clone of commit 7ba516d with an empty ``HOME``
+ended ``5 passed, 0 failed`` in 25 min 11 s, beside the slice's hold ECO
+of the ``make signoff`` run of the same commit. The ninth slice and eighth
+top are the layouts of that run (runs/signoff.rst). The later commits
+change the negative test's damage script and the records.

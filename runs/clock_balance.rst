@@ -27,7 +27,7 @@ Before: the 1.2 layout
 corner earliest / mean / latest latches against mean slices against mean
 ====== ======================== ==================== ===================
 SS     393.4 / 424.3 / 454.6    -16.5 to +7.0        +12.2 to +20.1
-TT     293.7 / 333.3 / 358.4    n/r                  n/r
+TT     293.7 / 333.3 / 358.4    -39.6 to -1.3        +7.5 to +15.4
 FF     232.7 / 282.9 / 305.4    -50.3 to -3.7        +0.2 to +13.2
 ====== ======================== ==================== ===================
 
@@ -90,3 +90,25 @@ extracted). The slices' chains are LVT again. A tree stage with LVT chains
 on the same stitched database ran clean, and its tree edits left the
 slices at -1.8 to +12.6 ps at SS and -20.5 to +12.9 ps at FF on placement
 estimates, for the trim to finish after extraction.
+
+After: the 1.3 layout
+---------------------
+
+``final.odb`` of the ``make signoff`` run of 7ba516d with sign-off's
+extraction, ``func``, by the same script:
+
+====== ======================== ==================== ===================
+corner earliest / mean / latest latches against mean slices against mean
+====== ======================== ==================== ===================
+SS     411.2 / 434.0 / 464.1    -18.5 to +30.1       +14.6 to +25.2
+TT     313.9 / 338.1 / 357.4    -24.2 to +11.2       +14.5 to +26.0
+FF     257.8 / 284.5 / 301.5    -26.7 to +3.7        +10.0 to +31.2
+====== ======================== ==================== ===================
+
+``scan_lockup_12`` reads -0.5 ps at SS, -10.7 ps at TT and -13.7 ps at FF,
+and ``make check-clocks`` passes in every mode at SS and FF. The slices'
+figures count each slice's ``clk`` pin midway between its early and late
+arrival plus its view's insertion (188.6 ps at SS). Slice 3 is the latest
+at FF (+31.2 ps against +17.0 ps at SS). Its branch is mostly wire, and the
+ECO's trim stopped at its early limit at SS, which left flat hold 0.4 ps
+short on its header inputs (runs/signoff.rst).

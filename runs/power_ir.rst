@@ -133,3 +133,31 @@ The line-rate rows come from the target's two commands run one by one
 counts with the 17.84 mW of its own run``). MBIST stays the heavier
 workload at both levels. The limits are 0.5% at the
 slice and 1.9% at the top.
+
+Release 1.3
+-----------
+
+The layout of 7ba516d carries the rail jumpers. Its grid stage logged
+``Rail jumpers: VSS 18 runs over 10.8 um, longest 48.6 um, 98 jumpers``
+and the sign-off passed DRC and LVS with them. The MBIST workload's sign-off
+reads 0.86% (6.03 mV) at the top, the worst node inside ``u_slice4``. On
+the top's own cells the worst VDD node is ``clkbuf_leaf_172_clk`` in the
+east output bank (4.30 mV), the density spot named above, and the worst
+VSS node is a filler on the die's south edge band (5.29 mV at 431.3,
+2.2 um), where no powered cell stands. The map is
+runs/pictures/sre_top_ir_1.3.png, drawn by ``runs/ir_map.py`` from that
+run's ``ir/`` folder.
+
+``make power-workloads POWER_WORKLOADS=workload NUM_THREADS=2`` on the same
+layouts gave the line-rate figures:
+
+.. code-block:: text
+
+   pass total: 12.3 mW on the run test=workload, mode func, corner TT
+   pass drop/VDD: 0.178 % (at most 0.5), 1.25 mV at clkbuf_5_11__f_clk (57.024, 31.05)
+   pass total: 108.9 mW on the run test=workload, mode func, corner TT
+   note: each sre_slice counts with the 12.3 mW of its own run
+   pass drop/VDD: 0.61129 % (at most 1.9), 4.28 mV at clkbuf_leaf_172_clk (506.196, 182.25)
+   pass drop/VSS: 0.59286 % (at most 1.9), 4.15 mV at u_slice4 (70.782, 68.067)
+
+MBIST stays the heavier workload at both levels (17.92 and 154.4 mW).

@@ -126,3 +126,9 @@ the project's checks that need a routed layout and sign-off's extraction
 (clock tree, flat timing, chains on final netlists, SLVT and hold-buffer
 shares, views, scan shift simulation) were not run on the spares. They
 come with the next ``make signoff``.
+
+In the ``make signoff`` run of 7ba516d the slice placed 240 spare cells in
+12 clusters and the top 200 in 10, and both levels passed ``signoff`` with
+them (equivalence, structure, DRC and LVS included). The pictures
+runs/pictures/sre_slice_spares.png and sre_top_spares.png now come from
+that run's placed layouts (``make pictures``).

@@ -16,55 +16,44 @@ has full scan.
 The interface specification is [doc/interface.rst](doc/interface.rst), the
 plan with its floorplan, clocking and budgets is [doc/plan.rst](doc/plan.rst),
 and the review of the plan is [doc/design_review.rst](doc/design_review.rst).
+A metal-only change on the spare cells follows [doc/eco.rst](doc/eco.rst).
 
 ## Status
 
-Both levels are signed off by `signoff`. One `make signoff` on a clean
-clone of commit `567afd4`, with the lock beside it, built both levels,
-signed each with a whole `signoff run`, built the hand-off views and ran
-the project's own checks (runs/signoff.rst). It gave SIGNOFF PASS for
-`sre_slice` (28 passed) and for `sre_top` (29 passed, `levels` and `lock`
-included). Release 1.2 is the layout of commit `567afd4` from that run:
-`signoff run --release`, each level with its own `--out`, gives SIGNOFF
-PASS for `sre_slice` (29 passed) and for `sre_top` (30 passed), the
-project's first release that the sign-off passes. Releases 1.0 (`81d39dd`)
-and 1.1 (`37b84e3`) were not signed off.
+Both levels are signed off by `signoff`, and one project check is open.
+One `make signoff` on a clean clone of commit `7ba516d`, with the lock
+beside it, built both levels, signed each with a whole `signoff run`, built
+the hand-off views and ran the project's own checks (runs/signoff.rst). It
+gave SIGNOFF PASS for `sre_slice` (28 passed) and for `sre_top` (29
+passed, `levels` and `lock` included). Release 1.3 is the layout of commit
+`7ba516d` from that run: `signoff run --release`, each level with its own
+`--out`, gives SIGNOFF PASS for `sre_slice` (29 passed), and for `sre_top`
+had passed 26 checks with none failed, its DRC still running, when this
+was written. Releases 1.0 (`81d39dd`) and 1.1 (`37b84e3`) were not
+signed off, and release 1.2 (`567afd4`) left three project checks open.
 
-Three of the project's own checks fail on that run, so the block is not
-closed, and `make signoff` ended with make's error because the last two
-were not yet in the pending list:
+Both levels now carry spare cells in their base layers for a metal-only
+change (240 in the slice, 200 in the top, doc/eco.rst), the lockup
+latches and slices are balanced at SS and FF together, the hold ECO sizes
+the top's port inputs, and the top's model measures its output tables at
+the pin. The clock tree and view checks, open in 1.2, now pass, and flat
+setup passes in every mode.
 
-- Flat timing across both levels meets hold in every mode, but misses
-  setup at SS in `func` and `mbist` by 6.3 ps on `scan_in[15]` into a top
-  result register's scan input. Flat timing counts that port's budget
-  from a register inside slice 6, 13.6 ps later than the top's own
-  reference, and every buffer on the path is already SLVT, so the ECO's
-  threshold-voltage swaps cannot reach it. Sizing two of its buffers was
-  timed at +8.5 ps but not built.
-- The clock tree check finds one lockup latch (`scan_lockup_12`) 50.2 ps
-  before the top registers' mean at FF, against the 42 ps window. The
-  earliest register lay 41.5 ps early on the layout of 37b84e3. The
-  latches and the slices are balanced at SS only.
-- The view check finds the top's model 3.1 to 4.6 ps from the routed top
-  on the clock-to-output of `scan_out[8]`, against a 2 ps limit. Every
-  other port group agrees within 1.7 ps, and `scan_out[9]`, which ends
-  the same slice's other chain, within 0.2 ps. The cause inside the
-  model was not found.
+The open check is flat timing across both levels. It meets setup in every
+mode (+2.2 ps at SS), but misses hold at FF in `func` and `mbist` by 0.4 ps
+on `hdr3_data[208]` into slice 3, where the top's own view reads +1.5 ps.
+Slice 3's clock branch is mostly wire, and its registers arrive 31.2 ps
+after the top registers' mean at FF against 17.0 ps at SS. The ECO's trim
+stops at its early limit at SS and cannot take it further at FF, and its
+header pins have no setup room for a hold buffer. The item is in
+[signoff/pending](signoff/pending) with its figure and cause. Every other
+project check passes, but `make signoff` ended with make's error: the
+negative test of the layout checks stopped when its damage script tried to
+swap a spare cell, which is `dont_touch`. The script now leaves those cells
+alone (commit `bb04be0`), and on the same layouts `make checks-negative`
+passes.
 
-Each is in [signoff/pending](signoff/pending) with its figure and cause.
-Every other project check passes, the scan capture check included (slice
-+3.4 ps, top +13.2 ps at FF on sign-off's extraction).
-
-This pass gave the slice's inputs a hold margin for the OCV that the
-timing views leave out, repairs the slice's scan capture crossings on its
-routed extraction, lets the top's hold ECO repair slice pins to 8 ps and
-swap a pin's driving buffer for a delay cell where a buffer does not fit,
-raises the setup target of the top's port inputs by the flat reference's
-offset, marks every net on a clock's path in the tree stage so that no
-later stage changes a net's class, and repeats the ECO's swaps after the
-hold ECO's reroute (doc/plan.rst, Timing margins).
-
-The figures below come from that run of commit `567afd4`. Both levels are
+The figures below come from that run of commit `7ba516d`. Both levels are
 signed on the concurrent MBIST workload, the heavier of the two. The
 freeze candidate is the RTL of commit `6b5a5a2`, unchanged since. The
 runs are listed in [runs/README.rst](runs/README.rst).
@@ -73,30 +62,31 @@ runs are listed in [runs/README.rst](runs/README.rst).
 |---|---|---|---|
 | slice cells | about 24,000 (ceiling 48,000) | 24,661 synthesized, 22,423 logic cells | slice sign-off |
 | top cells of its own | about 15,000 (ceiling 30,000) | 18,337 synthesized, 17,147 logic cells | top sign-off |
-| cells at all levels | about 207,000 | 196,531 | top sign-off |
-| slice outline | | die 111.132 x 127.71 um, core 108.972 x 125.55 um, 55.0% utilization | slice sign-off |
+| cells at all levels | about 207,000 | 196,531 logic cells, spare cells not counted | top sign-off |
+| spare cells | about 1% of each level's cells, for a metal-only change | slice 240 (24 flops) in 12 clusters, top 200 (20 flops) in 10 clusters | runs/spares.rst, runs/pictures/sre_*_spares.png |
+| slice outline | | die 111.132 x 127.71 um, core 108.972 x 125.55 um, 55.3% utilization | slice sign-off |
 | slice outline goals | die at most 14,200 um2, height over width 1.0 to 1.3 | 14,193 um2; aspect 1.149, both pass | slice sign-off goals |
 | top outline | | die 520 x 313.74 um, core 517.806 x 311.58 um, 72.7% utilization with the slices as macros | top sign-off |
 | top outline goal | die at most 163,200 um2 | 163,145 um2, passes | top sign-off goals |
-| setup at SS, slice | met in func, shift and mbist | +5.6 ps (func, mbist), +812.1 ps (shift) | slice sign-off |
-| hold, slice | met at every corner | +4.8 ps worst (FF, every mode), +11.5 ps (TT) | slice sign-off |
-| setup at SS, top | met | +7.5 ps (func, mbist), +357.6 ps (shift) | top sign-off |
-| hold, top | met | +4.9 ps worst (FF, every mode), +10.9 ps (TT) | top sign-off |
+| setup at SS, slice | met in func, shift and mbist | +6.7 ps (func, mbist), +808.7 ps (shift) | slice sign-off |
+| hold, slice | met at every corner | +4.2 ps worst (FF, every mode, a scan hop), +9.8 ps (TT) | slice sign-off |
+| setup at SS, top | met | +22.1 ps (func, mbist), +366.4 ps (shift) | top sign-off |
+| hold, top | met | +1.2 ps worst (FF, func and mbist, `hdr3_data[208]` into slice 3), +2.3 ps (FF, shift), +5.0 ps (TT) | top sign-off |
 | slews | under 320 ps | none over at either level | sign-off electrical |
-| clock slew | at most 60 ps | slice 16.5 ps; top 31.3 ps | sign-off clocks |
+| clock slew | at most 60 ps | slice 16.2 ps; top 24.9 ps | sign-off clocks |
 | routing | no marker | slice 0, top 0 | sign-off routing |
 | DRC | clean | slice 0, top 0 judged markers | sign-off drc |
-| static IR, MBIST workload | 0.5% inside the slice, 1.9% from the bumps | slice 0.17% (1.2 mV); top 0.86% (6.0 mV) | sign-off ir |
-| power, MBIST workload | | slice 17.84 mW; top 153.6 mW | sign-off power |
-| power, line-rate workload | | slice 12.23 mW (layout of `81d39dd`, the same slice flow) | `signoff run --only power,ir -D workload=test=workload` |
-| SLVT share | at most 25% of cells | slice 13.32%, top 8.33% | `make check-slvt` |
-| hold buffers | under 8% of cell area | slice 2.02%, top 2.41% | `make check-hold` |
-| chain lengths | within 1% | 16 chains of 2,396 or 2,397 flops, 0.04% apart | `make check-chains` |
-| chain shift on the routed netlist | every bit | slice: both chains of 2,169 flops pass, and the negative copies fail; assembled top: all 16 chains pass (4,858 shifts) | `make netsim-slice-scan`, `make netsim-top-scan` |
+| static IR, MBIST workload | 0.5% inside the slice, 1.9% from the bumps | slice 0.19% (1.3 mV); top 0.86% (6.0 mV) | sign-off ir |
+| power, MBIST workload | | slice 17.92 mW; top 154.4 mW | sign-off power |
+| power and IR, line-rate workload | | slice 12.3 mW, 0.18% (1.25 mV); top 108.9 mW, VDD 0.61% (4.28 mV), VSS 0.59% (4.15 mV) | `make power-workloads POWER_WORKLOADS=workload` |
+| SLVT share | at most 25% of cells | slice 13.12%, top 8.75% | `make check-slvt` |
+| hold buffers | under 8% of cell area | slice 2.08%, top 2.79% | `make check-hold` |
+| chain lengths | within 1% | 16 chains of 2,409 or 2,410 flops (spare flops included), 0.04% apart | `make check-chains` |
+| chain shift on the routed netlist | every bit | slice: both chains of 2,181 flops pass, and the negative copies fail; assembled top: all 16 chains pass | `make netsim-slice-scan`, `make netsim-top-scan` |
 | MBIST through the TAP, routed top | under 50,000 cycles, a stuck bit found | the bench drives the TAP from handoff/sre_top.bsdl, .icl and .pdl; done 17,990 core cycles after the request with 0 of 48 macros failed; one stuck bit (slice 5, `u_trie_level2`, word 154) fails that macro alone | `make netsim-top-mbist` |
-| clock insertion and skew | registers within 42 ps of the mean | SS: slice 181.0 to 227.8 ps about 193.2 ps, top 393.4 to 454.6 ps about 424.3 ps; FF: slice 110.0 to 141.8 ps about 119.0 ps, top 232.7 to 305.4 ps about 282.9 ps, where `scan_lockup_12` lies 50.2 ps early (fails, in pending); port skew slice 20.0 ps, top 27.1 ps (func, SS) | sign-off clocks, `make check-clocks` |
-| scan capture hold (own check) | no negative slack | on sign-off's extraction: slice +3.4 ps at FF (core to ring at the 200 ps ring lag), top +13.2 ps | `make check-capture` |
-| flat timing, every mode | met | hold met in every mode (+0.4 ps at FF in func and mbist, +3.6 ps in shift); setup -6.3 ps at SS (func, mbist) on `scan_in[15]` into a top register's scan input; in pending | `make check-flat` |
+| clock insertion and skew | registers within 42 ps of the mean | top, latches included: SS 411.2 to 464.1 ps about 434.0 ps, FF 257.8 to 301.5 ps about 284.5 ps (`scan_lockup_12` -13.7 ps at FF, was -50.2); slice: SS 181.4 to 232.8 ps about 195.2 ps, FF 111.4 to 147.8 ps about 120.7 ps; all pass | sign-off clocks, `make check-clocks` |
+| scan capture hold (own check) | no negative slack | on sign-off's extraction: slice +4.1 ps at FF (core to ring at the 200 ps ring lag), top +1.9 ps | `make check-capture` |
+| flat timing, every mode | met | setup met in every mode (+2.2 ps at SS); hold -0.4 ps at FF in func and mbist on `hdr3_data[208]` into slice 3, +0.6 ps in shift; in pending | `make check-flat` |
 | throughput | 4.0 cycles per packet | 4.00 | bench `+test=workload` |
 | latency | at most 18 cycles | 15 cycles | bench `+test=workload` |
 | MBIST | under 50,000 cycles | 18,119 to 18,262 cycles | bench `+test=mbist` |
@@ -106,7 +96,7 @@ runs are listed in [runs/README.rst](runs/README.rst).
 | mutants | 26 of 30, and 14 of 20 in control logic | slice 96.7% and 100%; top 93.3% and 95%; the three top survivors are analysed in runs/mutants.rst | sign-off mutants |
 | four-state simulation | no control output unknown after reset | passes | `make fourstate` |
 | chain and TAP descriptions | traced from the routed netlists, driving the benches | 16 chains of 2,396 to 2,397 flops; check-chain-file passes and fails on three bad inputs; a wrong register length in the TAP description fails the MBIST bench | `make check-chain-file`, `make netsim-tap-negative` |
-| hand-off views | the top's Liberty agrees with the routed top | every port group within 1.7 ps at SS, TT and FF but `scan_out` (3.1 to 4.6 ps on `scan_out[8]`, limit 2 ps; in pending) | `make views`, `make check-views` |
+| hand-off views | the top's Liberty agrees with the routed top | every port group within 0.1 ps at SS, TT and FF (`scan_out[8]` was 4.6 ps off on 1.2), with the output tables measured at the pin | `make views`, `make check-views` |
 
 ## Tools
 
@@ -135,6 +125,7 @@ the repository.
 | `make check-bumps` | holds signoff/sre_top_bumps.toml, the feed points under the bumps, to the top's power grid |
 | `make slice-check-floorplan` | holds the placed slice to its floorplan and scan targets |
 | `make pictures` | the layout pictures in runs/pictures |
+| `make power-workloads` | power and IR of the line-rate and MBIST workloads at both levels, each run in build/power |
 
 The test command is `make ci`, which `.ci/run` calls.
 
