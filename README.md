@@ -27,9 +27,8 @@ the hand-off views and ran the project's own checks (runs/signoff.rst). It
 gave SIGNOFF PASS for `sre_slice` (28 passed) and for `sre_top` (29
 passed, `levels` and `lock` included). Release 1.3 is the layout of commit
 `7ba516d` from that run: `signoff run --release`, each level with its own
-`--out`, gives SIGNOFF PASS for `sre_slice` (29 passed), and for `sre_top`
-had passed 26 checks with none failed, its DRC still running, when this
-was written. Releases 1.0 (`81d39dd`) and 1.1 (`37b84e3`) were not
+`--out`, gives SIGNOFF PASS for `sre_slice` (29 passed) and for `sre_top`
+(30 passed). Releases 1.0 (`81d39dd`) and 1.1 (`37b84e3`) were not
 signed off, and release 1.2 (`567afd4`) left three project checks open.
 
 Both levels now carry spare cells in their base layers for a metal-only
