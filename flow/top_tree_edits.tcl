@@ -8,6 +8,17 @@
 # mean of the core registers.
 set block [ord::get_db_block]
 
+# Clock wires as routed
+# The tree is built with M5's resistance and capacitance (flow/cts.tcl), but the routed clock nets of 7ba516d's
+# top read 24.0 ohm and 0.127 fF per um in sign-off's extraction (2,007 um of tree nets above the leaves, 1,452
+# of them on M4), against M5's 19.3 ohm and 0.172 fF. With M5's figures each register tree level's
+# BUFx12 drove a third too much wire and read 3 to 4 ps slow at SS, ten levels deep, while the slices' delay
+# buffers drive half a micron and read true: the core registers' mean came out 68 ps earlier after routing
+# (502.0 to 433.7 ps at SS, 329.8 to 284.0 at FF) and the slices 10 to 42 ps later against it at SS, outside
+# the trim's window before it started. The edits below balance on these figures, and the stage's repairs after
+# them go back to M5's (flow/cts.tcl).
+set_wire_rc -clock -resistance 0.0240 -capacitance 0.127
+
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 set_propagated_clock [all_clocks]
@@ -448,6 +459,32 @@ proc slice_tap {pin_x buffer_y name} {
   return $best
 }
 
+# A slice's delay buffers stand evenly along the way from its tap buffer to its pin's buffer, first at the tap's
+# height along the spine and then across to the pin, so that each wire of the branch is a cell's share of the
+# way. Clustered beside the pin, slice 3's three buffers on the layout of 7ba516d took the clock from a tap
+# 113 um away over one wire of 35.5 ps at SS and 34.2 at FF, after the tree's own 143 um wire to that tap:
+# 58 ps of its branch was wire, which is as slow at FF as at SS, and its registers came out 31.2 ps late at FF
+# against 17.0 at SS, where the core registers' tree is nine tenths cells.
+proc place_chain {name} {
+  global block slice_chains
+  lassign [dict get $slice_chains $name] pin buffer count delay_x delay_y buffer_y
+  lassign [[$block findInst ${name}_clk_tap] getLocation] tap_x tap_y
+  lassign [$buffer getLocation] end_x end_y
+  set run [expr {abs($end_x - $tap_x)}]
+  set length [expr {$run + abs($end_y - $tap_y)}]
+  for {set k 0} {$k < $count} {incr k} {
+    set along [expr {$length * ($k + 1.0) / ($count + 1.0)}]
+    if {$along <= $run} {
+      set x [expr {$tap_x + ($end_x > $tap_x ? $along : -$along)}]
+      set y $tap_y
+    } else {
+      set x $end_x
+      set y [expr {$tap_y + ($end_y > $tap_y ? 1.0 : -1.0) * ($along - $run)}]
+    }
+    [$block findInst ${name}_clk_delay_$k] setLocation [expr {round($x)}] [expr {round($y)}]
+  }
+}
+
 set slice_chains {}
 foreach slice_pin $slice_pins {
   lassign $slice_pin pin_x pin_y pin
@@ -467,6 +504,7 @@ foreach slice_pin $slice_pins {
   set pin_net [new_buffer ${name}_clk_buffer $buffer_master $pin_x $buffer_y $chain_start]
   $pin connect $pin_net
   dict set slice_chains $name [list $pin [$block findInst ${name}_clk_buffer] 1 $delay_x $delay_y $buffer_y]
+  place_chain $name
   puts [format "Tree edits: %s clk pin from %s at (%.1f, %.1f) um, %s" $name [$tap_net getName] \
     [expr {$tap_x / 1000.0}] [expr {$tap_y / 1000.0}] [corner_format $tap_arrivals]]
 }
@@ -482,6 +520,7 @@ proc add_delay {name} {
   set delayed [new_buffer ${name}_clk_delay_$count $master $x $y $source]
   $input connect $delayed
   dict set slice_chains $name [list $pin $buffer [expr {$count + 1}] $x $y $buffer_y]
+  place_chain $name
 }
 
 proc remove_delay {name} {
@@ -499,6 +538,7 @@ proc remove_delay {name} {
   odb::dbNet_destroy $delayed
   $input connect $source
   dict set slice_chains $name [list $pin $buffer [expr {$count - 1}] $x $y $buffer_y]
+  place_chain $name
   return 1
 }
 
@@ -566,10 +606,8 @@ if {$root_delays > 0} {
     $input connect $tap_net
     $tap_buffer setLocation [expr {round($tap_x)}] [expr {round($tap_y)}]
     set delay_y [expr {($tap_y + $buffer_y) / 2}]
-    for {set k 0} {$k < $count} {incr k} {
-      [$block findInst ${name}_clk_delay_$k] setLocation [expr {round($delay_x)}] [expr {round($delay_y)}]
-    }
     dict set slice_chains $name [list $pin $buffer $count $delay_x $delay_y $buffer_y]
+    place_chain $name
     puts [format "Tree edits: %s clk pin moves to %s at (%.1f, %.1f) um, %s" $name [$tap_net getName] \
       [expr {$tap_x / 1000.0}] [expr {$tap_y / 1000.0}] [corner_format $tap_arrivals]]
   }
@@ -841,3 +879,4 @@ foreach iterm $::loose_latches {
 
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
+set_wire_rc -clock -layer M5
