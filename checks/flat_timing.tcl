@@ -107,6 +107,23 @@ foreach {kind delay} {setup max hold min} {
 report_checks -path_delay max -format full_clock_expanded
 report_checks -path_delay min -format full_clock_expanded
 
+# Worst path from each slice's header ports in func
+if {$view ne "slice" && $mode eq "func"} {
+  for {set index 0} {$index < 8} {incr index} {
+    set ports [get_ports [list hdr${index}_valid hdr${index}_first hdr${index}_last hdr${index}_data* hdr${index}_tag*]]
+    set figures {}
+    foreach {kind delay} {setup max hold min} {
+      set path [lindex [find_timing_paths -from $ports -path_delay $delay -sort_by_slack] 0]
+      if {$path eq ""} {
+        fail "no $kind path from hdr${index}"
+      }
+      lappend figures [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]]
+    }
+    puts [format "%s header %d: setup %.1f ps from %s to %s, hold %.1f ps from %s to %s" $tag $index {*}$figures]
+  }
+}
+
 set handle [open $::env(CHECK_RESULT) w]
 puts $handle [list $view $mode $corner {*}$result $parasitics]
 close $handle
