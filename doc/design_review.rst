@@ -661,3 +661,81 @@ on the layout of 567afd4.
      - Corrected: the offset is the mean lag plus 5% of the slice's
        insertion, and the room is 32 + 30 + the 2 ps setup target.
      - The ECO's log, which prints the lag and the offset.
+
+Review of the slices' branches and the tree edits' wire figures
+---------------------------------------------------------------
+
+The change spreads each slice's delay buffers along the way from its tap
+to its pin and times the tree edits' clock wires at the routed tree nets'
+figures of release 1.3. The reviewer had the requirements and the changed
+plan (Clocking of the top, Tracking over corners) and worked cases from
+the plan's figures. A slower or faster swap in the ECO's trim moves a
+slice about four times as much at SS as at FF, so the trim cannot change
+a slice's FF error minus a quarter of its SS error, and it can reach its
+window only where that figure is at most about 8.75 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 8 28 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1. The estimate's error left over is the kind that the trim
+       corrects worst
+     - The text puts the remaining error in the two long nets at the
+       tree's root, whose wire delay is the same at SS and FF. A slice
+       that the tree stage centres and that extraction moves by +15 ps at
+       both corners is trimmed to -1 / +11 ps and stops there, 3 ps past
+       the FF limit.
+     - high
+     - Not changed in 1.4. The slices are not centred at the tree stage:
+       the LVT chains of the west slices speed up more than the tree, so
+       those slices start early at FF and late at SS, which the trim
+       corrects well, and the east slices, whose taps share the root's
+       nets, came out 3 to 12 ps earlier after extraction, not later.
+       The ECO names every slice it leaves outside its window.
+     - The tree-stage and trim lines of the 1.4 run (runs/clock_balance.rst);
+       the top's sign-off and ``make check-flat``.
+   * - S2. The tree stage accepts states that the trim cannot correct
+     - The tree stage allows up to 20 ps late at FF, and a slice at +2 /
+       +16 ps is trimmed to -2 / +15 ps and stops, 7 ps past the FF limit.
+       Each delay buffer adds about 22 ps at SS and 14 ps at FF, so the
+       count that comes nearest zero can be one the trim cannot reach.
+     - high
+     - Not changed in 1.4. The tree stage should choose a slice's count
+       by whether the trim can still reach its window after the expected
+       extraction drift. In the 1.4 run every slice started the trim with
+       its FF error minus a quarter of its SS error at or below 5.2 ps.
+     - The trim lines of the 1.4 run (runs/clock_balance.rst).
+   * - S3. One delay buffer is a larger step than the tree stage's SS
+       window
+     - The window runs from -3 to +20 ps at SS (23 ps), and an LVT
+       ``BUFx4`` adds 22 to 26 ps. On a short west way a count can give
+       -4 ps and the next one +22 ps.
+     - low
+     - The edits add a buffer whenever a slice is early at SS, so the
+       early limit wins and the slice is left late, for the trim. The
+       plan now says so.
+     - The tree-stage lines of the 1.4 run: no slice was left early.
+   * - S4. The wire figures come from release 1.3's branches, and nothing
+       checks them on a rebuild
+     - The 24.0 ohm and 0.127 fF per um were measured on 1.3's tree nets
+       with the slices' chains clustered. If the rebuilt wires differ,
+       every slice moves by the same amount at both corners, which is
+       the case of S1.
+     - medium
+     - Not changed in 1.4. The record compares each slice at the tree
+       stage with the same slice after routing, so a drift shows in
+       runs/clock_balance.rst. An automatic comparison after extraction is
+       not built.
+     - runs/clock_balance.rst, tree stage against routed for 1.3 and 1.4.
+
+The reviewer also asked how the spread chains are placed. Taps are pins
+of the top's own clock tree, whose cells stand in the spine and the
+channels, and the legaliser moves each spread buffer to the nearest free
+site. The top's clock slew is judged by sign-off, and no slice's branch
+has a wire longer than its share of the way. A slice that runs early at FF
+costs hold on its outputs into the top, which the top's sign-off judges.

@@ -242,20 +242,29 @@ each corner as the mean of its minimum and maximum clock-tree paths (183.6
 ps at SS and 120.1 ps at FF on the slice of 567afd4). Each slice takes the
 clock from the latest pin of the clock tree within 80 um of its own
 ``clk`` pin, or else 160 um, that is early enough at both corners. A
-``BUFx12`` at that pin drives the wire to a chain of ``BUFx4`` delay
-buffers and a ``BUFx12`` beside the slice's pin, so that the shared tree
-nets carry no long branch. The chain lengths are set by timing on
+``BUFx12`` at that pin starts the slice's branch, so that the shared tree
+nets carry no long branch, and a ``BUFx12`` beside the slice's pin ends
+it. The branch's ``BUFx4`` delay buffers stand evenly along the way
+between the two, first along the spine at the tap's height and then
+across to the pin, so that no wire of the branch is longer than its share
+of the way. The chain lengths are set by timing on
 placement parasitics, one buffer at a time, until each slice's registers
 lie no more than 3 ps early at SS and no more than 20 ps late at either
 corner, and within that as near the top's mean at both corners as one
-buffer allows. An early slice costs its header inputs setup at SS, and a
-late one costs them hold at FF. Where even the earliest pin leaves a
+buffer allows. Where one buffer is too large a step for that window, the
+early limit wins and the slice is left late, for the ECO's trim. An early
+slice costs its header inputs setup at SS, and a late one costs them hold
+at FF. Where even the earliest pin leaves a
 slice late, as for the east slices, buffers ahead of the register tree's
 root delay the top's registers instead. The taps are chosen before those
 buffers go in and lie above them, and each slice then takes its tap again
-from the delayed tree, which gives the middle slices a later tap. Placement
-parasitics put the top's mean 68 ps later than extraction did, so the ECO
-on the routed top swaps each slice's chain cells one threshold-voltage
+from the delayed tree, which gives the middle slices a later tap. The tree
+edits time the clock wires at 24.0 ohm and 0.127 fF per um, the figures of
+the routed tree nets in sign-off's extraction of release 1.3, since M5's
+19.3 ohm and 0.172 fF read each level of the register tree 3 to 4 ps slow
+and put the top's mean 68 ps later than extraction did. What is left of the
+estimate's error lies mostly in the two long nets at the tree's root, so
+the ECO on the routed top swaps each slice's chain cells one threshold-voltage
 flavour at a time until its registers lie no more than 3 ps early at SS
 and no more than 8 ps late at either corner on the extracted wires. At up to 20 ps late the header inputs
 of two slices missed hold at FF.
@@ -320,6 +329,25 @@ Each branch is therefore built to track the tree:
   and FF together. Run as a trial on the routed top of 567afd4, it brought
   every slice to -0.7 to +7.3 ps at SS and -9.2 to +5.2 ps at FF (late
   arrivals, FF has no early limit).
+* Every slice's branch is built the same way, a ``BUFx12`` at its tap,
+  LVT ``BUFx4`` delay buffers spread evenly along the way and a
+  ``BUFx12`` at its pin, and the slices differ only in tap and count. The
+  west slices (0, 1, 4 and 5) take the clock from the first net after the
+  ``clk`` port, about 60 ps into the tree at SS, 14 to 51 um from their
+  pins' buffers, and need seven or eight delay buffers. The east slices (2, 3, 6
+  and 7) take it from the trunk net at the tree's root, 29 um from the
+  pins' buffers of slices 2 and 6 and 133 um from those of slices 3 and
+  7, and need three or four. A west branch is nearly all cells and
+  speeds up more from SS to FF than the tree, so those slices leave the
+  tree stage 18 to 31 ps earlier at FF than at SS. The trim's slower
+  flavours move a slice mostly at SS, which is the correction they need.
+  An east branch carries the trunk's wire in common with the tree, and
+  spreading its buffers keeps its own wires to about 33 um. A slice whose
+  FF error exceeds a quarter of its SS error by more than about 8.75 ps
+  cannot reach the trim's window by any swap. On 1.3, whose east chains
+  stood at their pins behind one 113 um wire, slices 2, 3, 6 and 7 read
+  10.9 to 26.5 ps there and stayed outside. In 1.4 no slice reads more
+  than 5.2 ps.
 * In the ECO a slower flavour moves a slice's chain about four times as
   much at SS as at FF, so a swap that mends one corner can push the other
   out. A swap that leaves the slice further outside its window, or further
