@@ -2,7 +2,7 @@
 # The threshold-voltage swaps of the ECO (flow/eco.tcl) cannot add delay where a path has no cell to slow, such
 # as a port input that reaches a slice's header pin through one input buffer, or a scan hop from one register
 # to the next. Each endpoint still short of hold at FF gets a buffer in front of its pin, placed beside the
-# driver, and the signal nets are routed again. At the slice the functional endpoints pass after its ECO, and
+# driver (beside the register at the top's registers), and the signal nets are routed again. At the slice the functional endpoints pass after its ECO, and
 # the stage buffers the scan capture crossings that flow/hold_eco_capture.tcl found short on the same extraction.
 source $::env(FLOW_DIR)/libraries.tcl
 
@@ -167,9 +167,11 @@ if {$::env(LEVEL) eq "top"} {
     [llength $resized] $slow [get_property $worst slack] $port_target]
 }
 set boundary_setup 32.0
-# Flat timing read hold at the slices' header pins 1.0 to 4.1 ps worse than the top's view on the closing top of
-# 37b84e3, so a slice pin is repaired to 8 ps.
-set boundary_target 8.0
+# The slice's view carries no OCV on the slice's own clock and input paths, and flat timing read hold at the
+# header pins 10.5 to 10.6 ps worse than the top's view on 5bd0f0d (slice 2's hdr_data[101] -3.0 ps flat, +7.6 ps
+# in the view). Until then the inputs' reference register lay later in flat timing, by 8.6 ps on 7ba516d, and hid
+# most of it. A slice pin is therefore repaired to 16 ps.
+set boundary_target 16.0
 set buffer_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
 # The search's paths are freed by the next timing query, so the endpoints are gathered first.
 set found {}
@@ -318,7 +320,11 @@ foreach pin $load_pins {
   set db_pin [sta::sta_to_db_pin $pin]
   set net [$db_pin getNet]
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
+  # At the top a register's buffer stands beside the register, so that the old driver still drives the whole wire.
+  # Beside a port's input buffer 100 um from two scan inputs, the new buffers drove those wires faster than the
+  # port buffers had, and the paths lost 6 ps of hold at FF instead of gaining it (scan_in[1] to
+  # u_counters.count_high[16][13]/SI on 5bd0f0d, -9.2 ps in sign-off).
+  if {$driver eq "NULL" || ($::env(LEVEL) eq "top" && ![[[$db_pin getInst] getMaster] isBlock])} {
     lassign [[$db_pin getInst] getLocation] x y
   } else {
     lassign [[$driver getInst] getLocation] x y
