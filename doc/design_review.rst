@@ -359,10 +359,19 @@ cases at SS and FF. The findings and where each stands:
        42 ps window at SS, TT and FF. Slice 3, whose branch is mostly
        wire, still arrived 31.2 ps after the top's mean at FF against
        17.0 ps at SS, since the trim stops at its early limit at SS, and
-       flat hold missed by 0.4 ps on its header inputs.
+       flat hold missed by 0.4 ps on its header inputs. On 5bd0f0d every
+       slice's delay buffers stand along the way from its tap and the tree
+       edits time the wires at their routed figures, and the trim left
+       every slice inside its window at both corners (slice 3 +5.3 ps at
+       FF). Flat hold on the header inputs then fell to -3.0 ps, since the
+       slice's view is 10.5 ps kinder than flat timing there and the late
+       slices no longer hide it (runs/flat_timing.rst). The hold ECO's
+       target at a slice pin is now 16 ps.
      - ``make check-clocks`` on 7ba516d (latches -26.7 to +3.7 ps at FF,
        -50.3 to -3.7 on 567afd4); ``make check-flat``, FF hold -0.4 ps in
-       ``func`` and ``mbist`` on 7ba516d (in pending).
+       ``func`` and ``mbist`` on 7ba516d (in pending); the trim lines and
+       header paths of the ``make signoff`` run of 5bd0f0d
+       (runs/clock_balance.rst, runs/flat_timing.rst).
    * - K2. Root delay cannot fix a late east slice
      - If an east slice took its clock below the buffers added ahead of
        the register tree's root, delaying the root would move the slice

@@ -463,6 +463,10 @@ This item is open at that commit, with its figure from its
   31 ps after the top registers' mean at FF. A chip-level analysis that
   times the header inputs flat at FF should expect slice 3's inputs at
   about 0 ps of hold. Flat setup passes in every mode (+2.2 ps at SS).
+* A candidate for the next release (commit 5bd0f0d, runs/signoff.rst)
+  balanced every slice inside its window at SS and FF, but its top missed
+  hold at FF on two scan inputs, and flat hold on the header inputs fell to
+  -3.0 ps. It was not released, and the views of 7ba516d stand.
 * The top's own layout flow and sign-off read only the slice's max
   library, so they see the slices' outputs late by up to 16 ps at SS and
   9 ps at FF in hold checks. The hand-off pairs carry the earliest

@@ -84,6 +84,13 @@ top, eighth, global route    top     global route -2.3     -2.3       +8.3 (FF) 
 top, eighth, after ECO       top     routed       +24.2    0          -1.0 (FF)    n/a      0      n/r
 top, eighth, hold ECO        top     routed       +22.1    0          +1.0 (FF)    n/a      0      n/r
 top, eighth, sign-off        top     sign-off     +22.1    0          +1.2 (FF)    0        0      3,388
+top, spread branches (trial) top     global route -11.9    -440.0     +10.0 (FF)   n/r      n/r    n/r
+top, spread branches, ECO    top     routed       +28.0    0          -7.2 (FF)    n/a      0      n/r
+slice, tenth, sign-off       slice   sign-off     +6.7     0          +4.2 (FF)    0        0      3,912
+top, ninth, global route     top     global route -11.9    -440.0     +10.0 (FF)   n/r      n/r    n/r
+top, ninth, hold ECO         top     routed       +28.9    0          -8.9 (FF)    n/a      0      n/r
+top, ninth, sign-off         top     sign-off     +28.9    0          -9.2 (FF)    0        0      3,391
+top, hold ECO fixes (trial)  top     routed       +29.6    0          +4.2 (FF)    n/a      n/r    n/r
 ============================ ======= ============ ======== ========== ============ ======== ====== ============
 
 n/r means not recorded in the run's logs, and n/a not applicable. The area

@@ -340,3 +340,51 @@ the timer was not found. The report now forces a full update
 (``sta::arrivals_invalid``) before it sums TNS, after the database is
 written. On the trial it read TNS 0.0 at both corners with the same 146
 swaps.
+
+Header inputs of every slice: 1.3 against the layout of 5bd0f0d
+---------------------------------------------------------------
+
+The flat timing check now also prints, in ``func``, the worst setup and
+hold from each slice's header ports, in the flat and the top's view. It
+was run on the sign-off netlists and extraction of 1.3 (7ba516d) and of
+the ``make signoff`` run of 5bd0f0d, whose top has the spread slice
+branches (runs/clock_balance.rst) and whose slice is 1.3's. Each cell
+gives 1.3 / 5bd0f0d, in ps:
+
+===== ============ ================ ============= ================= =======================================
+slice hold FF flat hold FF top view setup SS flat setup SS top view worst hold path, flat
+===== ============ ================ ============= ================= =======================================
+0     +6.8 / +4.4  +7.8 / +14.9     +25.5 / +26.9 +49.1 / +48.8     ``hdr0_data[254]`` / ``hdr0_data[10]``
+1     +7.1 / +3.3  +7.8 / +13.6     +22.2 / +26.8 +45.8 / +49.1     ``hdr1_data[8]`` / ``hdr1_data[10]``
+2     +6.1 / -3.0  +8.1 / +7.6      +7.8 / +17.2  +37.1 / +39.4     ``hdr2_data[6]`` / ``hdr2_data[101]``
+3     -0.4 / -0.9  +1.5 / +9.6      +2.2 / +16.4  +26.7 / +39.0     ``hdr3_data[208]`` / ``hdr3_data[55]``
+4     +7.1 / -1.8  +8.0 / +8.6      +25.4 / +22.9 +49.2 / +45.5     ``hdr4_data[149]`` / ``hdr4_data[10]``
+5     +7.2 / +2.3  +7.8 / +12.8     +24.2 / +25.5 +47.2 / +47.5     ``hdr5_data[10]`` / ``hdr5_data[10]``
+6     +6.0 / -3.0  +8.0 / +7.6      +8.7 / +16.0  +38.2 / +38.2     ``hdr6_data[118]`` / ``hdr6_data[128]``
+7     +6.3 / -0.9  +8.2 / +9.4      +9.3 / +16.7  +33.9 / +39.5     ``hdr7_data[210]`` / ``hdr7_data[55]``
+===== ============ ================ ============= ================= =======================================
+
+The slices now lie inside the trim's window at both corners, and flat
+setup at SS on the header inputs rose from +2.2 to +16.0 ps at its worst.
+Flat hold at FF fell, though, to -3.0 ps on slices 2 and 6, and five
+slices miss. The top's own view reads +7.6 to +14.9 ps on the same paths,
+and flat timing reads 10.3 to 10.6 ps less on every slice.
+
+Slice 2's ``hdr_data[101]`` shows where the gap lies. In the top's view the
+slice asks 77.5 ps of hold after its ``clk`` pin (its view's constraint).
+Flat timing reaches the header register 123.9 ps after the pin, adds its
+4.9 ps of hold and takes 40.1 ps of input path off, which is 88.7 ps: the
+view is 11.2 ps kind, since it carries no OCV on the slice's own clock
+path (5% of 123.9 ps late) and input path (5% of 40.1 ps early) and times
+the slice alone. On 1.3 the same view was as kind, but each header port's
+reference register (``at_mean_arrival`` over every register) lay 8.6 ps
+later in flat timing than in the top's view, because the late slices' own
+registers pulled the flat mean later, and that hid most of it. With the
+slices balanced the two means agree within 1.3 ps. The top's hold ECO
+repaired slice pins to 8 ps in its view, which the 1.0 to 4.1 ps gap of
+37b84e3 had set, and 5bd0f0d's ECO buffered only 32 slice pins, where
+1.3's buffered 139 and swapped 240 drivers for delay cells.
+
+The hold ECO now repairs a slice pin to 16 ps in the top's view, and at
+the top it puts a register's buffer beside the register (runs/signoff.rst).
+

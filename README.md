@@ -52,7 +52,27 @@ swap a spare cell, which is `dont_touch`. The script now leaves those cells
 alone (commit `bb04be0`), and on the same layouts `make checks-negative`
 passes.
 
-The figures below come from that run of commit `7ba516d`. Both levels are
+A candidate for release 1.4 was built by one `make signoff` on a clean
+clone of commit `5bd0f0d` into an empty build folder, with the lock
+beside it (runs/signoff.rst). Each slice's clock branch now has its delay
+buffers spread along the way from its tap, and the tree edits time the
+clock wires at their routed figures, so the ECO's trim left every slice
+inside its window at SS and FF (slice 3 +5.3 ps late at FF, against
++24.0 ps on 1.3; runs/clock_balance.rst). The slice rebuilt 1.3's exactly
+and passes sign-off and `--release` again. The top failed sign-off on hold
+at FF, by 9.2 ps on two scan inputs, where the hold ECO's buffers beside
+the input buffers drove 100 um wires faster than before. Flat hold on the
+header inputs also fell, to -3.0 ps on slices 2 and 6, because the slice's
+view is about 10.5 ps kinder than flat timing at its header pins and the
+balanced slices no longer hide it (runs/flat_timing.rst). The hold ECO now
+puts a top register's buffer beside the register and repairs slice pins to
+16 ps in the top's view. Redone on the same build as a trial, the top
+passed sign-off's timing checks (`--only timing`) and flat timing in
+`func` read +3.3 ps of hold at FF, with the header inputs at +4.0 to
++5.9 ps (runs/signoff.rst). Release 1.4 needs another whole run of the
+current commit, so 1.3 stays the signed-off release.
+
+The figures below come from the run of commit `7ba516d`. Both levels are
 signed on the concurrent MBIST workload, the heavier of the two. The
 freeze candidate is the RTL of commit `6b5a5a2`, unchanged since. The
 runs are listed in [runs/README.rst](runs/README.rst).
