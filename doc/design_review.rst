@@ -748,3 +748,35 @@ channels, and the legaliser moves each spread buffer to the nearest free
 site. The top's clock slew is judged by sign-off, and no slice's branch
 has a wire longer than its share of the way. A slice that runs early at FF
 costs hold on its outputs into the top, which the top's sign-off judges.
+
+Finding of the release runs
+---------------------------
+
+Flat timing of the ``make signoff`` run of 5bd0f0d gave a finding that no
+review had raised. It is open, and release 1.4 keeps the views as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 8 28 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1. The slice's view carries no derate
+     - ``write_timing_model`` sets the constraints' derates aside, so the
+       slice's Liberty view holds none of the 5% OCV on the slice's own
+       clock and input paths. The top's layout flow and sign-off, and the
+       top's own view at its header ports, read the header inputs' hold
+       about 10.5 ps kinder than flat timing. On 5bd0f0d slice 2's
+       ``hdr_data[101]`` asks 77.5 ps of hold after its ``clk`` pin in
+       the view and 88.7 ps flat (5% of 123.9 ps of clock path late and
+       of 40.1 ps of input path early).
+     - medium
+     - Not changed in 1.4. The top's hold ECO repairs each slice pin to
+       16 ps in the view, which covers the gap with about 5 ps to spare.
+       A view with the derates folded into its arcs, or a top flow that
+       times the slices flat, would remove the allowance.
+     - ``make check-flat``, the per-slice header table of each run
+       (runs/flat_timing.rst).

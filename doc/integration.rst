@@ -471,3 +471,11 @@ This item is open at that commit, with its figure from its
   library, so they see the slices' outputs late by up to 16 ps at SS and
   9 ps at FF in hold checks. The hand-off pairs carry the earliest
   arrivals, and flat timing covers the true case.
+* The slice's Liberty view carries none of the 5% on-chip variation
+  derate on the slice's own clock and input paths, since
+  ``write_timing_model`` sets derates aside. Its header-input hold arcs
+  are therefore about 10.5 ps kind at FF against flat timing (10.3 to
+  10.6 ps on every slice of 5bd0f0d, runs/flat_timing.rst), and the top's
+  view inherits this at its ``hdr*`` ports. A chip-level hold analysis on
+  the views should ask about 11 ps more hold at the header inputs than
+  the arcs give, or time the header inputs flat.
