@@ -772,7 +772,9 @@ review had raised. It is open, and release 1.4 keeps the views as they are.
        about 10.5 ps kinder than flat timing. On 5bd0f0d slice 2's
        ``hdr_data[101]`` asks 77.5 ps of hold after its ``clk`` pin in
        the view and 88.7 ps flat (5% of 123.9 ps of clock path late and
-       of 40.1 ps of input path early).
+       of 40.1 ps of input path early). A two-flop probe in OpenSTA with
+       derates of 0.5 and 1.5 set wrote the same model as with none, while
+       its own hold slack fell from 13.4 to 2.3 ps.
      - medium
      - Not changed in 1.4. The top's hold ECO repairs each slice pin to
        16 ps in the view, which covers the gap with about 5 ps to spare.
