@@ -1,9 +1,17 @@
 // Reference model of the slice lookup, its tables, packet framing and the top's counters
+
+// Metal revision of the design: 1 up to release 1.4, 2 for release 1.5
+`ifndef SRE_METAL_REVISION
+`define SRE_METAL_REVISION 1
+`endif
+
 package sre_model_pkg;
 
   // ---------------------------------------------------------------------------
   // Public interface
   // ---------------------------------------------------------------------------
+
+  localparam int METAL_REVISION = `SRE_METAL_REVISION;
 
   // Sizes
   localparam int LOCATORS = 16;
@@ -26,7 +34,7 @@ package sre_model_pkg;
   localparam int BEHAV_DX2 = 2;
   localparam int BEHAV_PUNT = 3;
 
-  // Punt reasons, in priority order
+  // Punt reasons, in priority order, where sidoff takes the place of sidmiss
   localparam int PUNT_NONE = 0;
   localparam int PUNT_FRAMING = 1;
   localparam int PUNT_OUTER = 2;
@@ -40,6 +48,13 @@ package sre_model_pkg;
   localparam int PUNT_BEHAVIOR = 10;
   localparam int PUNT_VRF = 11;
   localparam int PUNT_DEPTH = 12;
+  localparam int PUNT_SIDOFF = 13;
+
+  // A key found only in entries of behavior 3 punts sidmiss at revision 1 and sidoff from revision 2
+  localparam int PUNT_DISABLED = (METAL_REVISION >= 2) ? PUNT_SIDOFF : PUNT_SIDMISS;
+
+  // TAP IDCODE, whose version field (bits 31:28) is the metal revision
+  localparam logic [31:0] IDCODE = {4'(METAL_REVISION), 28'h5E0_E001};
 
   // Next header values
   localparam int NEXT_IPV4 = 4;
@@ -708,6 +723,8 @@ package sre_model_pkg;
     sre_result_t result;
     logic [63:0] entry0;
     logic [63:0] entry1;
+    bit match0;
+    bit match1;
     bit hit0;
     bit hit1;
     int behavior;
@@ -754,8 +771,10 @@ package sre_model_pkg;
     trace.way1_address = sre_hash_way1(4'(trace.locator_index), trace.func);
     entry0 = sid_way[0][trace.way0_address];
     entry1 = sid_way[1][trace.way1_address];
-    hit0 = entry0[63] && entry0[62:59] == 4'(trace.locator_index) && entry0[58:43] == trace.func && entry0[42:41] != 2'd3;
-    hit1 = entry1[63] && entry1[62:59] == 4'(trace.locator_index) && entry1[58:43] == trace.func && entry1[42:41] != 2'd3;
+    match0 = entry0[63] && entry0[62:59] == 4'(trace.locator_index) && entry0[58:43] == trace.func;
+    match1 = entry1[63] && entry1[62:59] == 4'(trace.locator_index) && entry1[58:43] == trace.func;
+    hit0 = match0 && entry0[42:41] != 2'd3;
+    hit1 = match1 && entry1[42:41] != 2'd3;
     if (!sid_known[0][trace.way0_address] || (!hit0 && !sid_known[1][trace.way1_address]))
       trace.unknown = 1'b1;
     if (hit0) begin
@@ -765,7 +784,7 @@ package sre_model_pkg;
       trace.way = 2;
       trace.sid_entry = entry1;
     end else begin
-      trace.result = sre_punt_word(PUNT_SIDMISS);
+      trace.result = sre_punt_word((match0 || match1) ? PUNT_DISABLED : PUNT_SIDMISS);
       return trace;
     end
     behavior = int'(trace.sid_entry[42:41]);

@@ -25,6 +25,9 @@ module sre_model_test;
     return int'(result[63:60]);
   endfunction
 
+  // A key held only with behavior 3 punts sidmiss (9) at revision 1 and sidoff (13) at revision 2
+  localparam int DISABLED = (METAL_REVISION == 2) ? 13 : 9;
+
   localparam logic [127:0] SID_EXAMPLE = 128'h2001_0db8_0000_0001_0042_0000_0000_0000;
   localparam logic [127:0] TRIE_DESTINATION = 128'h2001_0db8_abcd_0000_0000_0000_0000_0001;
 
@@ -174,9 +177,36 @@ module sre_model_test;
     builder.end_dx2(SID_EXAMPLE, 48'h0200_0000_00aa, 0);
     check("way 0 behavior 3 leaves way 1", model.lookup(builder.build()) & 64'h3, 64'h2);
     void'(model.write(TABLE_SID_WAY1, 8'h72, sre_sid_entry(1'b1, 3, 16'h0042, 3, 5)));
-    check_result("both ways behavior 3", model.lookup(builder.build()), sre_punt_word(PUNT_SIDMISS));
+    check_result("both ways behavior 3", model.lookup(builder.build()), sre_punt_word(DISABLED));
+
+    // Disabled entries, unless the other way hits
+    builder.end_dt6(SID_EXAMPLE, TRIE_DESTINATION, 1);
+    void'(model.write(TABLE_SID_WAY1, 8'h72, '0));
+    check_result("way 0 behavior 3, way 1 empty", model.lookup(builder.build()), sre_punt_word(DISABLED));
+    void'(model.write(TABLE_SID_WAY1, 8'h72, sre_sid_entry(1'b1, 3, 16'h0043, BEHAV_DT6, 5)));
+    check_result("way 0 behavior 3, way 1 another function", model.lookup(builder.build()),
+                 sre_punt_word(DISABLED));
+    void'(model.write(TABLE_SID_WAY0, 8'h41, '0));
+    void'(model.write(TABLE_SID_WAY1, 8'h72, sre_sid_entry(1'b1, 3, 16'h0042, 3, 5)));
+    check_result("way 1 behavior 3, way 0 empty", model.lookup(builder.build()), sre_punt_word(DISABLED));
+    void'(model.write(TABLE_SID_WAY0, 8'h41, sre_sid_entry(1'b1, 2, 16'h0042, BEHAV_DT6, 5)));
+    check_result("way 1 behavior 3, way 0 another locator", model.lookup(builder.build()),
+                 sre_punt_word(DISABLED));
+    builder.end_dt4(SID_EXAMPLE, 32'h0a01_0203, 0);
+    check_result("disabled before behavior", model.lookup(builder.build()), sre_punt_word(DISABLED));
+    builder.malform(PUNT_SEGLEFT);
+    check_result("segleft before disabled", model.lookup(builder.build()), sre_punt_word(PUNT_SEGLEFT));
+    builder.end_dt6(SID_EXAMPLE, TRIE_DESTINATION, 0);
+    void'(model.write(TABLE_SID_WAY0, 8'h41, sre_sid_entry(1'b1, 3, 16'h0042, BEHAV_DT6, 5)));
+    check("way 1 behavior 3 under a way 0 hit", model.lookup(builder.build()) & 64'h3, 64'h1);
+    void'(model.write(TABLE_SID_WAY0, 8'h41, sre_sid_entry(1'b0, 3, 16'h0042, 3, 5)));
+    void'(model.write(TABLE_SID_WAY1, 8'h72, sre_sid_entry(1'b0, 3, 16'h0042, 3, 5)));
+    check_result("behavior 3 with the valid bit low", model.lookup(builder.build()), sre_punt_word(PUNT_SIDMISS));
     void'(model.write(TABLE_SID_WAY0, 8'h41, sre_sid_entry(1'b1, 3, 16'h0042, BEHAV_DT6, 5)));
     void'(model.write(TABLE_SID_WAY1, 8'h72, '0));
+
+    // IDCODE of the revision
+    check("IDCODE", IDCODE, (METAL_REVISION == 2) ? 32'h25E0_E001 : 32'h15E0_E001);
 
     // Header punts, each alone
     for (int reason = PUNT_OUTER; reason <= PUNT_INNER; reason++) begin
