@@ -20,7 +20,17 @@ package sre_tb_pkg;
   localparam int KEY_MISSING = 11;
   localparam int KEY_DT4_L7 = 12;
   localparam int KEY_LOC8 = 13;
-  localparam int KEYS = 21;
+
+  // Entries of behavior 3, by what each way holds for the key
+  localparam int KEY_OFF_WAY0 = 21;         // way 0 behavior 3, way 1 empty
+  localparam int KEY_OFF_WAY0_HIT = 22;     // way 0 behavior 3, way 1 End.DT6
+  localparam int KEY_OFF_WAY0_OTHER = 23;   // way 0 behavior 3, way 1 one function bit away
+  localparam int KEY_OFF_WAY1 = 24;         // way 0 empty, way 1 behavior 3
+  localparam int KEY_OFF_WAY1_HIT = 25;     // way 0 End.DT6, way 1 behavior 3
+  localparam int KEY_OFF_WAY1_OTHER = 26;   // way 0 one locator bit away, way 1 behavior 3
+  localparam int KEY_OFF_BOTH = 27;         // behavior 3 in both ways
+  localparam int KEY_OFF_INVALID = 28;      // behavior 3 in both ways with the valid bit low
+  localparam int KEYS = 29;
 
   // Faults of the bench itself, counted with the run's errors
   int bench_errors = 0;
@@ -148,15 +158,20 @@ package sre_tb_pkg;
       plan.push_back('{table_number, address, data});
     endfunction
 
-    // A SID entry in the given way; 0 when that word is taken already
-    function bit plan_sid(int way, key_t key, int behavior, int vrf);
+    // A word at the key's address in the given way; 0 when that word is taken already
+    function bit plan_word(int way, key_t key, logic [63:0] data);
       int address = way == 0 ? int'(sre_hash_way0(4'(key.locator), key.func))
                              : int'(sre_hash_way1(4'(key.locator), key.func));
       if (sid_planned[way][address])
         return 1'b0;
       sid_planned[way][address] = 1'b1;
-      plan_write(TABLE_SID_WAY0 + way, address, sre_sid_entry(1'b1, key.locator, key.func, behavior, vrf));
+      plan_write(TABLE_SID_WAY0 + way, address, data);
       return 1'b1;
+    endfunction
+
+    // A SID entry in the given way; 0 when that word is taken already
+    function bit plan_sid(int way, key_t key, int behavior, int vrf);
+      return plan_word(way, key, sre_sid_entry(1'b1, key.locator, key.func, behavior, vrf));
     endfunction
 
     // Way 0 if its word is free, else way 1
@@ -255,6 +270,7 @@ package sre_tb_pkg;
       for (int index = 8; index < 16; index++)
         keys[KEY_LOC8 + index - 8] = '{index, 16'h0800 + 16'(index << 4) + 16'(slice) + 16'(salt << 8),
                                        BEHAV_DT6, vrf_a};
+      define_disabled_keys(salt);
 
       // A function of locator 1 whose way-0 word is taken by KEY_DT6_B, so it must sit in way 1
       keys[KEY_DT4_WAY1] = '{1, 16'h0000, BEHAV_DT4, vrf_b};
@@ -266,8 +282,57 @@ package sre_tb_pkg;
         end
     endfunction
 
-    // The small set for line-rate End.DT6, or every table for the mixed traffic
+    // Locator 0 functions of the behavior 3 cases; the behavior is that of a hit in the other way
+    function void define_disabled_keys(int salt);
+      for (int k = KEY_OFF_WAY0; k <= KEY_OFF_INVALID; k++)
+        keys[k] = '{0, 16'h0A00 + 16'((k - KEY_OFF_WAY0) << 4) + 16'(slice) + 16'(salt << 8), BEHAV_DT6, vrf_a};
+    endfunction
+
+    // The words of the behavior 3 cases and invalid words where their lookups and KEY_MISSING's read
+    function bit try_disabled();
+      bit placed = 1'b1;
+      key_t key;
+
+      placed &= plan_sid(0, keys[KEY_OFF_WAY0], BEHAV_PUNT, vrf_a);
+      placed &= plan_sid(0, keys[KEY_OFF_WAY0_HIT], BEHAV_PUNT, vrf_b);
+      placed &= plan_sid(1, keys[KEY_OFF_WAY0_HIT], BEHAV_DT6, vrf_a);
+      key = keys[KEY_OFF_WAY0_OTHER];
+      placed &= plan_sid(0, key, BEHAV_PUNT, vrf_a);
+      placed &= plan_word(1, key, sre_sid_entry(1'b1, key.locator, key.func ^ 16'h0001, BEHAV_DT6, vrf_a));
+      placed &= plan_sid(1, keys[KEY_OFF_WAY1], BEHAV_PUNT, vrf_a);
+      placed &= plan_sid(0, keys[KEY_OFF_WAY1_HIT], BEHAV_DT6, vrf_a);
+      placed &= plan_sid(1, keys[KEY_OFF_WAY1_HIT], BEHAV_PUNT, vrf_b);
+      key = keys[KEY_OFF_WAY1_OTHER];
+      placed &= plan_word(0, key, sre_sid_entry(1'b1, key.locator ^ 1, key.func, BEHAV_DT6, vrf_a));
+      placed &= plan_sid(1, key, BEHAV_PUNT, vrf_a);
+      placed &= plan_sid(0, keys[KEY_OFF_BOTH], BEHAV_PUNT, vrf_a);
+      placed &= plan_sid(1, keys[KEY_OFF_BOTH], BEHAV_PUNT, vrf_b);
+      key = keys[KEY_OFF_INVALID];
+      placed &= plan_word(0, key, sre_sid_entry(1'b0, key.locator, key.func, BEHAV_PUNT, vrf_a));
+      placed &= plan_word(1, key, sre_sid_entry(1'b0, key.locator, key.func, BEHAV_PUNT, vrf_a));
+      for (int k = KEY_OFF_WAY0; k <= KEY_OFF_INVALID; k++)
+        plan_fill(keys[k]);
+      plan_fill(keys[KEY_MISSING]);
+      return placed;
+    endfunction
+
+    // The behavior 3 cases beside a plan already made, moved until their words are free
+    function void plan_disabled();
+      for (int salt = 0; salt < 32; salt++) begin
+        bit saved [2][256] = sid_planned;
+        int planned = plan.size();
+        define_disabled_keys(salt);
+        if (try_disabled())
+          return;
+        sid_planned = saved;
+        while (plan.size() > planned)
+          void'(plan.pop_back());
+      end
+      error($sformatf("bench: no SID words for the behavior 3 cases of slice %0d", slice));
+    endfunction
+
     // The small set for line-rate End.DT6, or every table for the mixed traffic. Functions
+    // are moved until no two keys need the same SID word. for line-rate End.DT6, or every table for the mixed traffic. Functions
     // are moved until no two keys need the same SID word.
     function void plan_tables(bit full);
       for (int salt = 0; salt < 32; salt++) begin
@@ -301,13 +366,14 @@ package sre_tb_pkg;
       // KEY_DT6_B goes first, so KEY_DT4_WAY1 finds its way-0 word taken
       placed &= plan_key(keys[KEY_DT6_B]);
       foreach (keys[k])
-        if (k != KEY_DT6 && k != KEY_DT6_B && k != KEY_DT6_BOTH && k != KEY_MISSING)
+        if (k != KEY_DT6 && k != KEY_DT6_B && k != KEY_DT6_BOTH && k != KEY_MISSING && k < KEY_OFF_WAY0)
           placed &= plan_key(keys[k]);
 
       // The same key in both ways with different VRFs: way 0 must win
       placed &= plan_sid(0, keys[KEY_DT6_BOTH], BEHAV_DT6, vrf_a);
       placed &= plan_sid(1, keys[KEY_DT6_BOTH], BEHAV_DT6, vrf_b);
 
+      placed &= try_disabled();
       for (int k = 0; k < KEYS; k++)
         plan_fill(keys[k]);
 
@@ -475,7 +541,13 @@ package sre_tb_pkg;
           key.locator = 6;
           return key_window(key, NEXT_IPV6);
         end
-        10: return key_window(keys[chance(50) ? KEY_MISSING : KEY_NONE_BEHAVIOR], NEXT_IPV6);
+        10: begin
+          // A missing key, or entries of behavior 3 beside what the other way holds
+          int choices [9] = '{KEY_NONE_BEHAVIOR, KEY_OFF_WAY0, KEY_OFF_WAY0_HIT, KEY_OFF_WAY0_OTHER, KEY_OFF_WAY1,
+                              KEY_OFF_WAY1_HIT, KEY_OFF_WAY1_OTHER, KEY_OFF_BOTH, KEY_OFF_INVALID};
+          key = keys[chance(30) ? KEY_MISSING : choices[int'($urandom_range(8, 0))]];
+          return key_window(key, chance(60) ? NEXT_IPV6 : chance(50) ? NEXT_IPV4 : NEXT_ETHERNET);
+        end
         11: begin
           key = keys[int'($urandom_range(2, 0))];
           return key_window(key, key.behavior == BEHAV_DT6 ? NEXT_ETHERNET

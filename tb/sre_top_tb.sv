@@ -18,7 +18,6 @@ module sre_top_tb;
   localparam logic [3:0] IR_MBIST_RUN = 4'b1000;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
-  localparam logic [31:0] IDCODE = 32'h15E0E001;
   localparam int STATUS_BITS = 434;
 
   localparam logic [63:0] FRAMING_RESULT = {4'd1, 2'd3, 58'd0};
@@ -998,7 +997,7 @@ module sre_top_tb;
     tap_instruction(IR_IDCODE);
     tap_shift_dr(32, '0, data_out);
     if (data_out[31:0] != IDCODE)
-      fail($sformatf("IDCODE reads %h, expected %h", data_out[31:0], IDCODE));
+      fail($sformatf("IDCODE reads %h, expected %h of metal revision %0d", data_out[31:0], IDCODE, METAL_REVISION));
   endtask
 
   // The core cycle of the falling TCK edge in Update-DR of the last MBIST_RUN write
@@ -1304,7 +1303,7 @@ module sre_top_tb;
       check_counter(index, 1'b1);
 
     // The run must have reached every reason, behavior, trie level, SRH size and way
-    for (int reason = 1; reason <= 12; reason++)
+    for (int reason = 1; reason <= (METAL_REVISION >= 2 ? PUNT_SIDOFF : PUNT_DEPTH); reason++)
       if (punts_seen[reason] == 0)
         fail($sformatf("mixed traffic gave no punt of reason %0d", reason));
     for (int i = 0; i < 4; i++) begin
@@ -1390,6 +1389,44 @@ module sre_top_tb;
     for (int level = 0; level < 4; level++)
       if (levels_seen[level] == 0)
         fail($sformatf("deep walks gave no next hop from trie level %0d", level));
+    disabled_entries();
+  endtask
+
+  // Entries of behavior 3 in way 0, way 1 and both, beside an empty word, another key and a hit,
+  // with each inner type and a header punt ahead of them; the words are written before every round
+  task automatic disabled_entries();
+    int cases [9] = '{KEY_OFF_WAY0, KEY_OFF_WAY0_HIT, KEY_OFF_WAY0_OTHER, KEY_OFF_WAY1, KEY_OFF_WAY1_HIT,
+                      KEY_OFF_WAY1_OTHER, KEY_OFF_BOTH, KEY_OFF_INVALID, KEY_MISSING};
+    int types [3] = '{NEXT_IPV6, NEXT_IPV4, NEXT_ETHERNET};
+    int punts_before [16] = punts_seen;
+    int ways_before [4] = ways_seen;
+
+    for (int s = 0; s < SLICES; s++) begin
+      int planned = tables[s].plan.size();
+      tables[s].plan_disabled();
+      for (int i = planned; i < tables[s].plan.size(); i++)
+        ring_write(s, 3'(tables[s].plan[i].table_number), 8'(tables[s].plan[i].address), tables[s].plan[i].data);
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      foreach (cases[c]) begin
+        key_t key = tables[s].keys[cases[c]];
+        foreach (types[t])
+          queue_packet(s, tables[s].key_window(key, types[t], 0, 0, random_range(0, 2)), 16'(random32()));
+        queue_packet(s, tables[s].key_window(key, NEXT_IPV6, PUNT_SEGLEFT), 16'(random32()));
+      end
+    end
+    drain();
+
+    // Every case must have reached the scoreboard: per slice, the disabled ones without a hit,
+    // the two with a hit and the misses
+    if (punts_seen[PUNT_DISABLED] - punts_before[PUNT_DISABLED] != SLICES * 5 * 3 + (PUNT_DISABLED == PUNT_SIDMISS ? SLICES * 2 * 3 : 0))
+      fail($sformatf("behavior 3 cases gave %0d punts of reason %0d", punts_seen[PUNT_DISABLED] - punts_before[PUNT_DISABLED],
+                     PUNT_DISABLED));
+    if (punts_seen[PUNT_SIDMISS] - punts_before[PUNT_SIDMISS] != SLICES * 2 * 3 + (PUNT_DISABLED == PUNT_SIDMISS ? SLICES * 5 * 3 : 0))
+      fail($sformatf("behavior 3 cases gave %0d punts of reason %0d", punts_seen[PUNT_SIDMISS] - punts_before[PUNT_SIDMISS],
+                     PUNT_SIDMISS));
+    if (ways_seen[1] == ways_before[1] || ways_seen[2] == ways_before[2])
+      fail("behavior 3 cases gave no hit in the other way");
   endtask
 
   // Background traffic, topped up every cycle: 1 line-rate End.DT6, 2 End.DT4 and End.DT6 of
@@ -2500,7 +2537,8 @@ module sre_top_tb;
     tap_move(1'b0);
     tap_shift_dr(32, '0, data_out);
     if (data_out[31:0] != IDCODE)
-      fail($sformatf("IDCODE after TRST reads %h", data_out[31:0]));
+      fail($sformatf("IDCODE after TRST reads %h, expected %h of metal revision %0d", data_out[31:0], IDCODE,
+                     METAL_REVISION));
 
     // BYPASS and unlisted codes: one bit captured as 0, data delayed by one
     for (int code = 0; code < 16; code++) begin
@@ -2622,6 +2660,8 @@ module sre_top_tb;
       test_name = "workload";
     void'($value$plusargs("seed=%d", seed));
     run_seed = seed;
+    if (METAL_REVISION != 1 && METAL_REVISION != 2)
+      fail($sformatf("metal revision %0d is neither 1 nor 2", METAL_REVISION));
     debug = $test$plusargs("debug");
     void'($urandom(seed));
     rng_state = rng_state ^ (64'(seed) * 64'hD1B54A32D192ED03);
