@@ -8,6 +8,12 @@ counters, the test access port and memory BIST, and what each reset does.
 Byte and bit numbering follows the wire: byte 0 of a header is the first byte
 on the wire, and bit 0 of a field is its least significant bit.
 
+The design has two metal revisions on the same base layers. Revision 1 is
+that of every release up to 1.4, and revision 2 that of release 1.5. They
+differ in two places only: the punt of a SID entry that is disabled (see
+Punt reasons) and the IDCODE (see Test access port), whose version field
+gives the revision. Everything else on this page holds for both.
+
 Slice ports
 -----------
 
@@ -179,7 +185,8 @@ the window.
 Punt reasons
 ------------
 
-A packet punts with the first reason in this list that applies.
+A packet punts with the first reason in this list that applies. Reason 13
+exists only at revision 2, where it takes the place of sidmiss in the list.
 
 ==== ========= ===========================================================
 code name      case
@@ -193,8 +200,10 @@ code name      case
 6    window    the inner destination or Ethernet header ends beyond byte 127
 7    inner     the inner IP version does not match its type
 8    locator   no valid locator matches the outer destination
-9    sidmiss   neither SID way holds the locator and function, or the entry
-               found has behavior 3
+9    sidmiss   neither SID way holds the locator and function in a valid
+               entry, or at revision 1 the entries found have behavior 3
+13   sidoff    at revision 2, the locator and function are found only in
+               valid entries of behavior 3
 10   behavior  End.DT4 without inner IPv4, End.DT6 without inner IPv6, or
                End.DX2 without inner Ethernet
 11   vrf       the VRF entry is not valid
@@ -229,9 +238,14 @@ is hashed into each way's 8-bit address:
 * way 0: ``f[15:8] ^ f[7:0] ^ {4'b0, loc}``
 * way 1: ``f[7:0] ^ {f[11:8], f[15:12]} ^ {loc, 4'b0}``
 
-Both ways are read. A way hits when its entry is valid and holds the same
-locator index and function. Way 0 wins when both hit. A hit whose behavior is
-3 counts as a miss.
+Both ways are read. A way hits when its entry is valid, holds the same
+locator index and function, and has a behavior other than 3. Way 0 wins when
+both hit. An entry of behavior 3 is a disabled entry, and it never hits, so
+the other way can still answer. For example, with way 0 holding the key
+disabled and way 1 holding it as End.DT6, the packet takes way 1's entry.
+When no way hits but one of them holds the key disabled, the packet punts
+sidmiss at revision 1 and sidoff at revision 2. A key that neither way
+holds punts sidmiss at both revisions.
 
 VRF and trie
 ~~~~~~~~~~~~
@@ -403,12 +417,22 @@ Capture-IR loads 0001.
 =============== ======= ======================================================
 instruction     code    data register
 =============== ======= ======================================================
-IDCODE          0001    32 bits, 0x15E0E001 (the instruction after reset)
+IDCODE          0001    32 bits, given below (the instruction after reset)
 MBIST_RUN       1000    1 bit: Update-DR sets the run request to the bit
                         shifted in; Capture-DR loads the current request
 MBIST_STATUS    1001    434 bits, loaded at Capture-DR (see below)
 BYPASS          1111    1 bit, and every code not listed
 =============== ======= ======================================================
+
+The IDCODE's version field (bits 31:28) is the metal revision, and its other
+fields are the same at both revisions:
+
+======== ============== ============
+revision releases       IDCODE
+======== ============== ============
+1        up to 1.4      0x15E0E001
+2        1.5            0x25E0E001
+======== ============== ============
 
 The design has no boundary register, so EXTEST and SAMPLE are not provided.
 ``jtag_tdo`` is 0 outside Shift-IR and Shift-DR, since the block has no
