@@ -91,6 +91,8 @@ top, ninth, global route     top     global route -11.9    -440.0     +10.0 (FF)
 top, ninth, hold ECO         top     routed       +28.9    0          -8.9 (FF)    n/a      0      n/r
 top, ninth, sign-off         top     sign-off     +28.9    0          -9.2 (FF)    0        0      3,391
 top, hold ECO fixes (trial)  top     routed       +29.6    0          +4.2 (FF)    n/a      n/r    n/r
+slice, revision 2, function  slice   function     n/a      n/a        n/a          n/a      n/a    n/a
+top, revision 2, function    top     function     n/a      n/a        n/a          n/a      n/a    n/a
 ============================ ======= ============ ======== ========== ============ ======== ====== ============
 
 n/r means not recorded in the run's logs, and n/a not applicable. The area
@@ -120,6 +122,9 @@ of the top's. The records:
   followed.
 * ``mutants.rst``: the top's three mutant survivors, why the pins cannot
   show them, and the reset release checks added to the bench.
+* ``function_rev2.rst``: the function checks of metal revision 2 and of
+  release 1.4 with the bench of the change, the mutants on the new SID
+  condition, and revision 2's bench failing on release 1.4's RTL.
 
 The third slice and second top are the layouts of commit 72e372d, built by
 ``make signoff`` from an empty build folder; the fourth slice and third top
@@ -148,6 +153,9 @@ from release 1.2's global placement (runs/spares.rst).
 From the clock tree on, slack is at SS with propagated clocks; the area is
 the standard-cell area alone, and the DRC column gives the router's
 markers.
+
+The function rows are ``signoff run --only design,bench,coverage,mutants``
+on the sources of metal revision 2, which judge no layout.
 
 Landing checks
 --------------
