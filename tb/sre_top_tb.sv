@@ -2069,6 +2069,17 @@ module sre_top_tb;
     return tables[slice].key_window(tables[slice].keys[KEY_DT6], NEXT_IPV6);
   endfunction
 
+  // End.DT6 down VRF A to level-3 word 0x34, so that the walk still reads the trie after the
+  // stages ahead of it have drained
+  function automatic logic [1023:0] level3_window(int slice);
+    sre_packet_builder builder = new();
+    logic [127:0] destination = random128();
+    destination[127:120] = 8'h18;
+    builder.end_dt6(tables[slice].segment_id(0, tables[slice].keys[KEY_DT6].func), destination, random_range(0, 2));
+    builder.random_fill = 1'b1;
+    return builder.build();
+  endfunction
+
   function automatic void queue_entry_traffic(int pattern);
     for (int s = 0; s < SLICES; s++) begin
       int role = 8 * pattern + s;
@@ -2173,7 +2184,8 @@ module sre_top_tb;
 
   // A whole packet whose last beat is taken around the edge at which hdr_ready falls, with the
   // rest of slice 0's pipeline empty. The slice must not report idle while the packet is still
-  // in its parser, or the March would start under the packet's table reads.
+  // in its pipeline, or the March would start under the packet's table reads. The packet walks
+  // to trie level 3, which it reads after every stage ahead of the trie has drained.
   bit behind_at_fall = 1'b0;
 
   task automatic entry_behind_packet(int lead, output int late);
@@ -2183,7 +2195,7 @@ module sre_top_tb;
 
     tables[0].plan_tables(1'b0);
     load_plan(0);
-    window = dt6_window(0);
+    window = level3_window(0);
     whole_before = whole_packets[0];
     tap_prepare_run(1'b1, 1'b0);
     fork
@@ -2540,13 +2552,14 @@ module sre_top_tb;
       fail($sformatf("IDCODE after TRST reads %h, expected %h of metal revision %0d", data_out[31:0], IDCODE,
                      METAL_REVISION));
 
-    // BYPASS and unlisted codes: one bit captured as 0, data delayed by one
+    // BYPASS and unlisted codes: one bit captured as 0, data delayed by one. The last bit
+    // shifted in is 1, so a code taken for MBIST_RUN would start memory BIST at Update-DR.
     for (int code = 0; code < 16; code++) begin
       logic [31:0] pattern = random32();
       if (code == IR_IDCODE || code == IR_MBIST_RUN || code == IR_MBIST_STATUS)
         continue;
       tap_instruction(4'(code));
-      tap_shift_dr(33, {480'd0, pattern}, data_out);
+      tap_shift_dr(33, {479'd0, 1'b1, pattern}, data_out);
       if (data_out[0] != 1'b0 || data_out[32:1] != pattern)
         fail($sformatf("instruction %b: bypass gave %h for %h", code[3:0], data_out[32:0], pattern));
     end
@@ -2557,6 +2570,18 @@ module sre_top_tb;
     if (data_out[31:0] != IDCODE)
       fail($sformatf("IDCODE after Test-Logic-Reset reads %h", data_out[31:0]));
     tap_check_run(1'b0);
+    tap_check_run(1'b0);
+
+    // Test-Logic-Reset by TMS alone clears a run request that is set, and memory BIST ends
+    tap_prepare_run(1'b1);
+    tap_finish_run(1'b1);
+    wait_closed("run request before Test-Logic-Reset by TMS");
+    expect_exit();
+    tap_logic_reset();
+    for (int s = 0; s < SLICES; s++) begin
+      wait_ready(s, 200, "Test-Logic-Reset by TMS");
+      ready_required[s] = 1'b1;
+    end
     tap_check_run(1'b0);
 
     // Capture-DR straight to Exit1-DR still captures, and Pause-IR goes on shifting
