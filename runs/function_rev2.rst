@@ -51,6 +51,11 @@ runs compare the IDCODE with the model's. The model's self-tests
 (``make model``) now run at both revisions, with the same cases worked by
 hand.
 
+Three tests outside the change came from survivors of the mutant draws
+on the new logic (see below): memory BIST entry behind a packet that walks
+to trie level 3, a 1 at the end of each unlisted TAP code's shift, and a
+set run request that Test-Logic-Reset by TMS must clear.
+
 We saw the new count fail once on a bad bench. A copy of
 ``tb/sre_tb_pkg.sv`` that writes KEY_OFF_WAY0's way-0 word as End.DT6, built
 in the scratch build folder at revision 2 on eco/1.5's sources, forwards those
@@ -70,14 +75,16 @@ build folder. The revision 2 configurations are copies of
 ``signoff/sre_slice.toml`` and ``signoff/sre_top.toml`` with only ``design``
 changed to the files above, and were not committed::
 
-   signoff run signoff/sre_slice.toml --only design,bench,coverage,mutants -j 3 --out build/a_slice_14
-   signoff run signoff/sre_top.toml --only design,bench,coverage,mutants -j 3 --out build/a_top_14
-   signoff run build/cfg/sre_slice_rev2.toml --only design,bench,coverage,mutants -j 3 --out build/b_slice_rev2
-   signoff run build/cfg/sre_top_rev2.toml --only design,bench,coverage,mutants -j 3 --out build/b_top_rev2
+   signoff run signoff/sre_slice.toml --only design,bench,coverage,mutants -j 3 --out build/a2_slice_14
+   signoff run signoff/sre_top.toml --only design,bench,coverage,mutants -j 3 --out build/a2_top_14
+   signoff run build/cfg/sre_slice_rev2.toml --only design,bench,coverage,mutants -j 3 --out build/b2_slice_rev2
+   signoff run build/cfg/sre_top_rev2.toml --only design,bench,coverage,mutants -j 3 --out build/b2_top_rev2
 
-All four ended ``SIGNOFF PARTIAL`` with 4 passed. The column 1.4 before is
-the ``make signoff`` run of 5bd0f0d (runs/signoff.rst), with the bench as
-it was then.
+All four ended ``SIGNOFF PARTIAL`` with 4 passed, on the bench of commit
+a34480b. The same four on the bench before the TAP and entry tests below
+(commit ab04cce) gave the same figures and mutant verdicts. The column 1.4
+before is the ``make signoff`` run of 5bd0f0d (runs/signoff.rst), with the
+bench as it was then.
 
 =================================== ============== ============== ==============
 figure                              1.4 before     1.4, this      revision 2
@@ -91,14 +98,16 @@ top lines                           723 of 727     723 of 727     725 of 729
 top branches                        382 of 387     382 of 387     383 of 388
 top mutants, all / control          28/30, 19/20   28/30, 19/20   28/30, 19/20
 top survivors                       3, 27, 93      3, 27, 93      3, 27, 93
-bench runs, processor time (top)    29.1 s         27.4 s         26.1 s
+bench runs, processor time, slice   25.2 s         31.1 s         32.5 s
+bench runs, processor time, top     29.1 s         27.1 s         26.0 s
 =================================== ============== ============== ==============
 
-The slice's bench check read 31.9 s at 1.4 and 24.1 s at revision 2 on the
-shared machine. The mutants of each level have the same numbers and
-verdicts at both revisions, and they are those of runs/mutants.rst. The
-lookup run now takes 96 us of simulated time (73 us before) and the mixed
-runs up to 201 us (180 us), under the 250 us watchdog. At revision 2 the
+The processor times were read on a shared machine, and the same bench read
+24.1 s to 32.5 s at the slice in the runs of this record. The mutants of
+each level have the same numbers and verdicts at both revisions, and they
+are those of runs/mutants.rst. The lookup run now takes 96 us of simulated
+time (73 us before), the mixed runs up to 201 us (180 us) and the tap run
+41 us (39 us), under the 250 us watchdog. At revision 2 the
 mixed traffic gave 34 and 37 punts of reason 13 (seeds 1 and 2), and the
 coverage check reached the new branch of ``sre_sid_table`` at both levels.
 
@@ -107,32 +116,75 @@ Mutants on the new condition
 
 The sign-off draw has no mutant on ``way0_match``, ``way1_match`` or
 ``sid_off`` at either level. To judge the new logic we ran the slice's
-check with every other module of the slice under ``[[mutants.keep]]``
-(scratch configuration, not committed), so that all its mutants fall in
-``sre_sid_table`` and the slice's own glue. Its verdict says nothing about
-the bars. On the new lines:
+mutants check twice (the default draw and ``--seed 2``) with every other
+module of the slice under ``[[mutants.keep]]``, so that all its mutants
+fall in ``sre_sid_table`` and the slice's own glue, and the top's once
+with every module but ``sre_tap`` kept. These configurations are scratch
+copies and were not committed, and their verdicts say nothing about the
+bars. The mutants on the new lines of ``sre_sid_table``:
 
-====== =================================================== ===================
-mutant change                                              verdict
-====== =================================================== ===================
-7      line 157: the valid and locator terms of            caught (lookup)
-       ``way1_match`` inverted
-10     line 171: ``way0_match | way1_match`` stuck at 0    caught (lookup)
-       in ``sid_off``
-13     line 155: the locator compare of ``way0_match``     caught (workload)
-       stuck at 0
-14     line 155: the function compare of ``way0_match``    caught (lookup)
-       stuck at 1
-====== =================================================== ===================
+===== ====== ============================================== ===================
+draw  mutant change                                         verdict
+===== ====== ============================================== ===================
+1     7      line 157: the valid and locator terms of       caught (lookup)
+             ``way1_match`` inverted
+1     10     line 171: ``way0_match | way1_match`` stuck    caught (lookup)
+             at 0 in ``sid_off``
+1     13     line 155: the locator compare of               caught (workload)
+             ``way0_match`` stuck at 0
+1     14     line 155: the function compare of              caught (lookup)
+             ``way0_match`` stuck at 1
+2     0      line 171: ``way0_match | way1_match`` stuck    caught (lookup)
+             at 1 in ``sid_off``
+2     21     line 155: ``way0_read_data[62]`` inverted in   caught (workload)
+             the locator compare of ``way0_match``
+2     5      line 161: ``way0_hit`` stuck at 0              caught (workload)
+2     20     line 161: ``way0_read_data[42]`` stuck at 1    caught (workload)
+             in the behavior compare of ``way0_hit``
+===== ====== ============================================== ===================
 
-That draw's other 46 mutants gave 4 survivors, all outside the change:
-``scan_en`` of the trie stuck at 1 (its clock gates' test enable),
-``slot_valid`` and ``slot_punt == 4'd0`` stuck at 1 in ``pipe_request`` of
-the SID table, and ``result_busy`` left out of ``slice_idle``. From the RTL
-we expect each of them to change only extra SRAM reads, a ring grant held
-back for a cycle, or when a slice that holds only a result in its
-formatter reports idle, none of which the pins show, but this was not
-proved. A second such draw with ``--seed 2`` is given below.
+The TAP draw put no mutant on the IDCODE constant itself. Its mutant 91,
+the IDCODE case of the Capture-DR load stuck at 0, was caught by the tap
+run.
+
+The same draws left survivors in logic that the change does not touch.
+Three of them showed a gap in the bench, which now has a test for each. We
+saw each fail the new bench on the draw's own mutant netlist (rebuilt with
+the new bench, revision 2) and pass without the mutant:
+
+* Slice draw 2, mutant 104: ``trie_busy`` left out of ``slice_idle``. The
+  packet that memory BIST entry waits for now walks to trie level 3, and
+  the mbist run fails: ``result 05412a8044004025 ... nhop 40977 ... level
+  1, expected 05412a80d000402d ... nhop 41012 ... level 3``.
+* TAP draw, mutant 2: BYPASS code 0000 taken for MBIST_RUN. The unlisted
+  codes' shift now ends with a 1, and the tap run fails: ``slice 7:
+  hdr_ready low outside reset and memory BIST``.
+* TAP draw, mutant 98: Test-Logic-Reset does not clear the run request.
+  The tap run now sets the request and leaves memory BIST by five TMS
+  cycles alone, and fails: ``slice 0: hdr_ready not high 200 cycles after
+  Test-Logic-Reset by TMS``.
+
+We found no test at the pins for the others. Our reading of the RTL,
+which was not proved, is that none of them changes what the pins show:
+
+* Slice draw 1, mutant 2: the trie's ``scan_en`` stuck at 1, which holds
+  its clock gates open.
+* Slice draw 1, mutants 91 and 92: ``slot_valid``, and ``slot_punt ==
+  4'd0``, stuck at 1 in the SID table's ``pipe_request``. Each adds SID
+  reads and holds a ring access back by a cycle at most.
+* Slice draw 1, mutant 103, and draw 2, mutants 8 and 26: ``result_busy``
+  left out of ``slice_idle``. The formatter reads no table, so the collars
+  can take the macros while it holds the last result.
+* Slice draw 2, mutant 92: the SID table's ``out_valid`` without its
+  reset. It falls one cycle later, while the stages behind it are still
+  in reset.
+* TAP draw, mutant 1: bit 10 of ``bist_cmd`` (the background) stuck at 1
+  into slice 3. March C- reads both values of every bit in any
+  background, so the stuck bits that the SRAM models inject are found and
+  reported at the same address.
+* TAP draw, mutants 11 and 15: ``test_mode`` inverted at the top's core
+  reset synchronizer (as survivor 3 of runs/mutants.rst) and stuck at 0 at
+  one ring clock mux (test mode only).
 
 Revision 2's bench on release 1.4
 ---------------------------------
@@ -140,8 +192,8 @@ Revision 2's bench on release 1.4
 A scratch design file equal to ``design.json`` (rtl/'s files) with the
 bench at revision 2 must fail, and does::
 
-   signoff run build/cfg/sre_top_rev2_on14.toml --only design,bench -j 3 --out build/c_top_rev2_on14
-   FAIL  bench        12 of 17 items passed, 64 s
+   signoff run build/cfg/sre_top_rev2_on14.toml --only design,bench -j 3 --out build/c2_top_rev2_on14
+   FAIL  bench        12 of 17 items passed, 70 s
 
 Runs mixed, mixed with seed 2 and lookup fail on the disabled entries, and
 tap and reset_all on the IDCODE:
