@@ -1393,7 +1393,7 @@ module sre_top_tb;
   endtask
 
   // Entries of behavior 3 in way 0, way 1 and both, beside an empty word, another key and a hit,
-  // with each inner type and a header punt ahead of them; the words are written before every round
+  // each with every inner type and once behind a header punt
   task automatic disabled_entries();
     int cases [9] = '{KEY_OFF_WAY0, KEY_OFF_WAY0_HIT, KEY_OFF_WAY0_OTHER, KEY_OFF_WAY1, KEY_OFF_WAY1_HIT,
                       KEY_OFF_WAY1_OTHER, KEY_OFF_BOTH, KEY_OFF_INVALID, KEY_MISSING};
