@@ -407,6 +407,7 @@ signoff:
 include netsim/netsim.mk
 include checks/checks.mk
 include flow/views.mk
+include flow/metal.mk
 
 # Scan capture between the core and ring trees on each final layout, built tree, on sign-off's extraction
 check-capture:

@@ -1,0 +1,1 @@
+sid_punt[2].D

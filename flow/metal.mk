@@ -1,0 +1,150 @@
+# Metal revision 2 (release 1.5), made on release 1.4's routed levels with their spare cells
+
+# The changed sources in eco/1.5/rtl/ stand in for the files of the same name in rtl/.
+REV2_RTL := eco/1.5/rtl
+rev2_sources = $(foreach file,$(1),$(if $(wildcard $(REV2_RTL)/$(file:rtl/%=%)),$(REV2_RTL)/$(file:rtl/%=%),$(file)))
+
+SLICE_REV2 := build/sre_slice_rev2
+TOP_REV2 := build/sre_top_rev2
+METAL_THREADS := 3
+METAL_OPENROAD := openroad -no_init -exit -threads $(METAL_THREADS)
+
+# Sign-off's parasitics of each released level
+SLICE_SIGNOFF_SPEF ?= build/signoff/sre_slice/parasitics
+TOP_SIGNOFF_SPEF ?= build/signoff/sre_top/parasitics
+
+.PHONY: slice-rev2-synth slice-rev2-cones slice-rev2-eco slice-rev2-gds slice-rev2-abstract slice-rev2-layers
+.PHONY: slice-rev2-check slice-rev2-check-negative slice-rev2
+.PHONY: top-rev2-synth top-rev2-cones top-rev2-eco top-rev2-gds top-rev2-layers top-rev2-check top-rev2
+
+# Slice settings, as the base slice's
+$(SLICE_REV2)/%: export DESIGN := sre_slice
+$(SLICE_REV2)/%: NUM_THREADS := $(METAL_THREADS)
+$(SLICE_REV2)/%: export LEVEL := slice
+$(SLICE_REV2)/%: export SOURCES := $(call rev2_sources,$(SLICE_SOURCES))
+$(SLICE_REV2)/%: export BLACKBOXES :=
+$(SLICE_REV2)/%: export UNSCANNED_MODULES := sre_reset_sync
+$(SLICE_REV2)/%: export SDC := $(abspath $(SLICE_SDC))
+$(SLICE_REV2)/%: export MIN_ROUTING_LAYER := M1
+$(SLICE_REV2)/%: export MAX_ROUTING_LAYER := M6
+$(SLICE_REV2)/%: export BLOCK_LEFS :=
+$(SLICE_REV2)/%: export BLOCK_LIBS :=
+$(SLICE_REV2)/%: export BLOCK_GDS :=
+$(SLICE_REV2)/%: export RELEASED := $(CURDIR)/$(SLICE)
+$(SLICE_REV2)/%: export RELEASED_SPEF := $(CURDIR)/$(SLICE_SIGNOFF_SPEF)
+$(SLICE_REV2)/%: export ECO_EDITS := $(CURDIR)/eco/1.5/sre_slice.tcl
+$(SLICE_REV2)/%: export UNCOMPARED := scan_out*
+$(SLICE_REV2)/%: export METAL_LAYERS := M2-M4
+$(SLICE_REV2)/%: export ECO_ENDPOINTS := sid_punt\[2\]$$_SDFF_PN0_/D
+$(SLICE_REV2)/%: CHANGED_REGISTERS := eco/1.5/sre_slice_cones.txt
+
+# Top settings: the slices are the revision's views in all eight instances.
+$(TOP_REV2)/%: export DESIGN := sre_top
+$(TOP_REV2)/%: NUM_THREADS := $(METAL_THREADS)
+$(TOP_REV2)/%: export LEVEL := top
+$(TOP_REV2)/%: export SOURCES := $(call rev2_sources,$(TOP_SOURCES))
+$(TOP_REV2)/%: export BLACKBOXES := sre_slice
+$(TOP_REV2)/%: export UNSCANNED_MODULES := sre_reset_sync sre_tap
+$(TOP_REV2)/%: export SDC := $(abspath $(TOP_SDC))
+$(TOP_REV2)/%: export MIN_ROUTING_LAYER := M1
+$(TOP_REV2)/%: export MAX_ROUTING_LAYER := M7
+$(TOP_REV2)/%: export BLOCK_LEFS := $(CURDIR)/$(SLICE_REV2)/sre_slice.lef
+$(TOP_REV2)/%: export BLOCK_LIBS := $(CURDIR)/$(SLICE_REV2)/sre_slice_ss.lib $(CURDIR)/$(SLICE_REV2)/sre_slice_ff.lib
+$(TOP_REV2)/%: export BLOCK_GDS := $(CURDIR)/$(SLICE_REV2)/final.gds
+$(TOP_REV2)/%: export RELEASED := $(CURDIR)/$(TOP)
+$(TOP_REV2)/%: export RELEASED_SPEF := $(CURDIR)/$(TOP_SIGNOFF_SPEF)
+$(TOP_REV2)/%: export ECO_EDITS := $(CURDIR)/eco/1.5/sre_top.tcl
+$(TOP_REV2)/%: export UNCOMPARED := scan_out* u_slice*.scan_in*
+$(TOP_REV2)/%: export METAL_LAYERS := M2-M4
+$(TOP_REV2)/%: CHANGED_REGISTERS := eco/1.5/sre_top_cones.txt
+
+# Register-by-register comparison with the released layout netlist
+# The registers whose next state differs must be exactly those that the change names (CHANGED_REGISTERS), and an
+# undecided proof fails.
+define compare_cones
+	@mkdir -p $(@D)
+	@echo "$(DESIGN): $(1)"
+	@DESIGN=$(DESIGN) CONES_CHANGED=$(2) CONES_RELEASED=$(3) CONES_REPORT=$(CURDIR)/$(@D)/$(1).txt \
+	  $(YOSYS) -l $(@D)/$(1).yosys.log -c flow/metal_cones.tcl > $(@D)/$(1).log 2>&1 || \
+	  { tail -5 $(@D)/$(1).log; echo "$(DESIGN): $(1) failed, see $(@D)/$(1).log"; exit 1; }
+	@grep "^Cones:" $(@D)/$(1).txt
+	@grep "^differs " $(@D)/$(1).txt | sed 's/^differs //' > $(@D)/$(1).differ
+	@diff $(4) $(@D)/$(1).differ > /dev/null || { echo "$(DESIGN): $(1): registers differ other than $(4):"; \
+	  diff $(4) $(@D)/$(1).differ; exit 1; }
+endef
+
+# Cones of the change: the changed synthesis against the released layout
+REV2_LEVELS := $(SLICE_REV2) $(TOP_REV2)
+$(addsuffix /cones.inputs,$(REV2_LEVELS)): %/cones.inputs: %/synth.v FORCE
+	$(call stamp,flow/metal_cones.tcl $(@D)/synth.v $(RELEASED)/final.v $(CHANGED_REGISTERS) $(BLOCK_LIBS),$(DESIGN) $(UNCOMPARED))
+$(addsuffix /cones.txt,$(REV2_LEVELS)): %/cones.txt: %/cones.inputs
+	$(call compare_cones,cones,$(@D)/synth.v,$(RELEASED)/final.v,$(CHANGED_REGISTERS))
+
+# Connections on the spare cells, then the changed nets routed with every other wire held
+$(addsuffix /metal_eco.inputs,$(REV2_LEVELS)): %/metal_eco.inputs: %/cones.txt FORCE
+	$(call stamp,flow/metal_eco.tcl flow/metal_route.tcl flow/metal_finish.tcl flow/libraries.tcl $(ECO_EDITS) \
+	  $(RELEASED)/final.odb $(RELEASED_SPEF)/SS.spef $(RELEASED_SPEF)/FF.spef $(SDC_FILES),$(SETTINGS) $(METAL_LAYERS))
+$(addsuffix /final.odb,$(REV2_LEVELS)): %/final.odb: %/metal_eco.inputs
+	$(call run,metal_eco,$(METAL_OPENROAD) flow/metal_eco.tcl)
+	@grep -E "^Metal ECO: (released|[0-9]+ nets)" $(@D)/metal_eco.log
+	$(call run,metal_route,$(METAL_OPENROAD) flow/metal_route.tcl)
+	@grep -E "^Metal route|Number of violations" $(@D)/metal_route.log | tail -2
+	$(call run,metal_finish,$(METAL_OPENROAD) flow/metal_finish.tcl)
+	@grep -E "^Metal finish" $(@D)/metal_finish.log
+
+# The layout netlist against the changed synthesis: every register must match.
+$(SLICE_REV2)/cones_final.txt $(TOP_REV2)/cones_final.txt: %/cones_final.txt: %/final.v %/synth.v flow/metal_cones.tcl
+	$(call compare_cones,cones_final,$*/synth.v,$*/final.v,/dev/null)
+
+# The check must fail on a layout netlist with one gate of the changed cone inverted.
+$(SLICE_REV2)/cones_negative.txt: $(SLICE_REV2)/final.v $(SLICE_REV2)/synth.v flow/metal_cones.tcl
+	sed 's/^ OAI22x1_ASAP7_75t_R spare_sid_table_0_or_and_invert_0 / OA22x2_ASAP7_75t_R spare_sid_table_0_or_and_invert_0 /' \
+	  $(SLICE_REV2)/final.v > $(SLICE_REV2)/final_inverted.v
+	@! cmp -s $(SLICE_REV2)/final.v $(SLICE_REV2)/final_inverted.v || { echo "the copy was not changed"; exit 1; }
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(SLICE_REV2)/cones_damaged.txt > $@.log 2>&1; then \
+	  cat $@.log; echo "the comparison passed an inverted gate"; exit 1; fi
+	@grep "registers differ" $@.log && grep "^differs" $(SLICE_REV2)/cones_damaged.txt
+	@cp $(SLICE_REV2)/cones_damaged.txt $@
+$(SLICE_REV2)/cones_damaged.txt: $(SLICE_REV2)/final_inverted.v
+	$(call compare_cones,cones_damaged,$(SLICE_REV2)/synth.v,$(SLICE_REV2)/final_inverted.v,/dev/null)
+
+# Layers of the revision's GDS against the release's. Base layers and pins must stay.
+BASE_LAYERS := well fin P_SUB Gate GCut Active Nselect Pselect LIG LISD V0 SDT SLVT LVT BOUNDARY
+$(addsuffix /layers.txt,$(REV2_LEVELS)): %/layers.txt: %/final.gds flow/metal_layers.py
+	$(PYTHON_EXE) flow/metal_layers.py $(RELEASED)/final.gds $(@D)/final.gds $@ \
+	  --names $(PLATFORM_DIR)/KLayout/asap7.lyp --keep $(BASE_LAYERS)
+
+# Abstract and timing models of the revised slice, one session a corner
+$(SLICE_REV2)/abstract.inputs: $(SLICE_REV2)/final.odb FORCE
+	$(call stamp,flow/abstract.tcl flow/libraries.tcl $(SLICE_REV2)/final.odb $(SDC_FILES),$(SETTINGS))
+$(SLICE_REV2)/sre_slice_ss.lib: $(SLICE_REV2)/abstract.inputs
+	$(call run,abstract_ss,CORNERS=ss $(METAL_OPENROAD) flow/abstract.tcl)
+	@grep "^Min library" $(@D)/abstract_ss.log
+$(SLICE_REV2)/sre_slice.lef: $(SLICE_REV2)/sre_slice_ss.lib
+	@test -f $@
+$(SLICE_REV2)/sre_slice_ff.lib: $(SLICE_REV2)/abstract.inputs
+	$(call run,abstract_ff,CORNERS=ff $(METAL_OPENROAD) flow/abstract.tcl)
+	@grep "^Min library" $(@D)/abstract_ff.log
+$(SLICE_REV2)/sre_slice_tt.lib: $(SLICE_REV2)/abstract.inputs
+	$(call run,abstract_tt,CORNERS=tt $(METAL_OPENROAD) flow/abstract.tcl)
+	@grep "^Min library" $(@D)/abstract_tt.log
+$(foreach corner,ss tt ff,$(SLICE_REV2)/sre_slice_$(corner)_min.lib): $(SLICE_REV2)/sre_slice_%_min.lib: $(SLICE_REV2)/sre_slice_%.lib
+	@test -f $@
+
+slice-rev2-synth: $(SLICE_REV2)/synth.v
+slice-rev2-cones: $(SLICE_REV2)/cones.txt
+slice-rev2-eco: $(SLICE_REV2)/final.odb
+slice-rev2-gds: $(SLICE_REV2)/final.gds
+slice-rev2-layers: $(SLICE_REV2)/layers.txt
+slice-rev2-check: $(SLICE_REV2)/cones_final.txt
+slice-rev2-check-negative: $(SLICE_REV2)/cones_negative.txt
+slice-rev2-abstract: $(SLICE_REV2)/sre_slice.lef $(foreach corner,ss tt ff,$(SLICE_REV2)/sre_slice_$(corner).lib $(SLICE_REV2)/sre_slice_$(corner)_min.lib)
+slice-rev2: slice-rev2-gds slice-rev2-layers slice-rev2-check slice-rev2-abstract
+
+top-rev2-synth: $(TOP_REV2)/synth.v
+top-rev2-cones: $(TOP_REV2)/cones.txt
+top-rev2-eco: $(TOP_REV2)/final.odb
+top-rev2-gds: $(TOP_REV2)/final.gds
+top-rev2-layers: $(TOP_REV2)/layers.txt
+top-rev2-check: $(TOP_REV2)/cones_final.txt
+top-rev2: top-rev2-gds top-rev2-layers top-rev2-check
