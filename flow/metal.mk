@@ -56,6 +56,7 @@ $(TOP_REV2)/%: export RELEASED_SPEF := $(CURDIR)/$(TOP_SIGNOFF_SPEF)
 $(TOP_REV2)/%: export ECO_EDITS := $(CURDIR)/eco/1.5/sre_top.tcl
 $(TOP_REV2)/%: export UNCOMPARED := scan_out* u_slice*.scan_in*
 $(TOP_REV2)/%: export METAL_LAYERS := M2-M4
+$(TOP_REV2)/%: export ECO_ENDPOINTS := u_tap.data_shift\[28\]$$_DFFE_PP_/D u_tap.data_shift\[29\]$$_DFFE_PP_/D
 $(TOP_REV2)/%: CHANGED_REGISTERS := eco/1.5/sre_top_cones.txt
 
 # Register-by-register comparison with the released layout netlist
@@ -80,15 +81,25 @@ $(addsuffix /cones.inputs,$(REV2_LEVELS)): %/cones.inputs: %/synth.v FORCE
 $(addsuffix /cones.txt,$(REV2_LEVELS)): %/cones.txt: %/cones.inputs
 	$(call compare_cones,cones,$(@D)/synth.v,$(RELEASED)/final.v,$(CHANGED_REGISTERS))
 
-# Connections on the spare cells, then the changed nets routed with every other wire held
+# Connections on the spare cells
 $(addsuffix /metal_eco.inputs,$(REV2_LEVELS)): %/metal_eco.inputs: %/cones.txt FORCE
-	$(call stamp,flow/metal_eco.tcl flow/metal_route.tcl flow/metal_finish.tcl flow/libraries.tcl $(ECO_EDITS) \
-	  $(RELEASED)/final.odb $(RELEASED_SPEF)/SS.spef $(RELEASED_SPEF)/FF.spef $(SDC_FILES),$(SETTINGS) $(METAL_LAYERS))
-$(addsuffix /final.odb,$(REV2_LEVELS)): %/final.odb: %/metal_eco.inputs
+	$(call stamp,flow/metal_eco.tcl flow/libraries.tcl $(ECO_EDITS) $(RELEASED)/final.odb \
+	  $(RELEASED_SPEF)/SS.spef $(RELEASED_SPEF)/FF.spef $(SDC_FILES) $(BLOCK_LIBS),$(SETTINGS))
+$(addsuffix /metal_eco.def,$(REV2_LEVELS)): %/metal_eco.def: %/metal_eco.inputs
 	$(call run,metal_eco,$(METAL_OPENROAD) flow/metal_eco.tcl)
 	@grep -E "^Metal ECO: (released|[0-9]+ nets)" $(@D)/metal_eco.log
+
+# The changed nets routed with every other wire held
+$(addsuffix /metal_route.inputs,$(REV2_LEVELS)): %/metal_route.inputs: %/metal_eco.def FORCE
+	$(call stamp,flow/metal_route.tcl flow/libraries.tcl $(@D)/metal_eco.def $(@D)/changed_nets.txt $(BLOCK_LEFS),$(SETTINGS) $(METAL_LAYERS))
+$(addsuffix /metal_route.def,$(REV2_LEVELS)): %/metal_route.def: %/metal_route.inputs
 	$(call run,metal_route,$(METAL_OPENROAD) flow/metal_route.tcl)
 	@grep -E "^Metal route|Number of violations" $(@D)/metal_route.log | tail -2
+
+# The layout's outputs, and its timing on its own extraction
+$(addsuffix /metal_finish.inputs,$(REV2_LEVELS)): %/metal_finish.inputs: %/metal_route.def FORCE
+	$(call stamp,flow/metal_finish.tcl flow/libraries.tcl $(@D)/metal_eco.def $(@D)/metal_route.def $(SDC_FILES) $(BLOCK_LIBS),$(SETTINGS) $(ECO_ENDPOINTS))
+$(addsuffix /final.odb,$(REV2_LEVELS)): %/final.odb: %/metal_finish.inputs
 	$(call run,metal_finish,$(METAL_OPENROAD) flow/metal_finish.tcl)
 	@grep -E "^Metal finish" $(@D)/metal_finish.log
 
