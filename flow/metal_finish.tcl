@@ -1,4 +1,4 @@
-# Layout outputs of a metal ECO: the changed nets' new wiring spliced into the edited layout
+# Layout outputs of a metal ECO: the changed nets' new wiring put into the edited layout
 source $::env(FLOW_DIR)/libraries.tcl
 
 set out $::env(OUT_DIR)
@@ -32,31 +32,22 @@ proc def_items {file section} {
 set routed_nets [def_items $out/metal_route.def NETS]
 set routed_vias [def_items $out/metal_route.def VIAS]
 set edited_vias [def_items $out/metal_eco.def VIAS]
-
-# The edited DEF with each changed net's entry from the route, and the route's new vias
-set added_vias [dict create]
+# The edited DEF with each changed net's entry from the route. The database is written from the edited one
+# below, and its DEF must come out the same as this one.
 dict for {name text} $routed_vias {
   if {![dict exists $edited_vias $name]} {
-    dict set added_vias $name $text
+    error "metal finish: the route made a via of its own ($name), which the edited layout lacks"
   }
 }
 set source [open $out/metal_eco.def]
-set target [open $out/final.def w]
+set target [open $out/metal_spliced.def w]
 set section ""
 set skip 0
 set spliced 0
 while {[gets $source line] >= 0} {
-  if {[regexp {^(VIAS|NETS) (\d+) ;} $line -> section count]} {
-    if {$section eq "VIAS"} {
-      set line "VIAS [expr {$count + [dict size $added_vias]}] ;"
-    }
+  if {[regexp {^(VIAS|NETS) \d+ ;} $line -> section]} {
     puts $target $line
     continue
-  }
-  if {$section eq "VIAS" && [string match "END VIAS*" $line]} {
-    dict for {name text} $added_vias {
-      puts -nonewline $target $text
-    }
   }
   if {[string match "END *" $line]} {
     set section ""
@@ -80,45 +71,92 @@ close $target
 if {$spliced != [llength $changed]} {
   error "metal finish: $spliced of [llength $changed] changed nets spliced"
 }
-puts "Metal finish: $spliced nets and [dict size $added_vias] vias from the route"
 
-foreach lef $lef_files {
-  read_lef $lef
-}
-read_def $out/final.def
-global_connect
-check_placement -verbose
-
-# Spares left unused, with their ties and tie nets, stay out of reach of repair.
+# The edited database, which keeps the release's technology values (layer and via resistance), spares and pins,
+# takes each changed net's wiring from its DEF entry.
+read_db $out/metal_eco.odb
 set block [ord::get_db_block]
-set kept 0
-foreach inst [$block getInsts] {
-  if {![string match spare_* [$inst getName]] || [string match SDFH* [[$inst getMaster] getName]]} {
-    continue
+set tech [ord::get_db_tech]
+proc def_wire {net text} {
+  global block tech
+  if {![regexp {\+ ROUTED (.*?);\s*$} $text -> routing]} {
+    return 0
   }
-  set unused 1
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![string match spare_*_tie_*_net [$net getName]]} {
-      set unused 0
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  set tokens [regexp -all -inline {\S+} [string map {( " ( " ) " ) "} $routing]]
+  set x 0
+  set y 0
+  set shapes 0
+  for {set i 0} {$i < [llength $tokens]} {incr i} {
+    set token [lindex $tokens $i]
+    if {$token eq "NEW" || $i == 0} {
+      if {$token eq "NEW"} {
+        incr i
+      }
+      set layer [$tech findLayer [lindex $tokens $i]]
+      if {$layer eq "NULL"} {
+        error "metal finish: [$net getName] has no layer [lindex $tokens $i]"
+      }
+      $encoder newPath $layer ROUTED
+    } elseif {$token eq "("} {
+      set end [lsearch -start $i -exact $tokens ")"]
+      set values [lrange $tokens [expr {$i + 1}] [expr {$end - 1}]]
+      lassign $values new_x new_y extension
+      if {$new_x ne "*"} {
+        set x $new_x
+      }
+      if {$new_y ne "*"} {
+        set y $new_y
+      }
+      if {[llength $values] == 3} {
+        $encoder addPoint $x $y $extension
+      } else {
+        $encoder addPoint $x $y
+      }
+      set i $end
+    } elseif {$token eq "RECT"} {
+      $encoder addRect {*}[lrange $tokens [expr {$i + 2}] [expr {$i + 5}]]
+      incr i 6
+    } else {
+      set via [$tech findVia $token]
+      if {$via ne "NULL"} {
+        $encoder addTechVia $via
+      } else {
+        set via [$block findVia $token]
+        if {$via eq "NULL"} {
+          error "metal finish: [$net getName] uses an unknown via $token"
+        }
+        $encoder addVia $via
+      }
     }
+    incr shapes
   }
-  if {$unused} {
-    $inst setDoNotTouch 1
-    incr kept
+  $encoder end
+  return $shapes
+}
+set wired 0
+foreach name $changed {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    error "metal finish: $name still has wires"
+  }
+  if {[def_wire $net [dict get $routed_nets $name]] > 0} {
+    incr wired
   }
 }
-foreach net [$block getNets] {
-  if {[string match spare_*_tie_*_net [$net getName]]} {
-    $net setDoNotTouch 1
-  }
-}
-puts "Metal finish: $kept spare cells and ties kept dont_touch"
+puts "Metal finish: $wired of $spliced changed nets wired from the route"
+check_placement -verbose
 
 write_db $out/final.odb
 write_def $out/final.def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out/final.v
 check_antennas -report_file $out/metal_antennas.rpt
+if {[catch {exec cmp -s $out/final.def $out/metal_spliced.def}]} {
+  error "metal finish: final.def differs from the route's wiring spliced into metal_eco.def (metal_spliced.def)"
+}
+puts "Metal finish: final.def equals the edited DEF with the route's wiring"
 
 # Timing on the layout's own extraction
 # Extraction drops the router's patches from the database in memory, so it runs after the outputs are written.
