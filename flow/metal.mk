@@ -89,19 +89,24 @@ $(addsuffix /metal_eco.def,$(REV2_LEVELS)): %/metal_eco.def: %/metal_eco.inputs
 	$(call run,metal_eco,$(METAL_OPENROAD) flow/metal_eco.tcl)
 	@grep -E "^Metal ECO: (released|[0-9]+ nets)" $(@D)/metal_eco.log
 
-# The changed nets routed with every other wire held
+# The changed nets routed with every other wire held, then the layout's outputs and its timing on its own
+# extraction. A round that leaves DRC markers on changed nets routes again around them, three rounds at most.
 $(addsuffix /metal_route.inputs,$(REV2_LEVELS)): %/metal_route.inputs: %/metal_eco.def FORCE
-	$(call stamp,flow/metal_route.tcl flow/libraries.tcl $(@D)/metal_eco.def $(@D)/changed_nets.txt $(BLOCK_LEFS),$(SETTINGS) $(METAL_LAYERS))
-$(addsuffix /metal_route.def,$(REV2_LEVELS)): %/metal_route.def: %/metal_route.inputs
-	$(call run,metal_route,$(METAL_OPENROAD) flow/metal_route.tcl)
-	@grep -E "^Metal route|Number of violations" $(@D)/metal_route.log | tail -2
-
-# The layout's outputs, and its timing on its own extraction
-$(addsuffix /metal_finish.inputs,$(REV2_LEVELS)): %/metal_finish.inputs: %/metal_route.def FORCE
-	$(call stamp,flow/metal_finish.tcl flow/libraries.tcl $(@D)/metal_eco.def $(@D)/metal_route.def $(SDC_FILES) $(BLOCK_LIBS),$(SETTINGS) $(ECO_ENDPOINTS))
-$(addsuffix /final.odb,$(REV2_LEVELS)): %/final.odb: %/metal_finish.inputs
-	$(call run,metal_finish,$(METAL_OPENROAD) flow/metal_finish.tcl)
-	@grep -E "^Metal finish" $(@D)/metal_finish.log
+	$(call stamp,flow/metal_route.tcl flow/metal_finish.tcl flow/libraries.tcl $(@D)/metal_eco.def $(@D)/changed_nets.txt \
+	  $(SDC_FILES) $(BLOCK_LEFS) $(BLOCK_LIBS),$(SETTINGS) $(METAL_LAYERS) $(ECO_ENDPOINTS))
+$(addsuffix /final.odb,$(REV2_LEVELS)): %/final.odb: %/metal_route.inputs
+	@rm -f $(@D)/metal_markers.txt
+	@for round in 1 2 3; do \
+	  echo "$(DESIGN): metal_route, round $$round"; \
+	  $(METAL_OPENROAD) flow/metal_route.tcl > $(@D)/metal_route.log 2>&1 || { tail -30 $(@D)/metal_route.log; exit 1; }; \
+	  cp $(@D)/metal_route.log $(@D)/metal_route_$$round.log; \
+	  grep -E "^Metal route|Number of violations" $(@D)/metal_route.log | tail -3; \
+	  echo "$(DESIGN): metal_finish, round $$round"; \
+	  $(METAL_OPENROAD) flow/metal_finish.tcl > $(@D)/metal_finish.log 2>&1 || { tail -30 $(@D)/metal_finish.log; exit 1; }; \
+	  cp $(@D)/metal_finish.log $(@D)/metal_finish_$$round.log; \
+	  grep -E "^Metal finish" $(@D)/metal_finish.log; \
+	  if grep -q "^Metal finish: 0 DRC markers" $(@D)/metal_finish.log; then exit 0; fi; \
+	done; echo "$(DESIGN): DRC markers on changed nets after three rounds"; exit 1
 
 # The layout netlist against the changed synthesis: every register must match.
 $(SLICE_REV2)/cones_final.txt $(TOP_REV2)/cones_final.txt: %/cones_final.txt: %/final.v %/synth.v flow/metal_cones.tcl

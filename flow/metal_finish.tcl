@@ -153,6 +153,44 @@ write_db $out/final.odb
 write_def $out/final.def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out/final.v
 check_antennas -report_file $out/metal_antennas.rpt
+
+# The router's checker over the changed nets and a margin around them. Its markers on a changed net go to
+# metal_markers.txt for the next round of flow/metal_route.tcl; the others are left to sign-off.
+set bounds {}
+foreach name $changed {
+  foreach iterm [[$block findNet $name] getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set x1 [tcl::mathfunc::min {*}[lmap box $bounds {lindex $box 0}]]
+set y1 [tcl::mathfunc::min {*}[lmap box $bounds {lindex $box 1}]]
+set x2 [tcl::mathfunc::max {*}[lmap box $bounds {lindex $box 2}]]
+set y2 [tcl::mathfunc::max {*}[lmap box $bounds {lindex $box 3}]]
+set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+drt::check_drc -box [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]] \
+  -output_file $out/metal_drc.rpt -marker_name metal
+set handle [open $out/metal_drc.rpt]
+set text [read $handle]
+close $handle
+set markers [open $out/metal_markers.txt a]
+set count 0
+foreach {- type sources x1 y1 x2 y2 layer} [regexp -all -inline \
+    {violation type: ([^\n]+)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $text] {
+  set on_changed 0
+  foreach source $sources {
+    if {[regsub {^net:} $source {} name] && [lsearch -exact $changed $name] >= 0} {
+      set on_changed 1
+    }
+  }
+  if {$on_changed} {
+    puts $markers "$layer $x1 $y1 $x2 $y2 {$type} {$sources}"
+    puts "Metal finish: marker $type on $layer at $x1 $y1, $sources"
+    incr count
+  }
+}
+close $markers
+puts "Metal finish: $count DRC markers on changed nets"
 if {[catch {exec cmp -s $out/final.def $out/metal_spliced.def}]} {
   error "metal finish: final.def differs from the route's wiring spliced into metal_eco.def (metal_spliced.def)"
 }

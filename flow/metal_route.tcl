@@ -13,6 +13,7 @@ foreach lef $lef_files {
 read_def $out/metal_eco.def
 
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 set handle [open $out/changed_nets.txt]
 set changed [split [string trim [read $handle]] \n]
 close $handle
@@ -33,7 +34,6 @@ while {[gets $handle line] >= 0} {
   }
 }
 close $handle
-set tech [ord::get_db_tech]
 
 # Held nets
 set held 0
@@ -78,6 +78,26 @@ foreach net [$block getNets] {
   incr held
 }
 puts "Metal route: $held nets held with $shapes shapes, [llength $changed] nets to route"
+
+# The router does not hold a new wire to the corner spacing of a special one, and the check on the whole layout
+# (flow/metal_finish.tcl) finds such corners. Each of its markers on a changed net becomes an obstruction, one
+# minimum spacing larger, for the next round.
+set dbu [$block getDbUnitsPerMicron]
+set obstructions 0
+if {[file exists $out/metal_markers.txt]} {
+  set handle [open $out/metal_markers.txt]
+  foreach line [split [string trim [read $handle]] \n] {
+    lassign $line layer_name x1 y1 x2 y2
+    set layer [$tech findLayer $layer_name]
+    set margin [$layer getSpacing]
+    odb::dbObstruction_create $block $layer \
+      [expr {round($x1 * $dbu) - $margin}] [expr {round($y1 * $dbu) - $margin}] \
+      [expr {round($x2 * $dbu) + $margin}] [expr {round($y2 * $dbu) + $margin}]
+    incr obstructions
+  }
+  close $handle
+}
+puts "Metal route: $obstructions obstructions at earlier rounds' markers"
 
 # The changed nets, on the layers that the change may remake (METAL_LAYERS, M2-M4 for example)
 set layers $::env(METAL_LAYERS)
