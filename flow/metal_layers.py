@@ -40,49 +40,76 @@ if len(top_names) != 1:
 
 # Cells of the kit and the blocks, which a metal-only change leaves where they were. Vias are cells too in the
 # stream, and they may change.
-def placements(layout):
-    top = layout.top_cell()
-    found = []
-    for inst in top.each_inst():
-        name = layout.cell(inst.cell_index).name
-        if "_ASAP7_75t_" in name or name.startswith(("fakeram", "sre_")):
-            found.append((name, str(inst.trans)))
-    return sorted(found)
+def placed(name):
+    return "_ASAP7_75t_" in name or name.startswith(("fakeram", "sre_"))
 
 
-base_placements = placements(base)
-revised_placements = placements(revised)
-moved = sorted(set(base_placements) ^ set(revised_placements))
+def cells(layout):
+    return {cell.name: cell for cell in layout.each_cell()}
 
-# Shapes of each layer over the whole hierarchy
+
+def layers_of(layout, cell):
+    found = set()
+    for info_index in layout.layer_indexes():
+        if not cell.bbox_per_layer(info_index).empty():
+            info = layout.get_info(info_index)
+            found.add((info.layer, info.datatype))
+    return found
+
+
+# Each cell is compared once, on its own shapes and on its instances. A via or other unplaced cell whose
+# instances differ counts on every layer that it draws.
+base_cells = cells(base)
+revised_cells = cells(revised)
 layers = sorted({(info.layer, info.datatype) for layout in (base, revised) for info in layout.layer_infos()})
+differing = {key: 0 for key in layers}
+moved = []
+for name in sorted(set(base_cells) | set(revised_cells)):
+    if name not in base_cells or name not in revised_cells:
+        continue
+    for key in layers:
+        regions = []
+        for layout, cell in ((base, base_cells[name]), (revised, revised_cells[name])):
+            index = layout.find_layer(*key)
+            regions.append(db.Region(cell.shapes(index)) if index is not None else db.Region())
+        differing[key] += (regions[0] ^ regions[1]).merged().count()
+    counts = {}
+    for sign, layout, cell in ((1, base, base_cells[name]), (-1, revised, revised_cells[name])):
+        for inst in cell.each_inst():
+            child = layout.cell(inst.cell_index)
+            for element in range(inst.size()):
+                key = (child.name, str(inst.trans) if inst.size() == 1 else f"{inst.trans} {element}")
+                counts[key] = counts.get(key, 0) + sign
+    for (child_name, trans), count in counts.items():
+        if count == 0:
+            continue
+        if placed(child_name):
+            moved.append((name, child_name, trans))
+            continue
+        layout, child = (base, base_cells[child_name]) if count > 0 else (revised, revised_cells[child_name])
+        for key in layers_of(layout, child):
+            differing[key] += abs(count)
+
+placements = sum(1 for cell in base.top_cell().each_inst() if placed(base.cell(cell.cell_index).name))
 lines = [f"# base {args.base}", f"# revised {args.revised}",
-         f"Layers: {len(base_placements)} placed cells, {len(moved)} placements differ"]
+         f"Layers: {len(base_cells)} cells, {placements} placed in the top cell, {len(moved)} placements differ"]
 changed = []
 for layer, datatype in layers:
     name = names.get((layer, datatype), "unnamed")
-    regions = []
-    for layout in (base, revised):
-        index = layout.find_layer(layer, datatype)
-        region = db.Region()
-        if index is not None:
-            region = db.Region(layout.top_cell().begin_shapes_rec(index))
-        regions.append(region)
-    differing = (regions[0] ^ regions[1]).merged().count()
     label = f"{layer}/{datatype} {name}"
-    if differing:
+    if differing[(layer, datatype)]:
         changed.append(name.split()[0] if name != "unnamed" else f"{layer}/{datatype}")
-        lines.append(f"changed {label}: {differing} differing polygons")
+        lines.append(f"changed {label}: {differing[(layer, datatype)]} differing polygons and vias")
     else:
         lines.append(f"same {label}")
 
 unchanged = sorted({names.get(key, f"{key[0]}/{key[1]}").split()[0] for key in layers} - set(changed))
 lines.append(f"Layers: changed {' '.join(sorted(set(changed)))}")
 lines.append(f"Layers: unchanged {' '.join(unchanged)}")
-lines.extend(f"placement differs {name} {trans}" for name, trans in moved[:20])
+lines.extend(f"placement differs in {cell}: {child} {trans}" for cell, child, trans in moved[:20])
 with open(args.report, "w") as handle:
     handle.write("\n".join(lines) + "\n")
-print("\n".join(lines[2:3] + lines[-2 - min(len(moved), 20):][:2]))
+print("\n".join([lines[2]] + [line for line in lines if line.startswith("Layers: ")][1:]))
 
 broken = sorted(set(args.keep) & set(changed))
 if moved or broken:

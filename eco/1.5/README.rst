@@ -13,3 +13,16 @@ file                                change
                                     ``sidoff`` (13) in place of ``sidmiss``
 ``rtl/top/sre_tap.sv``              IDCODE version field 2 (0x25E0E001)
 ==================================  =========================================
+
+The change is made on release 1.4's routed levels as Functional ECO describes.
+The registers that the comparison must find changed, and the edits on the
+spare cells, stand beside the sources:
+
+============================== ===========================================
+file                           contents
+============================== ===========================================
+``sre_slice_cones.txt``        ``sid_punt[2].D``
+``sre_top_cones.txt``          ``u_tap.data_shift[28].D`` and ``[29].D``
+``sre_slice.tcl``              the sidoff cone on ``spare_sid_table_0``
+``sre_top.tcl``                the IDCODE capture on ``spare_counters_1``
+============================== ===========================================
