@@ -91,6 +91,8 @@ top, ninth, global route     top     global route -11.9    -440.0     +10.0 (FF)
 top, ninth, hold ECO         top     routed       +28.9    0          -8.9 (FF)    n/a      0      n/r
 top, ninth, sign-off         top     sign-off     +28.9    0          -9.2 (FF)    0        0      3,391
 top, hold ECO fixes (trial)  top     routed       +29.6    0          +4.2 (FF)    n/a      n/r    n/r
+slice, revision 2, sign-off  slice   sign-off     +6.7     0          +4.2 (FF)    n/a      0      3,912
+top, revision 2 on ninth     top     sign-off     +28.4    0          -9.5 (FF)    n/a      0      3,391
 ============================ ======= ============ ======== ========== ============ ======== ====== ============
 
 n/r means not recorded in the run's logs, and n/a not applicable. The area
@@ -113,6 +115,8 @@ of the top's. The records:
   FF together, with the insertion tables before and after.
 * ``views.rst``: why the top model's ``scan_out[8]`` missed the routed top,
   and the measured output tables.
+* ``metal_rev2.rst``: metal revision 2 on release 1.4's slice and the ninth
+  top, its cones, spares, held-net route, layers and sign-off.
 * ``power_ir.rst``: the top's starved spine rails, the rail jumpers, and
   both workloads' power and IR at both levels.
 * ``flat_timing.rst``: why flat timing found the slices' registers late,

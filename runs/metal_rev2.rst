@@ -1,0 +1,276 @@
+Metal revision 2
+================
+
+Metal revision 2 (release 1.5) was made on release 1.4's routed slice and
+on the earlier release 1.4 candidate of the top, with the changed sources of
+``eco/1.5/rtl/`` and the procedure of Functional ECO. Every run used copies of
+the release's files in the build folder: the slice's ``final.odb``,
+``final.v``, ``final.def`` and ``final.gds`` and its sign-off parasitics
+(``build/signoff/sre_slice/parasitics``), and the same for the top. make
+was run with ``-o`` on the copied release files, so that it did not
+rebuild them, and every OpenROAD session ran on 3 threads under
+``nice -n 19``.
+
+Changed registers
+-----------------
+
+``make slice-rev2-synth slice-rev2-cones`` synthesised the changed slice
+(24,302 cells against 24,667) and compared it with 1.4's layout netlist.
+``make top-rev2-synth`` and the same comparison at the top, with 1.4's slice
+views, found the two IDCODE bits:
+
+====== ================ ========= ======== =============================
+level  points compared  differ    layout   registers that differ
+                                  only
+====== ================ ========= ======== =============================
+slice  9,282            1         8,805    ``sid_punt[2]``
+top    11,970           2         7,428    ``u_tap.data_shift[28]``, [29]
+====== ================ ========= ======== =============================
+
+In 1.4 ``sid_punt[2]``'s D is ``read_punt[2]`` through a buffer and an
+inverter, since neither reason 9 nor 10 sets bit 2. The comparison took
+12 min at the slice and 4 min at the top, most of it in ``equiv_simple``.
+On the ECO's own connections (written before routing) it read 0 of 9,284
+points different.
+
+The slice's ECO
+---------------
+
+The cone is mapped onto 11 gates of ``spare_sid_table_0`` as
+``eco/1.5/sre_slice.tcl`` explains. The key compares of the two ways exist
+in the netlist only merged with each way's behavior-3 term, so the cone
+takes the compare groups of the OR5 gates beside them. Way 0's not-valid
+term (``net3860``) comes 60 um from the east on M6, and the AO21
+``_08251_`` of the second copy of the compare, which holds not valid and
+half of locator bit 0's compare, stands in for it, so that the change
+touches no net above M4. 28 nets change: the 11 new nets, 14 nets that gain
+a load, the two tie nets and ``sid_punt[2]``'s old D net, which keeps its
+inverter with an open output.
+
+The first route held nothing and rerouted only the changed nets'
+wires; the router then moved neighbours, as in the earlier attempt, whose
+GDS changed M1 to M6. We looked at which nets the router touched by
+comparing each net's DEF wiring before and after: with the changed nets'
+wires taken up and every other net left as a regular net, the router
+rewired neighbours in the tiles that it worked in. So the route now runs in
+a scratch session from the DEF in which the 26,969 other nets are special
+nets with their wires and the router's patches (46,372 ``RECT`` entries in
+1.4's DEF, which the wire's path shapes leave out) as special wires:
+
+::
+
+   Metal route: 26969 nets held with 616310 shapes, 28 nets to route
+   [INFO GRT-0014] Routed nets: 27
+   [INFO DRT-0199]   Number of violations = 0.
+
+No DRT-1231 came up, so no signal net had to be routed again beyond the
+changed ones. Two more faults showed on the way:
+
+* A net that still had its wires kept them, and the router left its new
+  pin open without a marker (14 spare inputs, in a trial that kept the
+  wires of the nets that only gained a load). Every changed net is now
+  routed in full.
+* Reading the spliced DEF into a fresh database lost the technology's via
+  and layer resistances, which ``flow/abstract.tcl`` extracts with, and the
+  slice's views came out with clock-to-output 8 ps early (316.1 to 308.1 ps
+  on ``bist_status_out`` at SS). ``flow/metal_finish.tcl`` now writes the
+  route's wiring into the edited database, and the DEF that it writes
+  equals the spliced one byte for byte.
+* The router does not hold a new wire to the corner spacing of a special
+  wire: the first sign-off run failed ``routing`` on 7 corner-spacing
+  markers (M2 and M3, 18 by 3 nm) between changed and held nets, where the
+  scratch session had reported none. ``flow/metal_finish.tcl`` now runs the
+  router's checker around the change, and each marker on a changed net
+  becomes an obstruction for another round of the route.
+
+Results
+-------
+
+``make slice-rev2`` then wrote the GDS, the views and the checks, and
+``nice -n 19 signoff run signoff/sre_slice_rev2.toml --only
+frozen,equiv,timing,layout -j 2 --out build/so_slice_rev2`` ended::
+
+   PASS  frozen       10 of 10 items passed, 84 s
+   PASS  equiv        6 of 6 items passed, 322 s
+   PASS  routing      6 of 6 items passed, 442 s
+   PASS  slack        54 of 54 items passed, 1124 s
+   SIGNOFF PARTIAL sre_slice_rev2 (not signed off): 16 passed; not applicable: antenna; not run: lock,
+   design, bench, coverage, mutants, gatesim, size, rtl, structure, crossings, drc, lvs, rebuilt, levels,
+   goals, faults, record
+
+============================= ================ ================
+figure                        release 1.4      revision 2
+============================= ================ ================
+setup, func, SS               +6.7 ps          +6.7 ps
+hold, func, FF                +4.2 ps          +4.2 ps
+setup, shift, SS              +808.7 ps        +808.7 ps
+``sid_punt[2]`` setup, SS     n/r              +63.2 ps
+``sid_punt[2]`` hold, FF      n/r              +58.9 ps
+cells added, removed          n/a              0, 0
+cells resized, moved          n/a              0, 0
+nets rerouted                 n/a              28
+signal wire length            210,217 um       210,553 um
+signal vias                   314,960          315,446
+router violations             0                0
+power (workload ``mbist``)    17.92 mW         17.92 mW
+IR drop                       0.19%            0.19%
+============================= ================ ================
+
+The endpoint figures come from ``flow/metal_finish.tcl`` on its own
+extraction, which reads the same worst slacks as sign-off (+6.7 and
++4.2 ps). The first route without the marker rounds read +63.8 and
++59.7 ps there. The slice's LEF is the release's, and its Liberty views
+differ from 1.4's by at most 2.2 ps at SS (``scan_en`` setup), 1.4 ps at
+TT and 0.9 ps at FF. Every one of the 26,969 unchanged nets has the same
+DEF wiring as in 1.4.
+
+Layers
+------
+
+``make slice-rev2-layers`` (``flow/metal_layers.py``) compared the two GDS
+layer by layer over the whole hierarchy, with the 68,616 cell placements:
+
+======= ======================= ===================== =====================
+layer   slice, polygons and     top, polygons and     earlier attempt at
+        vias that differ        vias that differ      the slice
+======= ======================= ===================== =====================
+M1      92                      155                   111
+V1      92                      155                   111
+M2      790                     1,185                 203
+V2      439                     644                   287
+M3      965                     1,551                 216
+V3      211                     403                   154
+M4      315                     605                   125
+V4      same                    same                  107
+M5      same                    same                  59
+V5      same                    same                  17
+M6      same                    same                  8
+M7      n/a                     same                  n/a
+======= ======================= ===================== =====================
+
+The script compares each cell of the stream once, on its own shapes, and
+counts a via (a cell of its own in the stream) whose instances differ on
+every layer that it draws, so the counts are not those of the earlier
+attempt's own ``layers.txt``, whose method is not known. The top's figures
+include the revised slice cell.
+Every base layer (well, fin, Gate, GCut, Active, the selects, LIG, LISD, V0
+and the threshold layers), the pin and label layers and the boundary are
+the same, and no placement differs (68,616 cells in the slice, 192,230
+in the top cell). At the slice M4 stays
+changed because three of the changed nets (``_08225_``, ``_08303_`` and
+both tie nets) had M4 in 1.4's wiring and are routed again in full, and the
+new nets took M4 where it was the shorter way. Holding those wires and
+routing only the new branch would need the router to extend a routed net,
+which it does not do (see above), so M1 to M4 is as far as this router
+allows with this cone. Routing the changed nets on M2 and M3 only would
+still remove those nets' M4 pieces.
+
+The top's ECO
+-------------
+
+``eco/1.5/sre_top.tcl`` forms the IDCODE capture term from six gates of
+``spare_counters_1``, 45 um west of the TAP: ``_11077_`` (state
+Capture-DR), ``_11070_`` (instruction 1 or 9) and ``_11095_``
+(instruction[3]) give the term, which clears ``data_shift[28]`` and sets
+``data_shift[29]`` on top of their release cones. It ran on the earlier
+candidate of release 1.4's top (``/var/cache/anhydrite-rel14/build/sre_top``,
+whose hold ECO differs from the release's) with the revised slice's views,
+as ``make top-rev2-eco top-rev2-gds top-rev2-layers`` with
+``METAL_THREADS=1`` beside the slice's sign-off. 13 nets changed, the other
+27,558 nets keep the candidate's wiring exactly, and the second round
+routed clean::
+
+   Metal route: 27556 nets held with 492348 shapes, 13 nets to route
+   Metal finish: 12 DRC markers on changed nets          (round 1)
+   Metal finish: 0 DRC markers on changed nets           (round 2)
+   Metal finish: u_tap.data_shift[28]$_DFFE_PP_/D setup at ss 397.0 ps, hold at ff 92.7 ps
+   Metal finish: u_tap.data_shift[29]$_DFFE_PP_/D setup at ss 463.8 ps, hold at ff 82.8 ps
+
+``nice -n 19 signoff run signoff/sre_top_rev2.toml --only
+frozen,equiv,timing,layout -j 2 --out build/so_top_rev2`` passed frozen
+(12 of 12, with M5 to M7 and V4 to V6 held), equiv, routing, clocks, sdc
+and the rest, and failed slack on hold::
+
+   FAIL  slack        57 of 63 items passed, 914 s
+         fail hold/func/FF: -0.009506 ns (at least 0), scan_in[1] to u_counters.count_high[16][13]$_SDFFCE_PN0P_/SI
+   SIGNOFF FAIL sre_top_rev2 (not signed off): 15 passed; failed: slack; not applicable: antenna; ...
+
+============================= ================ ================
+figure                        candidate        revision 2
+============================= ================ ================
+setup, func, SS               +28.9 ps         +28.4 ps
+hold, func, FF                -9.2 ps          -9.5 ps
+cells added, removed          n/a              0, 0
+cells resized, moved          n/a              0, 0
+nets rerouted                 n/a              13
+signal wire length            387,061 um       387,429 um
+signal vias                   250,835          251,133
+router violations             0                0
+============================= ================ ================
+
+The candidate's power (154.4 mW) counted each slice with the slice's own
+run, and this run, without a slice report, counted only the slices'
+Liberty (11.1 mW), so the two are not compared.
+
+That path is the candidate's own miss: its sign-off read -9.2 ps there,
+and release 1.4's hold ECO (``flow/hold_eco.tcl`` after 8962008) is the
+change that mends it. The ECO's first session, on the candidate's
+parasitics with the revised slice views, read -8.9 ps worst hold at FF
+before any edit. The further 0.3 ps was not traced.
+
+Checks of the comparison
+------------------------
+
+On the slice's layout netlist against the changed synthesis
+(``make slice-rev2-check``) every register matched::
+
+   Cones: 9282 shared points compared, 0 differ, 0 undecided
+
+``make slice-rev2-check-negative`` turns the cone's last spare
+(``spare_sid_table_0_or_and_invert_0``, an ``OAI22x1``) into an ``OA22x2``
+in a copy of that netlist, and the comparison then fails::
+
+   CHECKS_NEGATIVE
+
+``flow/metal_layers.py`` stopped with ``Layers: cannot read ...`` and exit
+status 1 on a missing GDS and on one cut after 1,000 bytes.
+
+The slice's final database
+--------------------------
+
+A later make run of the top's layers with ``METAL_THREADS=1`` on the
+command line also changed the slice's settings, so make began to route the
+slice again on one thread and overwrote ``final.def`` and ``final.v``
+before it was stopped. The signed-off layout was then put back from
+sign-off's export of it: ``build/so_slice_rev2/layout/final.def`` served as
+the route's DEF for ``flow/metal_finish.tcl``, whose ``final.odb``,
+``final.def`` and ``final.v`` came out byte for byte equal to sign-off's
+exported ``final.odb``, ``final.def`` and ``final.v`` (0 markers on the
+changed nets, the same endpoint slacks). The GDS and the views are those
+of the signed-off run. A make run with the default ``METAL_THREADS`` (3)
+routes the slice again in three rounds as above.
+
+What is open
+------------
+
+* The top's change ran on the earlier candidate only. Release 1.4's own
+  top has since been built (``/var/cache/anhydrite-rel14b``), and the
+  change is to be made again on it: its ``final.odb``, ``final.v``,
+  ``final.def``, ``final.gds`` and sign-off parasitics go to
+  ``build/sre_top`` and ``build/signoff/sre_top/parasitics``, and ``make
+  top-rev2`` follows. The edits name only synthesised nets and spares,
+  which the release shares with the candidate; this was not run.
+* The top's sign-off fails hold at FF by 9.5 ps on the candidate's own
+  path, and the top's whole sign-off, the levels check and the slice's DRC
+  and LVS have not been run on the revision.
+* M4 changes at both levels. Keeping it would need the changed nets' M4
+  wires held and only new branches routed, which this router does not do
+  on a routed net, or a cone that avoids ``_08225_``, ``_08303_`` and the
+  tie nets' M4 jumpers (on the slice, about 13 gates of the cluster).
+* ``make signoff`` does not build the revision yet. Its targets read the
+  release's layout and the release's sign-off parasitics, so they run
+  after the release's own sign-off.
+* The design files ``designs/sre_slice_rev2.json`` and
+  ``designs/sre_top_rev2.json`` that the configurations name come from
+  the bench's branch. These runs used copies of them.
+* The comparison's proof takes 12 min at the slice in ``equiv_simple``.
