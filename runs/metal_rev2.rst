@@ -226,11 +226,17 @@ On the slice's layout netlist against the changed synthesis
 
    Cones: 9282 shared points compared, 0 differ, 0 undecided
 
-``make slice-rev2-check-negative`` turns the cone's last spare
+The same comparison on the top's layout netlist read 11,970 points and 0
+different. ``make slice-rev2-check-negative`` turns the cone's last spare
 (``spare_sid_table_0_or_and_invert_0``, an ``OAI22x1``) into an ``OA22x2``
-in a copy of that netlist, and the comparison then fails::
+in a copy of that netlist, and the comparison then finds the register, so
+the target's check against an empty list fails::
 
-   CHECKS_NEGATIVE
+   Cones: 9282 shared points compared, 1 differ, 0 undecided
+   differs sid_punt[2].D
+
+These three comparisons ran as the targets' Yosys command on the files
+named, outside make, after the slice's database was put back (below).
 
 ``flow/metal_layers.py`` stopped with ``Layers: cannot read ...`` and exit
 status 1 on a missing GDS and on one cut after 1,000 bytes.
