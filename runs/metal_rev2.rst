@@ -8,8 +8,8 @@ the release's files in the build folder: the slice's ``final.odb``,
 ``final.v``, ``final.def`` and ``final.gds`` and its sign-off parasitics
 (``build/signoff/sre_slice/parasitics``), and the same for the top. make
 was run with ``-o`` on the copied release files, so that it did not
-rebuild them, and every OpenROAD session ran on 3 threads under
-``nice -n 19``.
+rebuild them, and every run was under ``nice -n 19``, the slice's OpenROAD
+sessions on 3 threads and the top's on 1 beside the slice's sign-off.
 
 Changed registers
 -----------------
@@ -47,15 +47,18 @@ touches no net above M4. 28 nets change: the 11 new nets, 14 nets that gain
 a load, the two tie nets and ``sid_punt[2]``'s old D net, which keeps its
 inverter with an open output.
 
-The first route held nothing and rerouted only the changed nets'
-wires; the router then moved neighbours, as in the earlier attempt, whose
-GDS changed M1 to M6. We looked at which nets the router touched by
-comparing each net's DEF wiring before and after: with the changed nets'
-wires taken up and every other net left as a regular net, the router
-rewired neighbours in the tiles that it worked in. So the route now runs in
-a scratch session from the DEF in which the 26,969 other nets are special
-nets with their wires and the router's patches (46,372 ``RECT`` entries in
-1.4's DEF, which the wire's path shapes leave out) as special wires:
+The earlier attempt routed only its changed nets in the routed database,
+and its GDS changed M1 to M6. Comparing each net's DEF wiring in its
+``final.def`` with 1.4's shows why: beside its 25 nets whose pins changed,
+14 nets with the same pins were wired anew, 11 of them clock nets (``clk``,
+``clknet_0_clk``, ``clknet_0_ring_clk``, the ``clknet_2_*`` and
+``clknet_4_*`` trunks and ``clknet_leaf_47_clk``), and those 14 reach M5
+(11 nets) and M6 (2). The router takes up any regular net in the tiles
+that it works in, the trunks with their non-default rule included. So the
+route now runs in a scratch session from the DEF in which the 26,969 other
+nets are special nets with their wires and the router's patches (46,372
+``RECT`` entries in 1.4's DEF, which the wire's path shapes leave out) as
+special wires:
 
 ::
 
@@ -64,7 +67,7 @@ nets with their wires and the router's patches (46,372 ``RECT`` entries in
    [INFO DRT-0199]   Number of violations = 0.
 
 No DRT-1231 came up, so no signal net had to be routed again beyond the
-changed ones. Two more faults showed on the way:
+changed ones. Three more faults showed on the way:
 
 * A net that still had its wires kept them, and the router left its new
   pin open without a marker (14 spare inputs, in a trial that kept the
