@@ -1,6 +1,6 @@
 {
   "top": "sre_slice",
-  "files": ["rtl/common/*.sv", "rtl/slice/sre_locator_match.sv", "rtl/slice/sre_parser.sv", "rtl/slice/sre_result_format.sv", "rtl/slice/sre_ring_node.sv", "eco/1.5/rtl/slice/sre_sid_table.sv", "rtl/slice/sre_slice.sv", "rtl/slice/sre_table_access.sv", "rtl/slice/sre_trie.sv", "rtl/slice/sre_trie_level.sv", "rtl/slice/sre_vrf_table.sv"],
+  "files": ["rtl/common/*.sv", "rtl/slice/sre_locator_match.sv", "rtl/slice/sre_parser.sv", "rtl/slice/sre_result_format.sv", "rtl/slice/sre_ring_node.sv", "build/rev2_sources/rtl/slice/sre_sid_table.sv", "rtl/slice/sre_slice.sv", "rtl/slice/sre_table_access.sv", "rtl/slice/sre_trie.sv", "rtl/slice/sre_trie_level.sv", "rtl/slice/sre_vrf_table.sv"],
   "inc": [],
   "clocks": [
     {"port": "clk", "period_ns": 0.84, "target_ns": 0.84},
@@ -12,7 +12,7 @@
   ],
   "bench": {
     "top": "sre_top_tb",
-    "files": ["rtl/top/sre_counters.sv", "rtl/top/sre_mbist_ctrl.sv", "rtl/top/sre_result_stage.sv", "rtl/top/sre_ring_master.sv", "eco/1.5/rtl/top/sre_tap.sv", "rtl/top/sre_top.sv", "model/sre_model_pkg.sv", "tb/sre_tb_pkg.sv", "tb/sre_top_tb.sv"],
+    "files": ["rtl/top/sre_counters.sv", "rtl/top/sre_mbist_ctrl.sv", "rtl/top/sre_result_stage.sv", "rtl/top/sre_ring_master.sv", "build/rev2_sources/rtl/top/sre_tap.sv", "rtl/top/sre_top.sv", "model/sre_model_pkg.sv", "tb/sre_tb_pkg.sv", "tb/sre_top_tb.sv"],
     "inc": [],
     "data": [],
     "instance": "dut.u_slice0",

@@ -782,3 +782,115 @@ review had raised. It is open, and release 1.4 keeps the views as they are.
        times the slices flat, would remove the allowance.
      - ``make check-flat``, the per-slice header table of each run
        (runs/flat_timing.rst).
+
+Review of metal revision 2
+--------------------------
+
+Metal revision 2 punts a disabled SID entry as ``sidoff`` (13) and gives
+the IDCODE version 2, on release 1.4's base layers (doc/eco.rst). A
+reviewer with only the requirements, the changed plan and the RTL change
+worked its cases, and ran small Yosys probes on a synthesis of the changed
+module. The encoding, the priority and the counters were found right: 13
+and 9 differ only in bit 2, so only ``sid_punt[2]`` changes at the slice,
+and only ``u_tap.data_shift[28]`` and ``[29]`` at the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 8 28 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1. The sidoff term needs each way's key match without its
+       behavior term
+     - The released netlist merges the behavior 3 term into each way's
+       compare tree, so no net carries the match alone, and the slice
+       has one SID cluster of 18 gates.
+     - high
+     - The cone rebuilds both matches from the release's compare groups
+       and takes 11 of the 18 gates of ``spare_sid_table_0``, 12 um from
+       the compare gates.
+     - ``flow/metal_cones.tcl`` and ``equiv`` on the changed slice
+       (runs/metal_rev2.rst).
+   * - W2. A reroute of every signal net puts the slices' thin boundary
+       margins at risk
+     - The procedure rerouted every signal net (R4), and a metal change
+       can neither size nor swap a cell to win the margin back.
+     - high
+     - Only the changed nets are routed, on M2 to M4, with every other
+       net held as it was. On the trial slice the other 26,969 nets keep
+       their wiring exactly and the slice's setup and hold stay as they
+       were.
+     - runs/metal_rev2.rst. Flat timing with the changed views is not
+       run yet.
+   * - W3. No test of the change, and the bench and model expect 9 and
+       the old IDCODE
+     - A bench run at revision 2 fails on the IDCODE, and passes without
+       ever sending a disabled entry.
+     - high
+     - The model and bench carry both revisions. The lookup run sends
+       disabled entries in each way and both, beside an empty word, a
+       key one bit away or a hit in the other way, and once behind an
+       earlier punt. The mixed traffic draws them and must reach 13 at
+       revision 2.
+     - runs/function_rev2.rst: every run passes at both revisions, the
+       revision 2 bench fails on 1.4's RTL, and the eight mutants on the
+       new lines are caught.
+   * - W4. The interface specification still gives sidmiss for a
+       disabled entry and the old IDCODE
+     - The bench is written from the specification, which has no code 13.
+     - medium
+     - The specification gives both revisions, code 13 in sidmiss's
+       place and the IDCODE of each revision.
+     - doc/interface.rst.
+   * - W5. The IDCODE reaches the gate-level TAP bench through the BSDL
+     - ``handoff/tap_facts.tcl`` reads the IDCODE from the BSDL for the
+       routed-netlist bench, so one file cannot serve 1.4 and 1.5.
+     - medium
+     - Open. The revision needs its own BSDL for its hand-off and bench.
+     - Not run at revision 2.
+   * - W6. The TAP has no spare cluster
+     - The plan's clusters stand at the result stages and the counters.
+     - low
+     - The IDCODE capture takes 6 gates of ``spare_counters_1``, 45 um
+       from the TAP. Its paths run at the TCK period.
+     - runs/metal_rev2.rst.
+   * - W7. The RTL change is kept as whole files
+     - The requirements ask for an ECO's RTL change as a patch that make
+       applies to a copy.
+     - medium
+     - The change is ``eco/1.5/rtl.patch``, which ``make rev2-sources``
+       applies to copies in the build folder. The copies are identical to
+       the whole files that the function and ECO trials used.
+     - ``make rev2-sources``.
+   * - W8. ``[frozen]`` proves no more than its start allows
+     - A start in ``build/`` is the rebuilt base, and the top's check sees
+       each slice as one master.
+     - medium
+     - The change is built in the build folder of release 1.4's run, and
+       the base databases' checksums are to be recorded with it. The
+       slice's own ``[frozen]`` holds the slice's base layers.
+     - Not run on release 1.4's databases yet.
+   * - W9. The register comparison needs a null run
+     - Scan flops, clock gates and hold buffers could make every register
+       differ, or hide one.
+     - medium
+     - The changed layout's netlists prove equal to the changed synthesis
+       at both levels, and one inverted spare makes the check find
+       ``sid_punt[2]``.
+     - runs/metal_rev2.rst.
+   * - W10. The new slice path starts at the SRAM read data
+     - It adds about five spare gates and loads the compare nets.
+     - medium
+     - ``sid_punt[2]`` reads +63.2 ps of setup at SS and +58.9 ps of hold
+       at FF in the trial.
+     - runs/metal_rev2.rst.
+   * - W11. The IDCODE's manufacturer field is zero
+     - Bits 11 to 1 hold no JEP106 code, so the IDCODE tells revisions
+       apart but names no maker.
+     - low
+     - Not changed. The field is legal, and the block has no code of its
+       own.
+     - The BSDL.

@@ -19,8 +19,11 @@ change made this way, and its files serve as the example below.
 Steps
 -----
 
-1. The changed sources are kept whole in ``eco/1.5/rtl/``, under the same
-   paths as the files of ``rtl/`` that they replace. ``make
+1. The RTL change is kept as a patch, ``eco/1.5/rtl.patch``, against the
+   files of ``rtl/``. ``make rev2-sources`` applies it to copies of the
+   files that it names in ``build/rev2_sources/rtl/``, which stand in for
+   them in the change's synthesis and in its design files
+   (``designs/sre_slice_rev2.json``, ``sre_top_rev2.json``). ``make
    slice-rev2-synth`` (``top-rev2-synth``) synthesises the level with
    ``flow/synth.tcl`` and the base settings into ``build/sre_slice_rev2/``
    (``build/sre_top_rev2/``). That netlist is the reference of the change.

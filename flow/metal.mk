@@ -1,8 +1,19 @@
 # Metal revision 2 (release 1.5), made on release 1.4's routed levels with their spare cells
 
-# The changed sources in eco/1.5/rtl/ stand in for the files of the same name in rtl/.
-REV2_RTL := eco/1.5/rtl
-rev2_sources = $(foreach file,$(1),$(if $(wildcard $(REV2_RTL)/$(file:rtl/%=%)),$(REV2_RTL)/$(file:rtl/%=%),$(file)))
+# The change's sources: eco/1.5/rtl.patch applied to copies of the files that it names, which stand in for them
+REV2_PATCH := eco/1.5/rtl.patch
+REV2_RTL := build/rev2_sources
+REV2_CHANGED := $(shell sed -n 's|^+++ b/||p' $(REV2_PATCH))
+REV2_PATCHED := $(addprefix $(REV2_RTL)/,$(REV2_CHANGED))
+rev2_sources = $(foreach file,$(1),$(if $(filter $(file),$(REV2_CHANGED)),$(REV2_RTL)/$(file),$(file)))
+
+.PHONY: rev2-sources
+rev2-sources: $(REV2_PATCHED)
+$(REV2_PATCHED) &: $(REV2_PATCH) $(REV2_CHANGED)
+	rm -rf $(REV2_RTL)
+	mkdir -p $(REV2_RTL)
+	cp --parents $(REV2_CHANGED) $(REV2_RTL)/
+	patch -s -d $(REV2_RTL) -p1 < $(REV2_PATCH)
 
 SLICE_REV2 := build/sre_slice_rev2
 TOP_REV2 := build/sre_top_rev2
@@ -58,6 +69,9 @@ $(TOP_REV2)/%: export UNCOMPARED := scan_out* u_slice*.scan_in*
 $(TOP_REV2)/%: export METAL_LAYERS := M2-M4
 $(TOP_REV2)/%: export ECO_ENDPOINTS := u_tap.data_shift\[28\]$$_DFFE_PP_/D u_tap.data_shift\[29\]$$_DFFE_PP_/D
 $(TOP_REV2)/%: CHANGED_REGISTERS := eco/1.5/sre_top_cones.txt
+
+# The patched copies are made before either synthesis hashes its sources.
+$(SLICE_REV2)/synth.inputs $(TOP_REV2)/synth.inputs: $(REV2_PATCHED)
 
 # Register-by-register comparison with the released layout netlist
 # The registers whose next state differs must be exactly those that the change names (CHANGED_REGISTERS), and an

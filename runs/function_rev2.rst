@@ -5,7 +5,8 @@ Metal revision 2 (release 1.5) changes two things that are seen at the
 pins. A packet whose locator and function are found in the SID table only
 in entries of behavior 3 punts ``sidoff`` (13) where it punted ``sidmiss``
 (9), and the IDCODE's version field goes from 1 to 2. The changed sources
-are ``eco/1.5/rtl/slice/sre_sid_table.sv`` and ``eco/1.5/rtl/top/sre_tap.sv``,
+are ``eco/1.5/rtl/slice/sre_sid_table.sv`` and ``eco/1.5/rtl/top/sre_tap.sv`` (since
+replaced by ``eco/1.5/rtl.patch``, whose patched copies are identical to them),
 and ``rtl/`` keeps release 1.4's function.
 
 The reference model takes the revision from the define

@@ -1,15 +1,23 @@
 Metal revision 2
 ================
 
-Metal revision 2 (release 1.5) was made on release 1.4's routed slice and
-on the earlier release 1.4 candidate of the top, with the changed sources of
-``eco/1.5/rtl/`` and the procedure of Functional ECO. Every run used copies of
+Metal revision 2 (release 1.5) was tried on the routed slice and top of the
+``make signoff`` run of 5bd0f0d, the earlier candidate of release 1.4, with
+the changed sources of
+``eco/1.5/rtl/`` (since replaced by ``eco/1.5/rtl.patch``, whose
+patched copies are identical to them) and the procedure of Functional ECO. Every run used copies of
 the release's files in the build folder: the slice's ``final.odb``,
 ``final.v``, ``final.def`` and ``final.gds`` and its sign-off parasitics
 (``build/signoff/sre_slice/parasitics``), and the same for the top. make
 was run with ``-o`` on the copied release files, so that it did not
 rebuild them, and every run was under ``nice -n 19``, the slice's OpenROAD
 sessions on 3 threads and the top's on 1 beside the slice's sign-off.
+
+That candidate's slice is release 1.3's layout. Release 1.4's slice, built
+later by the ``make signoff`` run of 2661c90, differs from it by ten hold
+buffers on SRAM inputs (runs/signoff.rst), so both levels' changes must be
+made again on release 1.4's databases, and every "1.4" figure below is the
+candidate's.
 
 Changed registers
 -----------------
@@ -176,8 +184,8 @@ The top's ECO
 Capture-DR), ``_11070_`` (instruction 1 or 9) and ``_11095_``
 (instruction[3]) give the term, which clears ``data_shift[28]`` and sets
 ``data_shift[29]`` on top of their release cones. It ran on the earlier
-candidate of release 1.4's top (``/var/cache/anhydrite-rel14/build/sre_top``,
-whose hold ECO differs from the release's) with the revised slice's views,
+candidate of release 1.4's top (whose hold ECO differs from the
+release's) with the revised slice's views,
 as ``make top-rev2-eco top-rev2-gds top-rev2-layers`` with
 ``METAL_THREADS=1`` beside the slice's sign-off. 13 nets changed, the other
 27,558 nets keep the candidate's wiring exactly, and the second round
@@ -262,9 +270,9 @@ routes the slice again in three rounds as above.
 What is open
 ------------
 
-* The top's change ran on the earlier candidate only. Release 1.4's own
-  top has since been built (``/var/cache/anhydrite-rel14b``), and the
-  change is to be made again on it: its ``final.odb``, ``final.v``,
+* Both levels' changes ran on the earlier candidate only. Release 1.4's
+  own slice and top have since been built by the run of 2661c90, and the
+  change is to be made again on them: its ``final.odb``, ``final.v``,
   ``final.def``, ``final.gds`` and sign-off parasitics go to
   ``build/sre_top`` and ``build/signoff/sre_top/parasitics``, and ``make
   top-rev2`` follows. The edits name only synthesised nets and spares,

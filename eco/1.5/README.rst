@@ -1,13 +1,15 @@
 Metal revision 2
 ================
 
-The changed sources of metal revision 2, which is built on release 1.4's
-base layers. ``rtl/`` holds release 1.4's function, from which the base
-layers are rebuilt, and the files here replace theirs of the same name in
-the synthesis and benches of the change.
+The change of metal revision 2, which is built on release 1.4's base
+layers. ``rtl/`` holds release 1.4's function, from which the base layers
+are rebuilt. ``rtl.patch`` holds the RTL change against it, and ``make
+rev2-sources`` applies it to copies in ``build/rev2_sources/rtl/``, which
+replace the files of the same name in the synthesis and benches of the
+change.
 
 ==================================  =========================================
-file                                change
+file the patch changes              change
 ==================================  =========================================
 ``rtl/slice/sre_sid_table.sv``      a key held only with behavior 3 punts
                                     ``sidoff`` (13) in place of ``sidmiss``
