@@ -366,7 +366,9 @@ cases at SS and FF. The findings and where each stands:
        FF). Flat hold on the header inputs then fell to -3.0 ps, since the
        slice's view is 10.5 ps kinder than flat timing there and the late
        slices no longer hide it (runs/flat_timing.rst). The hold ECO's
-       target at a slice pin is now 16 ps.
+       target at a slice pin is now 16 ps, and on 2661c90 flat hold at FF
+       reads +3.1 to +8.0 ps on the header inputs, the least on slices 7
+       and 3, which the trim left late at FF.
      - ``make check-clocks`` on 7ba516d (latches -26.7 to +3.7 ps at FF,
        -50.3 to -3.7 on 567afd4); ``make check-flat``, FF hold -0.4 ps in
        ``func`` and ``mbist`` on 7ba516d (in pending); the trim lines and
@@ -716,9 +718,15 @@ window only where that figure is at most about 8.75 ps.
      - high
      - Not changed in 1.4. The tree stage should choose a slice's count
        by whether the trim can still reach its window after the expected
-       extraction drift. In the 1.4 run every slice started the trim with
-       its FF error minus a quarter of its SS error at or below 5.2 ps.
-     - The trim lines of the 1.4 run (runs/clock_balance.rst).
+       extraction drift. In the run of 5bd0f0d every slice started the
+       trim with its FF error minus a quarter of its SS error at or below
+       5.2 ps. In the run of 2661c90, whose slice views differ by ten hold
+       buffers, slice 7 ended the trim at -0.2 / +8.6 ps, 0.6 ps past its
+       FF limit, and slice 3 at +0.1 / +7.6 ps, so the finding is borne out.
+       Both slices' header inputs then read the least flat hold
+       (runs/flat_timing.rst).
+     - The trim lines of the runs of 5bd0f0d (runs/clock_balance.rst) and
+       2661c90 (runs/signoff.rst).
    * - S3. One delay buffer is a larger step than the tree stage's SS
        window
      - The window runs from -3 to +20 ps at SS (23 ps), and an LVT
@@ -777,7 +785,11 @@ review had raised. It is open, and release 1.4 keeps the views as they are.
        its own hold slack fell from 13.4 to 2.3 ps.
      - medium
      - Not changed in 1.4. The top's hold ECO repairs each slice pin to
-       16 ps in the view, which covers the gap with about 5 ps to spare.
+       16 ps in the view where setup allows, which covers the gap with
+       about 5 ps to spare. On 2661c90 the worst hold in the view lies 8.6
+       to 9.6 ps above the worst flat hold on every slice, and slices 3 and
+       7, whose pins have too little setup room for a buffer, read +4.1 and
+       +3.1 ps flat.
        A view with the derates folded into its arcs, or a top flow that
        times the slices flat, would remove the allowance.
      - ``make check-flat``, the per-slice header table of each run

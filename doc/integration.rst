@@ -463,10 +463,14 @@ This item is open at that commit, with its figure from its
   31 ps after the top registers' mean at FF. A chip-level analysis that
   times the header inputs flat at FF should expect slice 3's inputs at
   about 0 ps of hold. Flat setup passes in every mode (+2.2 ps at SS).
-* A candidate for the next release (commit 5bd0f0d, runs/signoff.rst)
-  balanced every slice inside its window at SS and FF, but its top missed
-  hold at FF on two scan inputs, and flat hold on the header inputs fell to
-  -3.0 ps. It was not released, and the views of 7ba516d stand.
+* Two candidates for the next release were built (runs/signoff.rst). The
+  first (5bd0f0d) balanced every slice inside its window at SS and FF, but
+  its top missed hold at FF on two scan inputs and flat hold on the header
+  inputs fell to -3.0 ps. The second (2661c90) passes every check of both
+  levels and every project check but the top's clock slew at one register
+  pin (80.6 ps at TT, at most 60), and its flat hold on the header inputs
+  reads +3.1 ps (slice 7) to +8.0 ps at FF. Neither is released, and the
+  views of 7ba516d stand.
 * The top's own layout flow and sign-off read only the slice's max
   library, so they see the slices' outputs late by up to 16 ps at SS and
   9 ps at FF in hold checks. The hand-off pairs carry the earliest
@@ -474,8 +478,9 @@ This item is open at that commit, with its figure from its
 * The slice's Liberty view carries none of the 5% on-chip variation
   derate on the slice's own clock and input paths, since
   ``write_timing_model`` sets derates aside. Its header-input hold arcs
-  are therefore about 10.5 ps kind at FF against flat timing (10.3 to
-  10.6 ps on every slice of 5bd0f0d, runs/flat_timing.rst), and the top's
+  are therefore about 10 ps kind at FF against flat timing (10.3 to
+  10.6 ps on every slice of 5bd0f0d and 8.6 to 9.6 ps of 2661c90,
+  runs/flat_timing.rst), and the top's
   view inherits this at its ``hdr*`` ports. A chip-level hold analysis on
   the views should ask about 11 ps more hold at the header inputs than
   the arcs give, or time the header inputs flat.

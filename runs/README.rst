@@ -95,6 +95,10 @@ slice, revision 2, function  slice   function     n/a      n/a        n/a       
 top, revision 2, function    top     function     n/a      n/a        n/a          n/a      n/a    n/a
 slice, revision 2, sign-off  slice   sign-off     +6.7     0          +4.2 (FF)    n/a      0      3,912
 top, revision 2 on ninth     top     sign-off     +28.4    0          -9.5 (FF)    n/a      0      3,391
+slice, eleventh, sign-off    slice   sign-off     +7.3     0          +4.1 (FF)    0        0      3,912
+top, tenth, hold ECO         top     routed       +17.2    0          +5.5 (FF)    n/a      0      n/r
+top, tenth, sign-off         top     sign-off     +17.2    0          +5.5 (FF)    0        0      3,399
+top, clock leaves (trial 1)  top     sign-off     n/r      n/r        -0.0 (SS)    n/a      0      n/r
 ============================ ======= ============ ======== ========== ============ ======== ====== ============
 
 n/r means not recorded in the run's logs, and n/a not applicable. The area
@@ -117,8 +121,9 @@ of the top's. The records:
   FF together, with the insertion tables before and after.
 * ``views.rst``: why the top model's ``scan_out[8]`` missed the routed top,
   and the measured output tables.
-* ``metal_rev2.rst``: metal revision 2 on release 1.4's slice and the ninth
-  top, its cones, spares, held-net route, layers and sign-off.
+* ``metal_rev2.rst``: metal revision 2 tried on the tenth slice and the
+  ninth top (the 5bd0f0d candidate's), its cones, spares, held-net route,
+  layers and sign-off.
 * ``power_ir.rst``: the top's starved spine rails, the rail jumpers, and
   both workloads' power and IR at both levels.
 * ``flat_timing.rst``: why flat timing found the slices' registers late,

@@ -388,3 +388,36 @@ repaired slice pins to 8 ps in its view, which the 1.0 to 4.1 ps gap of
 The hold ECO now repairs a slice pin to 16 ps in the top's view, and at
 the top it puts a register's buffer beside the register (runs/signoff.rst).
 
+
+Header inputs on the layout of 2661c90
+--------------------------------------
+
+The ``make signoff`` run of 2661c90 (runs/signoff.rst) built the layouts
+with the hold ECO's register-side buffers and the 16 ps target at slice
+pins. Flat timing passed in every mode: setup +8.6 ps at SS and hold
++3.1 ps at FF in ``func`` and ``mbist``, and +343.6 ps and +3.7 ps in
+``shift``. Per slice, in ``func``, in ps:
+
+===== ============ ================ ============= ================= ========================
+slice hold FF flat hold FF top view setup SS flat setup SS top view worst hold path, flat
+===== ============ ================ ============= ================= ========================
+0     +7.9         +16.6            +29.7         +47.8             ``hdr0_data[128]``
+1     +7.8         +16.8            +29.9         +48.4             ``hdr1_data[64]``
+2     +6.9         +16.2            +11.6         +36.3             ``hdr2_data[4]``
+3     +4.1         +13.7            +9.1          +32.3             ``hdr3_data[52]``
+4     +8.0         +16.6            +25.1         +44.1             ``hdr4_data[212]``
+5     +7.9         +16.6            +27.7         +46.3             ``hdr5_data[147]``
+6     +7.1         +15.9            +11.2         +35.9             ``hdr6_data[88]``
+7     +3.1         +12.7            +8.6          +32.3             ``hdr7_data[220]``
+===== ============ ================ ============= ================= ========================
+
+Six slices clear 1.2's +4.9 ps. Slices 3 and 7 do not, by 0.8 and 1.8 ps.
+Their header pins have the least setup room of all: flat setup at SS is
++9.1 and +8.6 ps on them, and the hold ECO found 44 to 53 ps of setup in
+its own view on their short pins, under the 64 ps that a buffer needs, so
+it only swapped their drivers for delay cells (``hdr7_data[5]`` from 8.2
+to 12.0 ps, ``hdr3_data[52]`` from 9.0 to 13.0 ps in the view). The trim
+also left both slices late at FF (slice 3 +7.6 ps, slice 7 +8.6 ps against
+the top's registers), which moves the two slices' hold against their
+setup. Each slice's worst hold in the top's view still lies 8.6 to 9.6 ps
+above its worst flat hold (doc/design_review.rst, V1).
