@@ -45,6 +45,72 @@ proc arrival {iterm} {
   return $value
 }
 
+# Clock sinks far from their leaf
+# The builder's sink clustering can give one leaf buffer sinks on either side of it, far apart. On the make
+# signoff run of 2661c90 clkbuf_leaf_156_clk drove u_result_stage1.near_data[57] 92 um east of it and
+# mbist_status[399] 92 um west, over M2 and M3, and the east pin's clock slew read 80.6 ps at TT (at most 60). A
+# register clock pin more than 40 um from its leaf buffer moves to the leaf of the same clock whose buffer is
+# nearest, where one lies within 40 um, and a leaf buffer left without sinks goes. The builder names each leaf
+# buffer after its clock (clkbuf_leaf_156_clk).
+set dbu [$block getDbUnitsPerMicron]
+set leaf_reach [expr {40 * $dbu}]
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_leaf_\d+_(.+)$} [$inst getName] -> leaf_clock]} {
+    set net [output_net $inst]
+    if {$net ne "NULL"} {
+      lappend leaves [list $net $leaf_clock $inst]
+    }
+  }
+}
+set leaf_moves 0
+foreach leaf $leaves {
+  lassign $leaf net leaf_clock buffer
+  lassign [$buffer getLocation] buffer_x buffer_y
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $buffer} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+    if {$distance <= $leaf_reach} {
+      continue
+    }
+    set nearest ""
+    set nearest_distance inf
+    foreach other $leaves {
+      lassign $other other_net other_clock other_buffer
+      if {$other_net eq $net || $other_clock ne $leaf_clock} {
+        continue
+      }
+      lassign [$other_buffer getLocation] other_x other_y
+      set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+      if {$other_distance < $nearest_distance} {
+        set nearest $other
+        set nearest_distance $other_distance
+      }
+    }
+    if {$nearest eq "" || $nearest_distance > $leaf_reach} {
+      continue
+    }
+    lassign $nearest other_net other_clock other_buffer
+    puts [format "Tree edits: %s from %s (%.1f um) to %s (%.1f um)" [$iterm getName] [$buffer getName] \
+      [expr {$distance / double($dbu)}] [$other_buffer getName] [expr {$nearest_distance / double($dbu)}]]
+    $iterm disconnect
+    $iterm connect $other_net
+    incr leaf_moves
+  }
+}
+foreach leaf $leaves {
+  lassign $leaf net leaf_clock buffer
+  if {[llength [$net getITerms]] == 1} {
+    puts "Tree edits: [$buffer getName] left without sinks and taken out"
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+}
+puts "Tree edits: $leaf_moves register clock pins moved to a nearer leaf"
+
 # Clock arrival at each corner
 # The session holds both corners, and get_property's arrivals are the latest over them, which is SS. Each
 # corner's latency of one edge is read from the pin's clock paths instead, whose tags name their corner: midway

@@ -99,6 +99,7 @@ slice, eleventh, sign-off    slice   sign-off     +7.3     0          +4.1 (FF) 
 top, tenth, hold ECO         top     routed       +17.2    0          +5.5 (FF)    n/a      0      n/r
 top, tenth, sign-off         top     sign-off     +17.2    0          +5.5 (FF)    0        0      3,399
 top, clock leaves (trial 1)  top     sign-off     n/r      n/r        -0.0 (SS)    n/a      0      n/r
+top, leaf move at tree stage top     clock tree   n/r      n/r        n/r          n/a      n/a    n/r
 ============================ ======= ============ ======== ========== ============ ======== ====== ============
 
 n/r means not recorded in the run's logs, and n/a not applicable. The area

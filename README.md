@@ -52,25 +52,38 @@ swap a spare cell, which is `dont_touch`. The script now leaves those cells
 alone (commit `bb04be0`), and on the same layouts `make checks-negative`
 passes.
 
-A candidate for release 1.4 was built by one `make signoff` on a clean
-clone of commit `5bd0f0d` into an empty build folder, with the lock
-beside it (runs/signoff.rst). Each slice's clock branch now has its delay
-buffers spread along the way from its tap, and the tree edits time the
+Two candidates for release 1.4 have been built, each by one `make signoff`
+on a clean clone into an empty build folder with the lock beside it
+(runs/signoff.rst). On `5bd0f0d` each slice's clock branch has its delay
+buffers spread along the way from its tap and the tree edits time the
 clock wires at their routed figures, so the ECO's trim left every slice
-inside its window at SS and FF (slice 3 +5.3 ps late at FF, against
-+24.0 ps on 1.3; runs/clock_balance.rst). The slice rebuilt 1.3's exactly
-and passes sign-off and `--release` again. The top failed sign-off on hold
-at FF, by 9.2 ps on two scan inputs, where the hold ECO's buffers beside
-the input buffers drove 100 um wires faster than before. Flat hold on the
-header inputs also fell, to -3.0 ps on slices 2 and 6, because the slice's
-view is about 10.5 ps kinder than flat timing at its header pins and the
-balanced slices no longer hide it (runs/flat_timing.rst). The hold ECO now
-puts a top register's buffer beside the register and repairs slice pins to
-16 ps in the top's view. Redone on the same build as a trial, the top
-passed sign-off's timing checks (`--only timing`) and flat timing in
-`func` read +3.3 ps of hold at FF, with the header inputs at +4.0 to
-+5.9 ps (runs/signoff.rst). Release 1.4 needs another whole run of the
-current commit, so 1.3 stays the signed-off release.
+inside its window at SS and FF (runs/clock_balance.rst). Its top failed
+sign-off on hold at FF, by 9.2 ps on two scan inputs, and flat hold on the
+header inputs fell to -3.0 ps, because the slice's view is about 10.5 ps
+kinder than flat timing at its header pins (runs/flat_timing.rst). The
+hold ECO then put a top register's buffer beside the register and
+repaired slice pins to 16 ps in the top's view.
+
+The second candidate, `2661c90`, carries those changes. Its slice passes
+sign-off (28 passed) and `--release` (29 passed), with setup +7.3 ps at SS
+and hold +4.1 ps at FF. Its top passes every check but one: the clock slew
+of a single register pin, 80.6 ps at TT against 60, on a leaf that the
+tree builder strung across about 185 um between two registers. Setup is +17.2 ps
+at SS and hold +5.5 ps at FF, and every project check passes, flat timing
+included (setup +8.6 ps, hold +3.1 ps, the header inputs of slices 3 and 7
+short of 1.2's +4.9 ps). The tree stage now moves a register clock pin that
+lies more than 40 um from its leaf buffer to the nearest leaf of its clock
+(`flow/top_tree_edits.tcl`), which at the top of 2661c90 moves exactly
+those two pins. Release 1.4 needs the top rebuilt from its tree stage in
+the same build folder and signed off again, so 1.3 stays the signed-off
+release.
+
+Metal revision 2 (release 1.5, doc/eco.rst) is on its way: a disabled SID
+entry punts `sidoff` (13) and the IDCODE version becomes 2. The
+specification, model and bench carry both revisions, the RTL change is the
+patch `eco/1.5/rtl.patch`, and the metal-only ECO was tried at both levels
+on the `5bd0f0d` candidate (runs/function_rev2.rst, runs/metal_rev2.rst).
+It is not built on release 1.4 yet.
 
 The figures below come from the run of commit `7ba516d`. Both levels are
 signed on the concurrent MBIST workload, the heavier of the two. The
