@@ -1,4 +1,5 @@
-# Hold buffers are cells named hold<N> by hold repair (whatever sizing made of them) and any HB[1-4]xp67_ASAP7_75t_R
+# Hold buffers are cells named hold<N> by hold repair (whatever sizing made of them), the hold ECO's hold_eco_<N>
+# buffers, and any HB[1-4]xp67_ASAP7_75t_R
 set limit_pct 8.0
 set database $::env(CHECK_DB)
 set level $::env(CHECK_LEVEL)
@@ -22,7 +23,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   set area [expr {[$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
   set cell_area [expr {$cell_area + $area}]
-  set named [regexp {^hold\d+$} [$inst getName]]
+  set named [regexp {^hold(_eco_)?\d+$} [$inst getName]]
   set delay_cell [regexp {^HB[1-4]xp67_ASAP7_75t_R$} [$master getName]]
   incr by_name $named
   incr by_master $delay_cell
@@ -37,7 +38,7 @@ if {$cell_area == 0.0} {
 }
 
 set share [expr {100.0 * $hold_area / $cell_area}]
-set figure [format "hold_buffers %s: %d hold buffers (%d named hold<N>, %d on HB cells), %.1f of %.1f um2, %.2f%% of standard-cell area (limit under %.0f%%)" \
+set figure [format "hold_buffers %s: %d hold buffers (%d named hold<N> or hold_eco_<N>, %d on HB cells), %.1f of %.1f um2, %.2f%% of standard-cell area (limit under %.0f%%)" \
   $level $hold_count $by_name $by_master $hold_area $cell_area $share $limit_pct]
 if {$share >= $limit_pct} {
   puts "$figure FAIL, over the limit"
