@@ -651,10 +651,11 @@ on the layout of 567afd4.
        changed nets stopped with DRT-1231 on the read-back layout, even
        with no edit, and doc/eco.rst asked for exactly that.
      - medium
-     - Accepted. The procedure routes every signal net again from the
-       guides, as the hold ECO does, and says that every signal mask can
-       change.
-     - No functional ECO has been run.
+     - Accepted at first, with every signal net routed again from the
+       guides. Metal revision 2 then routes only the changed nets with
+       every other net held as it was (W2).
+     - runs/metal_rev2.rst: no DRT-1231 on the held-net route, and the
+       other nets keep their wiring exactly.
    * - R5. Three units have one cluster each
      - The SID result, the VRF root word and the formatter have 18 gates
        (two of them XOR or XNOR) and 2 flops each, and the next clusters
