@@ -862,7 +862,10 @@ and only ``u_tap.data_shift[28]`` and ``[29]`` at the top.
      - ``handoff/tap_facts.tcl`` reads the IDCODE from the BSDL for the
        routed-netlist bench, so one file cannot serve 1.4 and 1.5.
      - medium
-     - Open. The revision needs its own BSDL for its hand-off and bench.
+     - The revision's BSDL is ``eco/1.5/handoff.patch``, which ``make
+       rev2-sources`` applies to a copy, and ``handoff/tap_facts.tcl``
+       reads 0x25E0E001 from it. The gate-level TAP bench at revision 2 and
+       the four-state bench's IDCODE are open.
      - Not run at revision 2.
    * - W6. The TAP has no spare cluster
      - The plan's clusters stand at the result stages and the counters.

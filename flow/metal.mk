@@ -1,7 +1,8 @@
 # Metal revision 2 (release 1.5), made on release 1.4's routed levels with their spare cells
 
-# The change's sources: eco/1.5/rtl.patch applied to copies of the files that it names, which stand in for them
-REV2_PATCH := eco/1.5/rtl.patch
+# The change's sources: the patches of eco/1.5 (the RTL and the BSDL) applied to copies of the files that they
+# name, which stand in for them
+REV2_PATCH := eco/1.5/rtl.patch eco/1.5/handoff.patch
 REV2_RTL := build/rev2_sources
 REV2_CHANGED := $(shell sed -n 's|^+++ b/||p' $(REV2_PATCH))
 REV2_PATCHED := $(addprefix $(REV2_RTL)/,$(REV2_CHANGED))
@@ -13,7 +14,7 @@ $(REV2_PATCHED) &: $(REV2_PATCH) $(REV2_CHANGED)
 	rm -rf $(REV2_RTL)
 	mkdir -p $(REV2_RTL)
 	cp --parents $(REV2_CHANGED) $(REV2_RTL)/
-	patch -s -d $(REV2_RTL) -p1 < $(REV2_PATCH)
+	cat $(REV2_PATCH) | patch -s -d $(REV2_RTL) -p1
 
 SLICE_REV2 := build/sre_slice_rev2
 TOP_REV2 := build/sre_top_rev2

@@ -14,6 +14,7 @@ file the patch changes              change
 ``rtl/slice/sre_sid_table.sv``      a key held only with behavior 3 punts
                                     ``sidoff`` (13) in place of ``sidmiss``
 ``rtl/top/sre_tap.sv``              IDCODE version field 2 (0x25E0E001)
+``handoff/sre_top.bsdl``            the same IDCODE (``handoff.patch``)
 ==================================  =========================================
 
 The change is made on release 1.4's routed levels as Functional ECO describes.
