@@ -158,6 +158,7 @@ the repository.
 | `make slice-check-floorplan` | holds the placed slice to its floorplan and scan targets |
 | `make pictures` | the layout pictures in runs/pictures |
 | `make power-workloads` | power and IR of the line-rate and MBIST workloads at both levels, each run in build/power |
+| `make rev2-sources`, `make slice-rev2`, `make top-rev2` | metal revision 2 on the released levels: the patched sources, the changed synthesis, the register comparison, the spare-cell ECO with its held-net route, the layer comparison and the views (doc/eco.rst) |
 
 The test command is `make ci`, which `.ci/run` calls.
 
@@ -167,6 +168,8 @@ The test command is `make ci`, which `.ci/run` calls.
 |---|---|
 | rtl/slice, rtl/top, rtl/common | the RTL, one module per file |
 | rtl/macros | behavioural models of the two SRAM macros |
+| eco | the patches and spare-cell edits of a metal-only change (eco/1.5, metal revision 2) |
+| designs | the design files of the slice and of metal revision 2 at both levels |
 | model | the reference model and its self-tests |
 | tb | the top-level testbench and the four-state bench |
 | netsim | the gate-level scan shift and MBIST benches of the layout netlists |
