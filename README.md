@@ -74,9 +74,9 @@ included (setup +8.6 ps, hold +3.1 ps, the header inputs of slices 3 and 7
 short of 1.2's +4.9 ps). The tree stage now moves a register clock pin that
 lies more than 40 um from its leaf buffer to the nearest leaf of its clock
 (`flow/top_tree_edits.tcl`), which at the top of 2661c90 moves exactly
-those two pins. Release 1.4 needs the top rebuilt from its tree stage in
-the same build folder and signed off again, so 1.3 stays the signed-off
-release.
+those two pins. The top has been rebuilt from its tree stage in the
+same build folder at `7571947` (runs/signoff.rst). Release 1.4 needs that
+layout signed off by `make signoff`, so 1.3 stays the signed-off release.
 
 Metal revision 2 (release 1.5, doc/eco.rst) is on its way: a disabled SID
 entry punts `sidoff` (13) and the IDCODE version becomes 2. The
