@@ -341,13 +341,20 @@ pictures: slice-image top-image $(SLICE)/final.png $(TOP)/final.png
 	convert $(SLICE)/placed_spares.png -resize 800x800 runs/pictures/sre_slice_spares.png
 	convert $(TOP)/placed_spares.png -resize 1000x1000 runs/pictures/sre_top_spares.png
 
-# Four-state simulation of the top: no control output unknown after reset, TRST with TCK stopped too
+# Four-state simulation of the top: no control output unknown after reset, TRST with TCK stopped too.
+# FOURSTATE_REVISION = 2 runs it on metal revision 2's sources (make rev2-sources), with its IDCODE.
+FOURSTATE_REVISION ?= 1
+FOURSTATE_DIR = build/fourstate$(if $(filter 2,$(FOURSTATE_REVISION)),_rev2)
+FOURSTATE_RTL = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+FOURSTATE_SOURCES = $(if $(filter 2,$(FOURSTATE_REVISION)),$(call rev2_sources,$(FOURSTATE_RTL)),$(FOURSTATE_RTL))
 fourstate:
-	@mkdir -p build/fourstate
-	iverilog -g2012 -o build/fourstate/sre_top_fourstate.vvp -s sre_top_fourstate_tb tb/cells/ICGx1_ASAP7_75t_R.v \
-	  rtl/common/*.sv rtl/slice/*.sv rtl/top/*.sv rtl/macros/*.sv tb/sre_top_fourstate_tb.sv 2> build/fourstate/compile.log
-	vvp -n build/fourstate/sre_top_fourstate.vvp | tee build/fourstate/run.log | tail -3
-	grep -q "^FOURSTATE PASS" build/fourstate/run.log
+	$(if $(filter 2,$(FOURSTATE_REVISION)),$(MAKE) --no-print-directory rev2-sources)
+	@mkdir -p $(FOURSTATE_DIR)
+	iverilog -g2012 -DSRE_METAL_REVISION=$(FOURSTATE_REVISION) -o $(FOURSTATE_DIR)/sre_top_fourstate.vvp \
+	  -s sre_top_fourstate_tb tb/cells/ICGx1_ASAP7_75t_R.v $(FOURSTATE_SOURCES) rtl/macros/*.sv \
+	  tb/sre_top_fourstate_tb.sv 2> $(FOURSTATE_DIR)/compile.log
+	vvp -n $(FOURSTATE_DIR)/sre_top_fourstate.vvp | tee $(FOURSTATE_DIR)/run.log | tail -3
+	grep -q "^FOURSTATE PASS" $(FOURSTATE_DIR)/run.log
 
 # Reference model self-tests
 model:

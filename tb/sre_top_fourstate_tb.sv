@@ -1,6 +1,10 @@
 `timescale 1ns/1ps
 
-// Four-state reset check of the top under Icarus: no control output is unknown after reset
+// Four-state reset check of the top under Icarus: no control output is unknown after reset.
+// SRE_METAL_REVISION (1 or 2) selects the IDCODE that the TAP must shift out, as in the interface specification.
+`ifndef SRE_METAL_REVISION
+`define SRE_METAL_REVISION 1
+`endif
 module sre_top_fourstate_tb;
 
   localparam int SLICES = 8;
@@ -13,7 +17,12 @@ module sre_top_fourstate_tb;
   localparam real RING_RESET_NS = 50.0;
   localparam real TAP_RESET_NS = 10.0;
 
-  localparam logic [31:0] IDCODE = 32'h15E0E001;
+  localparam int METAL_REVISION = `SRE_METAL_REVISION;
+  localparam logic [31:0] IDCODE = METAL_REVISION == 2 ? 32'h25E0E001 : 32'h15E0E001;
+  initial
+    if (METAL_REVISION != 1 && METAL_REVISION != 2) begin
+      $fatal(1, "FOURSTATE FAIL: no metal revision %0d", METAL_REVISION);
+    end
   localparam logic [63:0] LOCATOR_PUNT = {4'd8, 2'd3, 58'd0};
 
   // Clocks; TCK stays low until tck_running is set
