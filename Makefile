@@ -21,6 +21,9 @@ TOOL_VERSIONS := $(shell yosys -V; openroad -version)
 SLICE := build/sre_slice
 TOP := build/sre_top
 
+# Which metal revision the project checks, gate-level benches and hand-off views read
+include flow/revision.mk
+
 # The SRAMs and clock gates come in as black boxes from their Liberty views.
 SLICE_SOURCES := $(sort $(wildcard rtl/slice/*.sv)) $(sort $(wildcard rtl/common/*.sv))
 TOP_SOURCES := $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
@@ -199,8 +202,11 @@ build/%/eco.odb: build/%/eco.inputs
 # Hold buffers on the routed layout where no swap could mend hold, and a second pass of the ECO's swaps on the
 # rerouted layout. At the slice the buffers serve the scan capture crossings, listed first on the same extraction
 # with the capture SDC (flow/hold_eco_capture.tcl).
+# At the top, rounds of swaps then mend hold in the test modes (flow/mode_hold.tcl), which the ECOs don't time.
+$(SLICE)/%: MODE_HOLD :=
+$(TOP)/%: MODE_HOLD := flow/mode_hold.tcl
 build/%/hold_eco.inputs: build/%/eco.odb FORCE
-	$(call stamp,flow/hold_eco.tcl flow/hold_eco_capture.tcl flow/eco.tcl flow/hold_eco_timing.tcl flow/extract.tcl flow/libraries.tcl $(@D)/eco.odb $(@D)/routed.spef $(SDC_FILES) $(BLOCK_LIBS),$(SETTINGS))
+	$(call stamp,flow/hold_eco.tcl flow/hold_eco_capture.tcl flow/eco.tcl flow/hold_eco_timing.tcl $(MODE_HOLD) flow/extract.tcl flow/libraries.tcl $(@D)/eco.odb $(@D)/routed.spef $(SDC_FILES) $(BLOCK_LIBS),$(SETTINGS))
 build/%/hold_eco.odb: build/%/hold_eco.inputs
 	$(if $(filter slice,$(LEVEL)),$(call run,hold_eco_capture,$(OPENROAD) flow/hold_eco_capture.tcl))
 	$(if $(filter slice,$(LEVEL)),@grep -E "^Capture ECO: (lag|[0-9]+ crossing)" $(@D)/hold_eco_capture.log)
@@ -209,8 +215,29 @@ build/%/hold_eco.odb: build/%/hold_eco.inputs
 	$(call run,hold_eco_extract,EXTRACT=hold_eco_buffers $(OPENROAD) flow/extract.tcl)
 	$(call run,hold_eco_swaps,ECO_PASS=2 $(OPENROAD) flow/eco.tcl)
 	@grep -E "^ECO: (pass|ss|ff|[0-9]+ threshold)" $(@D)/hold_eco_swaps.log | tail -6
+	$(if $(MODE_HOLD),$(mode_hold_rounds))
 	$(call run,hold_eco_timing,$(OPENROAD) flow/hold_eco_timing.tcl)
 	@head -2 $(@D)/hold_eco_timing.rpt
+
+# Test-mode hold: each round lists the short endpoints of shift and mbist and swaps in func, two rounds of swaps
+# at most, and the third list shows what is left.
+define mode_hold_rounds
+	@start=$$(date +%s); \
+	for round in 1 2 3; do \
+	  for mode in shift mbist; do \
+	    log=$(@D)/mode_hold_$${mode}_$$round.log; \
+	    MODE_HOLD_STEP=list MODE_HOLD_MODE=$$mode SDC=$(CURDIR)/constraints/$(DESIGN)_$$mode.sdc \
+	      $(OPENROAD) $(MODE_HOLD) > $$log 2>&1 || { tail -30 $$log; echo "$(DESIGN): mode_hold failed, see $$log"; exit 1; }; \
+	    grep "^Mode hold:" $$log; \
+	  done; \
+	  if [ ! -s $(@D)/mode_hold_shift.txt ] && [ ! -s $(@D)/mode_hold_mbist.txt ]; then break; fi; \
+	  if [ $$round -eq 3 ]; then echo "$(DESIGN): test-mode hold still short after two rounds of swaps"; break; fi; \
+	  log=$(@D)/mode_hold_swap_$$round.log; \
+	  MODE_HOLD_STEP=swap $(OPENROAD) $(MODE_HOLD) > $$log 2>&1 || { tail -30 $$log; echo "$(DESIGN): mode_hold failed, see $$log"; exit 1; }; \
+	  grep -E "^Mode hold: ([0-9]+ threshold|no cell|func after)" $$log; \
+	done; \
+	echo "mode_hold $$(( $$(date +%s) - start )) s" >> $(@D)/times.txt
+endef
 
 # Supplies and the layout's outputs
 build/%/finish.inputs: build/%/hold_eco.odb FORCE
@@ -393,12 +420,18 @@ ci:
 # the top's levels check reads its report. Both runs renew runs/signoff.csv (--record), which is committed with
 # the layout it describes. Each step's time goes to build/signoff_times.txt, and each level's stages to its
 # times.txt.
-SIGNOFF_TIMES := build/signoff_times.txt
+# Releases: make signoff builds and signs release 1.5, metal revision 2 on release 1.4's levels;
+# make signoff RELEASE=1.4 (or make signoff-1.4) builds and signs release 1.4 alone.
+RELEASE ?= 1.5
+.PHONY: signoff-1.4 signoff-1.5
+signoff: signoff-$(RELEASE)
+
+SIGNOFF_TIMES ?= build/signoff_times.txt
 timed = start=$$(date +%s); $(2); status=$$?; echo "$(1) $$(( $$(date +%s) - start )) s" >> $(SIGNOFF_TIMES); exit $$status
 
-signoff:
+signoff-1.4:
 	@rm -f build/signoff-failed
-	@mkdir -p build && echo "make signoff at $$(git rev-parse HEAD), started $$(date -u +%FT%TZ)" > $(SIGNOFF_TIMES)
+	@mkdir -p build && echo "make signoff (release 1.4) at $$(git rev-parse HEAD), started $$(date -u +%FT%TZ)" > $(SIGNOFF_TIMES)
 	@$(call timed,slice to GDS and views,$(MAKE) slice-gds slice-abstract)
 	{ ( $(call timed,slice signoff,signoff run signoff/sre_slice.toml --record -j 3 > build/signoff-slice.log 2>&1) ) \
 	  || touch build/signoff-failed; } & \
@@ -410,17 +443,52 @@ signoff:
 	@cat $(SIGNOFF_TIMES)
 	@test ! -f build/signoff-failed
 
+# Release 1.5: release 1.4's levels are built (or taken as built), must be release 1.4's files byte for byte
+# (eco/1.5/base.sha256) and signed in this build folder; where their sign-off runs are missing, release 1.4 is
+# signed first. Then metal revision 2 at the slice, its sign-off beside the top's change, the top's sign-off,
+# and the hand-off views and project checks of revision 2 (METAL_REVISION = 2, flow/revision.mk), with the
+# revision's own checks of its cones and layers.
+BASE_RELEASE = python3 flow/base_release.py eco/1.5/base.sha256 --runs build/signoff/sre_slice build/signoff/sre_top
+REV2_CHECKS := metal_cones:rev2-check metal_cones_negative:slice-rev2-check-negative metal_layers:rev2-layers
+signoff-1.5:
+	@rm -f build/signoff-failed
+	@mkdir -p build && echo "make signoff (release 1.5) at $$(git rev-parse HEAD), started $$(date -u +%FT%TZ)" > $(SIGNOFF_TIMES)
+	@$(call timed,base to GDS and views,$(MAKE) slice-gds slice-abstract top-gds)
+	@$(BASE_RELEASE) || { status=$$?; [ $$status -eq 3 ] || exit 1; \
+	  $(call timed,base signoff,$(MAKE) signoff-1.4 SIGNOFF_TIMES=build/signoff_times_1.4.txt) || exit 1; \
+	  $(BASE_RELEASE); }
+	@$(call timed,revision 2 slice to GDS and views,$(MAKE) slice-rev2-gds slice-rev2-abstract)
+	{ ( $(call timed,revision 2 slice signoff,signoff run signoff/sre_slice_rev2.toml --record -j 3 \
+	  > build/signoff-slice-rev2.log 2>&1) ) || touch build/signoff-failed; } & \
+	( $(call timed,revision 2 top to GDS,$(MAKE) top-rev2-gds) ) || { wait; exit 1; }; \
+	wait; tail -3 build/signoff-slice-rev2.log
+	( $(call timed,revision 2 top signoff,signoff run signoff/sre_top_rev2.toml --record -j $(NUM_THREADS)) ) \
+	  || touch build/signoff-failed
+	( $(call timed,revision 2 hand-off views,$(MAKE) METAL_REVISION=2 views) ) || touch build/signoff-failed
+	( $(call timed,revision 2 project checks,PROJECT_CHECK_DIR=build/project_checks_rev2 MAKE="$(MAKE) METAL_REVISION=2" \
+	  checks/project_checks.sh $(PROJECT_CHECKS) $(REV2_CHECKS)) ) || touch build/signoff-failed
+	@cat $(SIGNOFF_TIMES)
+	@test ! -f build/signoff-failed
+
 # Gate-level simulations of the layout netlists, and the project's own checks of the layouts
 include netsim/netsim.mk
 include checks/checks.mk
 include flow/views.mk
 include flow/metal.mk
 
-# Scan capture between the core and ring trees on each final layout, built tree, on sign-off's extraction
+# Scan capture between the core and ring trees on each final layout, built tree, on sign-off's extraction.
+# CAPTURE_SLICE and CAPTURE_TOP name the layouts' folders, and CAPTURE_SIGNOFF the sign-off runs' folders with
+# LEVEL standing for the level (metal revision 2's are build/sre_*_rev2 and build/signoff/sre_*_rev2).
+CAPTURE_SLICE ?= $(SLICE)
+CAPTURE_TOP ?= $(TOP)
+CAPTURE_SIGNOFF ?= build/signoff/sre_LEVEL
 check-capture:
 	for level in slice top; do \
-	  LEVEL=$$level CAPTURE_DB=build/sre_$$level/final.odb CAPTURE_REPORT=build/sre_$$level/capture_final.rpt \
-	    CAPTURE_SPEF=build/signoff/sre_$$level/parasitics/CORNER.spef \
+	  folder=$(CAPTURE_SLICE); [ $$level = top ] && folder=$(CAPTURE_TOP); \
+	  LEVEL=$$level CAPTURE_DB=$$folder/final.odb CAPTURE_REPORT=$$folder/capture_final.rpt \
+	    BLOCK_LEFS=$$([ $$level = top ] && echo $(CAPTURE_SLICE)/sre_slice.lef) \
+	    BLOCK_LIBS="$$([ $$level = top ] && echo $(CAPTURE_SLICE)/sre_slice_ss.lib $(CAPTURE_SLICE)/sre_slice_ff.lib)" \
+	    CAPTURE_SPEF=$(subst LEVEL,$${level},$(CAPTURE_SIGNOFF))/parasitics/CORNER.spef \
 	    CLOCK_TREE_BUILT=1 openroad -no_init -exit -threads 4 flow/capture_timing.tcl || exit 1; \
 	done
 
