@@ -1,6 +1,6 @@
 # Project checks of the targets that sign-off does not measure, with a negative test for each
 
-CHECKS_DIR := build/checks
+CHECKS_DIR ?= build/checks
 CHECK_THREADS := 3
 CHECK_LEVELS := sre_slice sre_top
 CHECK_CORNERS := ss ff

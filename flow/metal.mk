@@ -16,8 +16,6 @@ $(REV2_PATCHED) &: $(REV2_PATCH) $(REV2_CHANGED)
 	cp --parents $(REV2_CHANGED) $(REV2_RTL)/
 	cat $(REV2_PATCH) | patch -s -d $(REV2_RTL) -p1
 
-SLICE_REV2 := build/sre_slice_rev2
-TOP_REV2 := build/sre_top_rev2
 METAL_THREADS := 3
 METAL_OPENROAD := openroad -no_init -exit -threads $(METAL_THREADS)
 
@@ -179,3 +177,8 @@ top-rev2-gds: $(TOP_REV2)/final.gds
 top-rev2-layers: $(TOP_REV2)/layers.txt
 top-rev2-check: $(TOP_REV2)/cones_final.txt
 top-rev2: top-rev2-gds top-rev2-layers top-rev2-check
+
+# Both levels' cone comparisons of the layout netlists and their layer comparisons, as project checks of make signoff
+.PHONY: rev2-check rev2-layers
+rev2-check: slice-rev2-check top-rev2-check
+rev2-layers: slice-rev2-layers top-rev2-layers

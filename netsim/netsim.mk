@@ -4,7 +4,7 @@
 NETSIM_SLICE_NETLIST ?= build/sre_slice/final.v
 NETSIM_TOP_NETLIST ?= build/sre_top/final.v
 
-NETSIM := build/netsim
+NETSIM ?= build/netsim
 NETSIM_THREADS := 4
 NETSIM_VERILATOR := verilator --binary --timing -j $(NETSIM_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style
 
@@ -15,12 +15,15 @@ NETSIM_TOP_BENCH := $(NETSIM_MODELS) $(NETSIM_SCAN) netsim/netsim_tap_pkg.sv net
 
 # Hand-off descriptions. The chain files are traced from the layout netlists and built here. The TAP
 # description is committed, and the bench reads the facts that handoff/tap_facts.tcl takes from it.
-HANDOFF := build/handoff
+HANDOFF ?= build/handoff
 HANDOFF_SLICE_CHAINS := $(HANDOFF)/sre_slice_chains.txt
 HANDOFF_TOP_CHAINS := $(HANDOFF)/sre_top_chains.txt
 HANDOFF_TAP := $(HANDOFF)/sre_top_tap.txt
 HANDOFF_OPENROAD := openroad -no_init -exit -threads 1
-TAP_DESCRIPTION := handoff/sre_top.bsdl handoff/sre_top.icl handoff/sre_top.pdl
+TAP_BSDL ?= handoff/sre_top.bsdl
+TAP_ICL := handoff/sre_top.icl
+TAP_PDL := handoff/sre_top.pdl
+TAP_DESCRIPTION := $(TAP_BSDL) $(TAP_ICL) $(TAP_PDL)
 
 # One stuck bit in trie level 2 of slice 5 (macro 34 of MBIST_STATUS)
 NETSIM_STUCK := +sram_stuck_path=u_slice5.u_trie_level2 +sram_stuck_addr=154 +sram_stuck_bit=37 +sram_stuck_value=1
@@ -172,14 +175,14 @@ netsim-top-mbist: $(NETSIM)/top/sre_top_netsim $(HANDOFF_TAP)
 # whose MBIST_STATUS is a bit longer than the design's.
 NETSIM_BROKEN_TAP := $(NETSIM)/broken_tap
 
-netsim-tap-negative: $(NETSIM)/top/sre_top_netsim $(HANDOFF_TAP)
+netsim-tap-negative: $(NETSIM)/top/sre_top_netsim $(HANDOFF_TAP) $(TAP_DESCRIPTION)
 	@mkdir -p $(NETSIM_BROKEN_TAP)
-	tclsh netsim/broken_inputs.tcl opcode handoff/sre_top.bsdl $(NETSIM_BROKEN_TAP)/opcode.bsdl
-	tclsh handoff/tap_facts.tcl $(NETSIM_BROKEN_TAP)/opcode.bsdl handoff/sre_top.icl handoff/sre_top.pdl $(NETSIM_BROKEN_TAP)/opcode.txt
+	tclsh netsim/broken_inputs.tcl opcode $(TAP_BSDL) $(NETSIM_BROKEN_TAP)/opcode.bsdl
+	tclsh handoff/tap_facts.tcl $(NETSIM_BROKEN_TAP)/opcode.bsdl $(TAP_ICL) $(TAP_PDL) $(NETSIM_BROKEN_TAP)/opcode.txt
 	$(call netsim_run,$< +test=mbist +tap=$(NETSIM_BROKEN_TAP)/opcode.txt,negative_tap_opcode,TAP FAIL)
-	tclsh netsim/broken_inputs.tcl register_length handoff/sre_top.bsdl $(NETSIM_BROKEN_TAP)/length.bsdl
-	tclsh netsim/broken_inputs.tcl register_length handoff/sre_top.icl $(NETSIM_BROKEN_TAP)/length.icl
-	tclsh handoff/tap_facts.tcl $(NETSIM_BROKEN_TAP)/length.bsdl $(NETSIM_BROKEN_TAP)/length.icl handoff/sre_top.pdl \
+	tclsh netsim/broken_inputs.tcl register_length $(TAP_BSDL) $(NETSIM_BROKEN_TAP)/length.bsdl
+	tclsh netsim/broken_inputs.tcl register_length $(TAP_ICL) $(NETSIM_BROKEN_TAP)/length.icl
+	tclsh handoff/tap_facts.tcl $(NETSIM_BROKEN_TAP)/length.bsdl $(NETSIM_BROKEN_TAP)/length.icl $(TAP_PDL) \
 	  $(NETSIM_BROKEN_TAP)/length.txt
 	$(call netsim_run,$< +test=mbist +tap=$(NETSIM_BROKEN_TAP)/length.txt,negative_tap_length,TAP FAIL)
 	@grep -h "^TAP FAIL" $(NETSIM)/negative_tap_opcode.log $(NETSIM)/negative_tap_length.log
