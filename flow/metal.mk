@@ -182,3 +182,13 @@ top-rev2: top-rev2-gds top-rev2-layers top-rev2-check
 .PHONY: rev2-check rev2-layers
 rev2-check: slice-rev2-check top-rev2-check
 rev2-layers: slice-rev2-layers top-rev2-layers
+
+# Pictures of the spare cells that the change uses, for the run records
+$(addsuffix /used_spares.png,$(REV2_LEVELS)): %/used_spares.png: %/final.odb flow/metal_image.tcl
+	$(METAL_OPENROAD) -gui flow/metal_image.tcl > $(@D)/metal_image.log 2>&1 || { tail -5 $(@D)/metal_image.log; exit 1; }
+	@grep "^Image:" $(@D)/metal_image.log
+.PHONY: rev2-pictures
+rev2-pictures: $(SLICE_REV2)/used_spares.png $(TOP_REV2)/used_spares.png
+	@mkdir -p runs/pictures
+	convert $(SLICE_REV2)/used_spares.png -resize 800x800 runs/pictures/sre_slice_rev2_spares.png
+	convert $(TOP_REV2)/used_spares.png -resize 1000x1000 runs/pictures/sre_top_rev2_spares.png
