@@ -178,7 +178,8 @@ set count 0
 foreach {- type sources x1 y1 x2 y2 layer} [regexp -all -inline \
     {violation type: ([^\n]+)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $text] {
   set on_changed 0
-  foreach source $sources {
+  # The sources are split as plain words, since a list read would drop the escapes of bus bit names.
+  foreach source [regexp -all -inline {\S+} $sources] {
     if {[regsub {^net:} $source {} name] && [lsearch -exact $changed $name] >= 0} {
       set on_changed 1
     }

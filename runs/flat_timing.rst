@@ -421,3 +421,37 @@ also left both slices late at FF (slice 3 +7.6 ps, slice 7 +8.6 ps against
 the top's registers), which moves the two slices' hold against their
 setup. Each slice's worst hold in the top's view still lies 8.6 to 9.6 ps
 above its worst flat hold (doc/design_review.rst, V1).
+
+Header inputs of release 1.4
+----------------------------
+
+Release 1.4 (b250b5f, runs/signoff.rst) is 2661c90's slice and a top
+rebuilt from its tree stage. Flat timing passed in every mode: setup
++9.7 ps at SS and hold +2.7 ps at FF in ``func`` and ``mbist``, and
++340.5 ps and +3.7 ps in ``shift``. The header figures below come from
+the flat check's sessions run again with a report of the worst path from
+each slice's header ports (a scratch ``sta`` script, not committed), in
+``func``, in ps:
+
+===== ============ ================ ============= ================= ========================
+slice hold FF flat hold FF top view setup SS flat setup SS top view worst hold path, flat
+===== ============ ================ ============= ================= ========================
+0     +7.4         +16.2            +30.2         +47.4             ``hdr0_data[156]``
+1     +7.5         +16.2            +30.3         +47.9             ``hdr1_data[64]``
+2     +6.3         +15.5            +12.1         +35.8             ``hdr2_data[110]``
+3     +4.2         +13.9            +10.3         +32.3             ``hdr3_data[52]``
+4     +7.6         +16.4            +25.7         +43.7             ``hdr4_data[212]``
+5     +6.8         +16.1            +28.1         +45.7             ``hdr5_data[64]``
+6     +5.5         +14.4            +12.8         +36.6             ``hdr6_data[182]``
+7     +2.7         +12.4            +9.7          +32.2             ``hdr7_data[5]``
+===== ============ ================ ============= ================= ========================
+
+Slices 3 and 7 stay under 1.2's +4.9 ps, by 0.7 and 2.2 ps, for the same
+two reasons as on 2661c90. Their header pins have the least setup room
+(+10.3 and +9.7 ps flat at SS), so the hold ECO only swapped their
+drivers for delay cells, and the trim left both late at FF (slice 3
++7.0 ps, slice 7 +8.6 ps, 0.6 ps past its window; doc/design_review.rst,
+S2). Slice 7's worst pin moved from ``hdr7_data[220]`` to
+``hdr7_data[5]``, since the rebuilt hold ECO swapped 384 drivers against
+416. Each slice's hold in the top's view lies 8.8 to 9.7 ps above its flat
+hold (V1).
