@@ -725,9 +725,11 @@ window only where that figure is at most about 8.75 ps.
        buffers, slice 7 ended the trim at -0.2 / +8.6 ps, 0.6 ps past its
        FF limit, and slice 3 at +0.1 / +7.6 ps, so the finding is borne out.
        Both slices' header inputs then read the least flat hold
-       (runs/flat_timing.rst).
-     - The trim lines of the runs of 5bd0f0d (runs/clock_balance.rst) and
-       2661c90 (runs/signoff.rst).
+       (runs/flat_timing.rst). Release 1.4 (b250b5f) keeps 2661c90's
+       trim: slice 7 at -0.2 / +8.6 ps and slice 3 at -0.6 / +7.0 ps, with
+       flat hold at FF of +2.7 and +4.2 ps on their header inputs.
+     - The trim lines of the runs of 5bd0f0d (runs/clock_balance.rst),
+       2661c90 and b250b5f (runs/signoff.rst).
    * - S3. One delay buffer is a larger step than the tree stage's SS
        window
      - The window runs from -3 to +20 ps at SS (23 ps), and an LVT
@@ -762,7 +764,9 @@ Finding of the release runs
 ---------------------------
 
 Flat timing of the ``make signoff`` run of 5bd0f0d gave a finding that no
-review had raised. It is open, and release 1.4 keeps the views as they are.
+review had raised (V1). It is open, and release 1.4 keeps the views as
+they are. The top's release run of 7571947 gave a second (M1), which the
+flow now covers.
 
 .. list-table::
    :header-rows: 1
@@ -790,11 +794,26 @@ review had raised. It is open, and release 1.4 keeps the views as they are.
        about 5 ps to spare. On 2661c90 the worst hold in the view lies 8.6
        to 9.6 ps above the worst flat hold on every slice, and slices 3 and
        7, whose pins have too little setup room for a buffer, read +4.1 and
-       +3.1 ps flat.
+       +3.1 ps flat. On release 1.4 (b250b5f) the gap is 8.7 to 9.7 ps, and
+       slices 3 and 7 read +4.2 and +2.7 ps flat.
        A view with the derates folded into its arcs, or a top flow that
        times the slices flat, would remove the allowance.
      - ``make check-flat``, the per-slice header table of each run
        (runs/flat_timing.rst).
+   * - M1. The ECOs time ``func`` alone
+     - In ``shift`` and ``mbist`` the test clock muxes put the ring
+       master's registers on ``clk``, 67 ps after the register that the
+       port budget counts from. On the top rebuilt at 7571947,
+       ``ring_req_valid`` into ``ring_req_ready`` (80 ps through three
+       cells at SS) missed hold by 0.7 ps at SS in ``shift`` in sign-off,
+       while every stage of the flow read only ``func``.
+     - high
+     - The top's hold ECO ends with rounds that list the endpoints of
+       ``shift`` and ``mbist`` under 2 ps at SS or FF and slow one cell of
+       each in ``func`` where its setup allows (``flow/mode_hold.tcl``). On
+       b250b5f one swap took the path to +4.4 ps in the flow and +4.0 ps
+       in sign-off.
+     - The top's sign-off and ``--release`` of b250b5f (runs/signoff.rst).
 
 Review of metal revision 2
 --------------------------
@@ -864,9 +883,15 @@ and only ``u_tap.data_shift[28]`` and ``[29]`` at the top.
      - medium
      - The revision's BSDL is ``eco/1.5/handoff.patch``, which ``make
        rev2-sources`` applies to a copy, and ``handoff/tap_facts.tcl``
-       reads 0x25E0E001 from it. The gate-level TAP bench at revision 2 and
-       the four-state bench's IDCODE are open.
-     - Not run at revision 2.
+       reads 0x25E0E001 from it. ``METAL_REVISION=2`` runs the gate-level
+       benches from that BSDL, and the four-state bench takes
+       ``SRE_METAL_REVISION`` for its IDCODE.
+     - ``make fourstate FOURSTATE_REVISION=2`` passes on revision 2's RTL
+       and fails on 1.4's (``shifted IDCODE 15e0e001, expected
+       25e0e001``). The gate-level MBIST bench with revision 2's TAP facts
+       fails on 1.4's routed netlists (``the register after reset captured
+       ...0001``). Its run on revision 2's netlists is part of
+       ``make signoff`` and not yet done.
    * - W6. The TAP has no spare cluster
      - The plan's clusters stand at the result stages and the counters.
      - low
@@ -885,10 +910,14 @@ and only ``u_tap.data_shift[28]`` and ``[29]`` at the top.
      - A start in ``build/`` is the rebuilt base, and the top's check sees
        each slice as one master.
      - medium
-     - The change is built in the build folder of release 1.4's run, and
-       the base databases' checksums are to be recorded with it. The
-       slice's own ``[frozen]`` holds the slice's base layers.
-     - Not run on release 1.4's databases yet.
+     - The change is built in the build folder of release 1.4's run.
+       ``eco/1.5/base.sha256`` holds the checksums of 1.4's final
+       databases, netlists and GDS at both levels, and ``make signoff``
+       stops unless the built base matches them and each level's sign-off
+       run in the folder passed on those files (``flow/base_release.py``).
+       The slice's own ``[frozen]`` holds the slice's base layers.
+     - ``flow/base_release.py`` passes on 1.4's build folder and fails on a
+       listing with one checksum changed. The signed revision is open.
    * - W9. The register comparison needs a null run
      - Scan flops, clock gates and hold buffers could make every register
        differ, or hide one.
@@ -910,3 +939,18 @@ and only ``u_tap.data_shift[28]`` and ``[29]`` at the top.
      - Not changed. The field is legal, and the block has no code of its
        own.
      - The BSDL.
+   * - W12. The router keeps no corner spacing to held special wires
+     - On 1.4's slice, whose SRAM pins near the spares carry ten more hold
+       buffers than the trial's base, each route round left 2 to 6
+       corner-spacing markers on M3 between a changed net's line end and a
+       held net's via, 18 nm apart, and obstructions only moved them. The
+       same geometry checks clean against special wires and fails against
+       regular ones, so the router never saw the rule. The marker filter
+       also dropped markers on bus-bit nets.
+     - high
+     - The route holds the nets with a port or wiring above M4 as special
+       wires and every other net as regular wiring marked FIXED, which the
+       router checks against but does not move. The filter reads the
+       markers' sources as words.
+     - The slice's route of 1.4's base: 0 markers in its first round, 27
+       nets rewired, M5, M6, V4 and V5 unchanged (runs/metal_rev2.rst).

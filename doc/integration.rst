@@ -9,8 +9,9 @@ ring and from the tester through scan and the TAP.
 
 The views and figures below come from the project's flow, and the
 figures from the ``make signoff`` run of commit 81d39dd unless a later run
-is named. Both levels of commit 7ba516d (release 1.3) pass ``signoff``,
-and one project check is open (see Open items at the end). Both levels
+is named. Both levels of commit b250b5f (release 1.4) pass ``signoff`` and
+its release bars, and every project check passes (see Open items at the
+end). Both levels
 carry spare cells for a metal-only change (doc/eco.rst). Every figure that rests on the
 typical-only SRAM views is an estimate.
 
@@ -453,24 +454,17 @@ code and on a description whose MBIST_STATUS is one bit too long.
 Open items
 ----------
 
-Both levels of commit 7ba516d pass ``signoff`` and its release bars.
-This item is open at that commit, with its figure from its
-``make signoff`` run (``signoff/pending``):
+Both levels of commit b250b5f (release 1.4) pass ``signoff`` and its
+release bars, and every project check passes, flat timing included
+(runs/signoff.rst). Its hand-off views stand in for those of 7ba516d.
+What a chip team should still know, with figures from that run:
 
-* Flat timing across the hierarchy: hold -0.4 ps at FF in ``func`` and
-  ``mbist`` on ``hdr3_data[208]`` into slice 3's header register, where
-  the top's sign-off reads +1.2 ps. Slice 3's registers arrive about
-  31 ps after the top registers' mean at FF. A chip-level analysis that
-  times the header inputs flat at FF should expect slice 3's inputs at
-  about 0 ps of hold. Flat setup passes in every mode (+2.2 ps at SS).
-* Two candidates for the next release were built (runs/signoff.rst). The
-  first (5bd0f0d) balanced every slice inside its window at SS and FF, but
-  its top missed hold at FF on two scan inputs and flat hold on the header
-  inputs fell to -3.0 ps. The second (2661c90) passes every check of both
-  levels and every project check but the top's clock slew at one register
-  pin (80.6 ps at TT, at most 60), and its flat hold on the header inputs
-  reads +3.1 ps (slice 7) to +8.0 ps at FF. Neither is released, and the
-  views of 7ba516d stand.
+* Flat hold at FF on the header inputs is the smallest margin across the
+  hierarchy: +2.7 ps on ``hdr7_data[5]`` into slice 7 and +4.2 ps on
+  ``hdr3_data[52]`` into slice 3, +5.5 to +7.6 ps on the other slices
+  (runs/flat_timing.rst). Slices 3 and 7 have the least setup room at
+  their header pins and are clocked 7.0 and 8.6 ps after the top
+  registers' mean at FF. Flat setup passes in every mode (+9.7 ps at SS).
 * The top's own layout flow and sign-off read only the slice's max
   library, so they see the slices' outputs late by up to 16 ps at SS and
   9 ps at FF in hold checks. The hand-off pairs carry the earliest
@@ -478,9 +472,15 @@ This item is open at that commit, with its figure from its
 * The slice's Liberty view carries none of the 5% on-chip variation
   derate on the slice's own clock and input paths, since
   ``write_timing_model`` sets derates aside. Its header-input hold arcs
-  are therefore about 10 ps kind at FF against flat timing (10.3 to
-  10.6 ps on every slice of 5bd0f0d and 8.6 to 9.6 ps of 2661c90,
-  runs/flat_timing.rst), and the top's
+  are therefore about 9 ps kind at FF against flat timing (8.7 to 9.7 ps
+  on every slice of 1.4, runs/flat_timing.rst), and the top's
   view inherits this at its ``hdr*`` ports. A chip-level hold analysis on
-  the views should ask about 11 ps more hold at the header inputs than
+  the views should ask about 10 ps more hold at the header inputs than
   the arcs give, or time the header inputs flat.
+* The top's clock tree builder can make a leaf that spans registers far
+  apart in the spine, and the tree stage moves such pins to a nearer leaf
+  after it. One register, ``u_mbist_ctrl.collected_next[377]``, stays
+  66 um from its leaf with no other leaf near, at 36.4 ps of clock slew at
+  TT (limit 60).
+* Metal revision 2 (release 1.5, doc/eco.rst) is built on these layouts
+  and is not yet signed off.

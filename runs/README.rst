@@ -100,6 +100,12 @@ top, tenth, hold ECO         top     routed       +17.2    0          +5.5 (FF) 
 top, tenth, sign-off         top     sign-off     +17.2    0          +5.5 (FF)    0        0      3,399
 top, clock leaves (trial 1)  top     sign-off     n/r      n/r        -0.0 (SS)    n/a      0      n/r
 top, leaf move at tree stage top     clock tree   n/r      n/r        n/r          n/a      n/a    n/r
+top, eleventh, release run   top     sign-off     +21.5    0          -0.7 (SS)    0        n/r    n/r
+top, test-mode hold (trial)  top     routed       +21.5    0          +4.4 (SS)    n/a      n/a    n/r
+slice, 1.4 sign-off          slice   sign-off     +7.3     0          +4.1 (FF)    0        0      3,912
+top, 1.4 sign-off            top     sign-off     +21.5    0          +4.0 (SS)    0        0      3,399
+slice, rev. 2 route (trial)  slice   routed       n/r      n/r        n/r          n/a      6      n/r
+slice, rev. 2 FIXED route    slice   routed       +7.2     0          +4.1 (FF)    n/a      0      n/r
 ============================ ======= ============ ======== ========== ============ ======== ====== ============
 
 n/r means not recorded in the run's logs, and n/a not applicable. The area

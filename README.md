@@ -20,72 +20,49 @@ A metal-only change on the spare cells follows [doc/eco.rst](doc/eco.rst).
 
 ## Status
 
-Both levels are signed off by `signoff`, and one project check is open.
-One `make signoff` on a clean clone of commit `7ba516d`, with the lock
-beside it, built both levels, signed each with a whole `signoff run`, built
-the hand-off views and ran the project's own checks (runs/signoff.rst). It
-gave SIGNOFF PASS for `sre_slice` (28 passed) and for `sre_top` (29
-passed, `levels` and `lock` included). Release 1.3 is the layout of commit
-`7ba516d` from that run: `signoff run --release`, each level with its own
-`--out`, gives SIGNOFF PASS for `sre_slice` (29 passed) and for `sre_top`
-(30 passed). Releases 1.0 (`81d39dd`) and 1.1 (`37b84e3`) were not
-signed off, and release 1.2 (`567afd4`) left three project checks open.
+Release 1.4 is the layout of commit `b250b5f`, and it is signed off with
+nothing open. One `make signoff RELEASE=1.4` on a clean clone of that
+commit, with the lock beside it, in the build folder of the `2661c90`
+run, took the slice and the top's early stages as built, redid the top's
+hold ECO and everything after it, signed each level with a whole
+`signoff run`, built the hand-off views and ran every project check, and
+ended with exit 0 (runs/signoff.rst). It gave SIGNOFF PASS for
+`sre_slice` (28 passed) and for `sre_top` (29 passed, `levels` and `lock`
+included). `signoff run --release`, each level with its own `--out`,
+gives SIGNOFF PASS for `sre_slice` (29 passed, on the same slice files)
+and for `sre_top` (30 passed). Every project check passes, flat timing
+across the hierarchy included, and [signoff/pending](signoff/pending) is
+empty.
 
-Both levels now carry spare cells in their base layers for a metal-only
-change (240 in the slice, 200 in the top, doc/eco.rst), the lockup
-latches and slices are balanced at SS and FF together, the hold ECO sizes
-the top's port inputs, and the top's model measures its output tables at
-the pin. The clock tree and view checks, open in 1.2, now pass, and flat
-setup passes in every mode.
+The stages come from three runs: the slice and the top up to its tree
+stage from the `make signoff` run of `2661c90`, the top's tree stage to
+its ECO from the `make top-gds` run of `7571947`, and the top's hold ECO
+to GDS from the run of `b250b5f`. Against release 1.3 (`7ba516d`), the
+top's clock tree stage now moves a register clock pin that lies more than
+40 um from its leaf to a nearer leaf, which mended a clock slew of 80.6 ps
+at TT (now 37.4 ps worst), and the top's hold ECO ends with rounds that
+mend hold in `shift` and `mbist` (`flow/mode_hold.tcl`), which the ECOs
+did not time. The top's hold at FF rose from +1.2 to +5.0 ps and flat hold
+at FF from -0.4 to +2.7 ps. Three figures fell a little against 1.3: the
+top's setup at SS (+21.5 against +22.1 ps, on the counter snapshot's
+crossing from `ring_clk`), the slice's hold at FF (+4.1 against +4.2 ps,
+the same scan hop) and the top's shift setup (+340.9 against +366.4 ps, a
+half-period scan output). The header inputs of slices 3 and 7 read +4.2
+and +2.7 ps of flat hold at FF, under 1.2's +4.9 ps, since their pins
+have no setup room for a hold buffer and the trim leaves both late at FF
+(runs/flat_timing.rst). Releases 1.0 (`81d39dd`) and 1.1 (`37b84e3`)
+were not signed off, 1.2 (`567afd4`) left three project checks open, and
+1.3 (`7ba516d`) one.
 
-The open check is flat timing across both levels. It meets setup in every
-mode (+2.2 ps at SS), but misses hold at FF in `func` and `mbist` by 0.4 ps
-on `hdr3_data[208]` into slice 3, where the top's own view reads +1.5 ps.
-Slice 3's clock branch is mostly wire, and its registers arrive 31.2 ps
-after the top registers' mean at FF against 17.0 ps at SS. The ECO's trim
-stops at its early limit at SS and cannot take it further at FF, and its
-header pins have no setup room for a hold buffer. The item is in
-[signoff/pending](signoff/pending) with its figure and cause. Every other
-project check passes, but `make signoff` ended with make's error: the
-negative test of the layout checks stopped when its damage script tried to
-swap a spare cell, which is `dont_touch`. The script now leaves those cells
-alone (commit `bb04be0`), and on the same layouts `make checks-negative`
-passes.
+Metal revision 2 (release 1.5, doc/eco.rst) is under way on release 1.4's
+layouts: a disabled SID entry punts `sidoff` (13) and the IDCODE version
+becomes 2. The specification, model and bench carry both revisions, the
+RTL change is the patch `eco/1.5/rtl.patch`, and `make signoff` now
+builds release 1.5 on 1.4's databases, checked against the checksums in
+`eco/1.5/base.sha256`, while `make signoff RELEASE=1.4` builds and signs
+release 1.4. It is not signed off yet (runs/metal_rev2.rst).
 
-Two candidates for release 1.4 have been built, each by one `make signoff`
-on a clean clone into an empty build folder with the lock beside it
-(runs/signoff.rst). On `5bd0f0d` each slice's clock branch has its delay
-buffers spread along the way from its tap and the tree edits time the
-clock wires at their routed figures, so the ECO's trim left every slice
-inside its window at SS and FF (runs/clock_balance.rst). Its top failed
-sign-off on hold at FF, by 9.2 ps on two scan inputs, and flat hold on the
-header inputs fell to -3.0 ps, because the slice's view is about 10.5 ps
-kinder than flat timing at its header pins (runs/flat_timing.rst). The
-hold ECO then put a top register's buffer beside the register and
-repaired slice pins to 16 ps in the top's view.
-
-The second candidate, `2661c90`, carries those changes. Its slice passes
-sign-off (28 passed) and `--release` (29 passed), with setup +7.3 ps at SS
-and hold +4.1 ps at FF. Its top passes every check but one: the clock slew
-of a single register pin, 80.6 ps at TT against 60, on a leaf that the
-tree builder strung across about 185 um between two registers. Setup is +17.2 ps
-at SS and hold +5.5 ps at FF, and every project check passes, flat timing
-included (setup +8.6 ps, hold +3.1 ps, the header inputs of slices 3 and 7
-short of 1.2's +4.9 ps). The tree stage now moves a register clock pin that
-lies more than 40 um from its leaf buffer to the nearest leaf of its clock
-(`flow/top_tree_edits.tcl`), which at the top of 2661c90 moves exactly
-those two pins. The top has been rebuilt from its tree stage in the
-same build folder at `7571947` (runs/signoff.rst). Release 1.4 needs that
-layout signed off by `make signoff`, so 1.3 stays the signed-off release.
-
-Metal revision 2 (release 1.5, doc/eco.rst) is on its way: a disabled SID
-entry punts `sidoff` (13) and the IDCODE version becomes 2. The
-specification, model and bench carry both revisions, the RTL change is the
-patch `eco/1.5/rtl.patch`, and the metal-only ECO was tried at both levels
-on the `5bd0f0d` candidate (runs/function_rev2.rst, runs/metal_rev2.rst).
-It is not built on release 1.4 yet.
-
-The figures below come from the run of commit `7ba516d`. Both levels are
+The figures below come from the run of commit `b250b5f`. Both levels are
 signed on the concurrent MBIST workload, the heavier of the two. The
 freeze candidate is the RTL of commit `6b5a5a2`, unchanged since. The
 runs are listed in [runs/README.rst](runs/README.rst).
@@ -100,25 +77,25 @@ runs are listed in [runs/README.rst](runs/README.rst).
 | slice outline goals | die at most 14,200 um2, height over width 1.0 to 1.3 | 14,193 um2; aspect 1.149, both pass | slice sign-off goals |
 | top outline | | die 520 x 313.74 um, core 517.806 x 311.58 um, 72.7% utilization with the slices as macros | top sign-off |
 | top outline goal | die at most 163,200 um2 | 163,145 um2, passes | top sign-off goals |
-| setup at SS, slice | met in func, shift and mbist | +6.7 ps (func, mbist), +808.7 ps (shift) | slice sign-off |
-| hold, slice | met at every corner | +4.2 ps worst (FF, every mode, a scan hop), +9.8 ps (TT) | slice sign-off |
-| setup at SS, top | met | +22.1 ps (func, mbist), +366.4 ps (shift) | top sign-off |
-| hold, top | met | +1.2 ps worst (FF, func and mbist, `hdr3_data[208]` into slice 3), +2.3 ps (FF, shift), +5.0 ps (TT) | top sign-off |
+| setup at SS, slice | met in func, shift and mbist | +7.3 ps (func, mbist), +808.5 ps (shift) | slice sign-off |
+| hold, slice | met at every corner | +4.1 ps worst (FF, every mode, a scan hop), +10.2 ps (TT) | slice sign-off |
+| setup at SS, top | met | +21.5 ps (func, mbist, the counter snapshot's `ring_clk` crossing), +340.9 ps (shift) | top sign-off |
+| hold, top | met | +4.0 ps worst (SS, shift, `ring_req_valid` into `ring_req_ready`), +5.0 ps (FF, every mode), +7.8 ps (TT) | top sign-off |
 | slews | under 320 ps | none over at either level | sign-off electrical |
-| clock slew | at most 60 ps | slice 16.2 ps; top 24.9 ps | sign-off clocks |
+| clock slew | at most 60 ps | slice 16.1 ps; top 37.4 ps (`scan_lockup_1`; the moved pin of 2661c90 read 80.6 ps, now 18.2 ps) | sign-off clocks |
 | routing | no marker | slice 0, top 0 | sign-off routing |
 | DRC | clean | slice 0, top 0 judged markers | sign-off drc |
-| static IR, MBIST workload | 0.5% inside the slice, 1.9% from the bumps | slice 0.19% (1.3 mV); top 0.86% (6.0 mV) | sign-off ir |
-| power, MBIST workload | | slice 17.92 mW; top 154.4 mW | sign-off power |
-| power and IR, line-rate workload | | slice 12.3 mW, 0.18% (1.25 mV); top 108.9 mW, VDD 0.61% (4.28 mV), VSS 0.59% (4.15 mV) | `make power-workloads POWER_WORKLOADS=workload` |
-| SLVT share | at most 25% of cells | slice 13.12%, top 8.75% | `make check-slvt` |
-| hold buffers | under 8% of cell area | slice 2.08%, top 2.79% | `make check-hold` |
+| static IR, MBIST workload | 0.5% inside the slice, 1.9% from the bumps | slice 0.19% (1.34 mV); top 0.87% (6.07 mV) | sign-off ir |
+| power, MBIST workload | | slice 18.02 mW; top 155.2 mW | sign-off power |
+| power and IR, line-rate workload | | on release 1.3's layouts, not run again on 1.4: slice 12.3 mW, 0.18% (1.25 mV); top 108.9 mW, VDD 0.61% (4.28 mV), VSS 0.59% (4.15 mV) | `make power-workloads POWER_WORKLOADS=workload` |
+| SLVT share | at most 25% of cells | slice 13.12%, top 8.86% | `make check-slvt` |
+| hold buffers | under 8% of cell area | slice 2.20% (67 hold ECO buffers), top 3.16% (263 buffers, 384 delay-cell swaps) | `make check-hold` |
 | chain lengths | within 1% | 16 chains of 2,409 or 2,410 flops (spare flops included), 0.04% apart | `make check-chains` |
 | chain shift on the routed netlist | every bit | slice: both chains of 2,181 flops pass, and the negative copies fail; assembled top: all 16 chains pass | `make netsim-slice-scan`, `make netsim-top-scan` |
 | MBIST through the TAP, routed top | under 50,000 cycles, a stuck bit found | the bench drives the TAP from handoff/sre_top.bsdl, .icl and .pdl; done 17,990 core cycles after the request with 0 of 48 macros failed; one stuck bit (slice 5, `u_trie_level2`, word 154) fails that macro alone | `make netsim-top-mbist` |
-| clock insertion and skew | registers within 42 ps of the mean | top, latches included: SS 411.2 to 464.1 ps about 434.0 ps, FF 257.8 to 301.5 ps about 284.5 ps (`scan_lockup_12` -13.7 ps at FF, was -50.2); slice: SS 181.4 to 232.8 ps about 195.2 ps, FF 111.4 to 147.8 ps about 120.7 ps; all pass | sign-off clocks, `make check-clocks` |
-| scan capture hold (own check) | no negative slack | on sign-off's extraction: slice +4.1 ps at FF (core to ring at the 200 ps ring lag), top +1.9 ps | `make check-capture` |
-| flat timing, every mode | met | setup met in every mode (+2.2 ps at SS); hold -0.4 ps at FF in func and mbist on `hdr3_data[208]` into slice 3, +0.6 ps in shift; in pending | `make check-flat` |
+| clock insertion and skew | registers within 42 ps of the mean | top: SS 411.5 to 468.9 ps about 441.3 ps, FF 262.1 to 315.4 ps about 291.8 ps; slice: SS 181.5 to 233.0 ps about 195.3 ps, FF 111.5 to 148.2 ps about 120.8 ps; all pass | sign-off clocks, `make check-clocks` |
+| scan capture hold (own check) | no negative slack | on sign-off's extraction: slice +4.1 ps at FF (core to ring at the 200 ps ring lag), top +9.1 ps | `make check-capture` |
+| flat timing, every mode | met | setup +9.7 ps at SS (func, mbist), +340.5 ps (shift); hold +2.7 ps at FF (func, mbist, `hdr7_data[5]` into slice 7), +3.7 ps (shift); slices 3 and 7 under 1.2's +4.9 ps on their header inputs (runs/flat_timing.rst) | `make check-flat` |
 | throughput | 4.0 cycles per packet | 4.00 | bench `+test=workload` |
 | latency | at most 18 cycles | 15 cycles | bench `+test=workload` |
 | MBIST | under 50,000 cycles | 18,119 to 18,262 cycles | bench `+test=mbist` |
@@ -128,7 +105,7 @@ runs are listed in [runs/README.rst](runs/README.rst).
 | mutants | 26 of 30, and 14 of 20 in control logic | slice 96.7% and 100%; top 93.3% and 95%; the three top survivors are analysed in runs/mutants.rst | sign-off mutants |
 | four-state simulation | no control output unknown after reset | passes | `make fourstate` |
 | chain and TAP descriptions | traced from the routed netlists, driving the benches | 16 chains of 2,396 to 2,397 flops; check-chain-file passes and fails on three bad inputs; a wrong register length in the TAP description fails the MBIST bench | `make check-chain-file`, `make netsim-tap-negative` |
-| hand-off views | the top's Liberty agrees with the routed top | every port group within 0.1 ps at SS, TT and FF (`scan_out[8]` was 4.6 ps off on 1.2), with the output tables measured at the pin | `make views`, `make check-views` |
+| hand-off views | the top's Liberty agrees with the routed top | every port group within 0.12 ps at SS, TT and FF, with the output tables measured at the pin | `make views`, `make check-views` |
 
 ## Tools
 
@@ -146,7 +123,8 @@ the repository.
 | command | what it does |
 |---|---|
 | `make ci` | the landing checks: model self-tests, the four-state simulation, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice's flow through placement with its floorplan check, `signoff run --early` on the placed slice and on the top's synthesized netlist (without slice views, so paths through the slices are left to `make signoff`) |
-| `make signoff` | both levels to GDS, the slice's views, a whole `signoff run` of each level, and every project check side by side; times each step in build/signoff_times.txt and fails on a miss that is not in signoff/pending (outside CI) |
+| `make signoff` | release 1.5: release 1.4's levels built or taken as built and held to `eco/1.5/base.sha256`, metal revision 2 at both levels, a whole `signoff run` of each revised level, its hand-off views and every project check on it (`METAL_REVISION=2`); fails on a miss that is not in signoff/pending (outside CI) |
+| `make signoff RELEASE=1.4` | release 1.4: both levels to GDS, the slice's views, a whole `signoff run` of each level, the hand-off views and every project check side by side; times each step in build/signoff_times.txt |
 | `make model` | the reference model's self-tests |
 | `make slice-place`, `make top-place` | synthesis, scan flop swap, floorplan, power grid, taps, global and detailed placement of a level |
 | `make slice-gds`, `make top-gds` | a level through scan stitching, clock tree, capture repair, routing and fill to GDS |
@@ -159,6 +137,7 @@ the repository.
 | `make pictures` | the layout pictures in runs/pictures |
 | `make power-workloads` | power and IR of the line-rate and MBIST workloads at both levels, each run in build/power |
 | `make rev2-sources`, `make slice-rev2`, `make top-rev2` | metal revision 2 on the released levels: the patched sources, the changed synthesis, the register comparison, the spare-cell ECO with its held-net route, the layer comparison and the views (doc/eco.rst) |
+| `make METAL_REVISION=2 ...` | the project checks, gate-level benches, capture check, four-state bench and hand-off views of metal revision 2's layouts and sign-off runs, in folders of their own (`flow/revision.mk`); `make rev2-pictures` draws the used spare cells |
 
 The test command is `make ci`, which `.ci/run` calls.
 
