@@ -1,7 +1,96 @@
 Metal revision 2
 ================
 
-Metal revision 2 (release 1.5) was tried on the routed slice and top of the
+On release 1.4's databases
+--------------------------
+
+The change was made again on release 1.4's levels (b250b5f,
+runs/signoff.rst), first in a build folder of its own on copies of 1.4's
+files (/var/cache/anhydrite-t29), then by ``make signoff`` in 1.4's own
+build folder. Base checksums, as listed in ``eco/1.5/base.sha256``:
+
+========================= ================
+file                      sha256, first 16
+========================= ================
+slice ``final.odb``       658897df6966bdf2
+slice ``final.gds``       453570655d9defe7
+slice ``final.v``         9fb6024a834e007d
+top ``final.odb``         c706c56522850957
+top ``final.gds``         e1a0150ff77383e5
+top ``final.v``           aa7268cbdf718c53
+========================= ================
+
+The register comparison of the changed synthesis against 1.4's layout
+netlists named the same registers as on the earlier base (``sid_punt[2]``
+at the slice, ``u_tap.data_shift[28]`` and ``[29]`` at the top), and
+``eco/1.5/sre_slice.tcl`` and ``sre_top.tcl`` applied unchanged: 28 nets
+changed at the slice and 13 at the top, on the same spare gates.
+
+The first route failed
+~~~~~~~~~~~~~~~~~~~~~~
+
+On 1.4's slice each round of the route left corner-spacing markers on M3
+between changed and held nets, beside the SRAM pins of ``u_sid_way0``
+that carry ten more hold buffers than the earlier base, and the
+obstructions at earlier markers only moved them:
+
+.. code-block:: text
+
+   Metal finish: 6 DRC markers on changed nets        (round 1)
+   Metal finish: 2 DRC markers on changed nets        (round 2)
+   Metal finish: 4 DRC markers on changed nets        (round 3)
+   sre_slice: DRC markers on changed nets after three rounds
+
+The top, tried with the base slice's views, failed the same way (11, 4,
+and then markers again). Each marker was a changed net's M3 line end
+facing a held net's via on the next track, 18 nm across and 0 to 3 nm
+along, where the rule asks 20 nm in one direction. The same shapes check
+clean with the held nets as special wires and fail with them as regular
+wires, so the router never applied the rule to special wires. The marker
+filter also read the markers' sources as a Tcl list, which drops the
+escapes of bus-bit names, and round 3 had in fact 5 markers on changed
+nets, not 4.
+
+Three routes were tried on a copy of the slice:
+
+=========================================== ============================ ==================================
+held nets                                   markers on changed nets      outcome
+=========================================== ============================ ==================================
+all special, obstructions a pitch wider,    6, 6, 4, 3, 2                fails, the obstructions then
+five rounds                                                              covered a changed net's pins
+special only with M5 or above or a clock    stopped in round 1           1,443 violations over the whole
+(3,286), the rest regular                                                die in the first iteration
+special with a port or wiring above M4      0 in round 1                 passes
+(2,810), the rest regular and FIXED
+=========================================== ============================ ==================================
+
+``flow/metal_route.tcl`` now reads the held nets from a copy of the DEF in
+which every net without a port or wiring above M4 is ``FIXED``: the
+router checks new wires against them with every rule but neither takes
+them up nor writes them back. A net with a port above the router's top
+layer stops the router (DRT-0415), so those stay special. The marker
+filter in ``flow/metal_finish.tcl`` reads the sources as words. The
+detailed route now takes about 12 minutes at the slice (11.4 GB) against
+3.6 minutes before.
+
+.. code-block:: text
+
+   Metal route: 2810 nets held as special wires with 159381 shapes, 24169 with FIXED wiring, 28 nets to route
+   [INFO DRT-0199]   Number of violations = 81.
+   [INFO DRT-0199]   Number of violations = 0.
+   Metal finish: 0 DRC markers on changed nets
+   Metal finish: worst setup at ss 7.2 ps, worst hold at ff 4.1 ps
+   Metal finish: sid_punt[2]$_SDFF_PN0_/D setup at ss 67.6 ps, hold at ff 52.1 ps
+
+Every FIXED net came back from the router as it went in, and only the 27
+wired changed nets differ from 1.4's DEF. On the trial copy the layer
+comparison showed M1 to M4 and V1 to V3 changed and M5, M6, V4, V5 and
+every base layer the same. At the top, with the base slice's views, the
+route was clean in its first round too (7,650 special, 20,201 FIXED,
+13 nets routed), with the top's worst setup and hold unchanged at
++21.5 ps (SS) and +5.0 ps (FF) in the flow's own timing.
+
+Metal revision 2 (release 1.5) was first tried on the routed slice and top of the
 ``make signoff`` run of 5bd0f0d, the earlier candidate of release 1.4, with
 the changed sources of
 ``eco/1.5/rtl/`` (since replaced by ``eco/1.5/rtl.patch``, whose
