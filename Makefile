@@ -447,9 +447,13 @@ signoff-1.4:
 # (eco/1.5/base.sha256) and signed in this build folder; where their sign-off runs are missing, release 1.4 is
 # signed first. Then metal revision 2 at the slice, its sign-off beside the top's change, the top's sign-off,
 # and the hand-off views and project checks of revision 2 (METAL_REVISION = 2, flow/revision.mk), with the
-# revision's own checks of its cones and layers.
+# revision's own checks of its cones and layers. The checks take METAL_REVISION from the environment, because
+# Verilator runs its own build with $MAKE, which must stay a plain command.
 BASE_RELEASE = python3 flow/base_release.py eco/1.5/base.sha256 --runs build/signoff/sre_slice build/signoff/sre_top
 REV2_CHECKS := metal_cones:rev2-check metal_cones_negative:slice-rev2-check-negative metal_layers:rev2-layers
+# The revision's route takes 3 threads beside the slice's sign-off, and the top's sign-off runs alone.
+REV2_SLICE_JOBS := 6
+REV2_TOP_JOBS := 12
 signoff-1.5:
 	@rm -f build/signoff-failed
 	@mkdir -p build && echo "make signoff (release 1.5) at $$(git rev-parse HEAD), started $$(date -u +%FT%TZ)" > $(SIGNOFF_TIMES)
@@ -458,14 +462,14 @@ signoff-1.5:
 	  $(call timed,base signoff,$(MAKE) signoff-1.4 SIGNOFF_TIMES=build/signoff_times_1.4.txt) || exit 1; \
 	  $(BASE_RELEASE); }
 	@$(call timed,revision 2 slice to GDS and views,$(MAKE) slice-rev2-gds slice-rev2-abstract)
-	{ ( $(call timed,revision 2 slice signoff,signoff run signoff/sre_slice_rev2.toml --record -j 3 \
+	{ ( $(call timed,revision 2 slice signoff,signoff run signoff/sre_slice_rev2.toml --record -j $(REV2_SLICE_JOBS) \
 	  > build/signoff-slice-rev2.log 2>&1) ) || touch build/signoff-failed; } & \
 	( $(call timed,revision 2 top to GDS,$(MAKE) top-rev2-gds) ) || { wait; exit 1; }; \
 	wait; tail -3 build/signoff-slice-rev2.log
-	( $(call timed,revision 2 top signoff,signoff run signoff/sre_top_rev2.toml --record -j $(NUM_THREADS)) ) \
+	( $(call timed,revision 2 top signoff,signoff run signoff/sre_top_rev2.toml --record -j $(REV2_TOP_JOBS)) ) \
 	  || touch build/signoff-failed
 	( $(call timed,revision 2 hand-off views,$(MAKE) METAL_REVISION=2 views) ) || touch build/signoff-failed
-	( $(call timed,revision 2 project checks,PROJECT_CHECK_DIR=build/project_checks_rev2 MAKE="$(MAKE) METAL_REVISION=2" \
+	( $(call timed,revision 2 project checks,METAL_REVISION=2 PROJECT_CHECK_DIR=build/project_checks_rev2 MAKE="$(MAKE)" \
 	  checks/project_checks.sh $(PROJECT_CHECKS) $(REV2_CHECKS)) ) || touch build/signoff-failed
 	@cat $(SIGNOFF_TIMES)
 	@test ! -f build/signoff-failed

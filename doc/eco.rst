@@ -59,16 +59,20 @@ Steps
 5. ``flow/metal_route.tcl`` routes the changed nets alone, globally and
    then in detail. In a routed database the router takes up and routes
    again any regular net near its work, the clock trunks included,
-   whatever the wire type or ``dont_touch`` says. So this scratch session
-   reads the edited layout's DEF and turns every other net into a special
-   net with its wires and the router's patches as special wires, which
-   the router only avoids. The changed nets route on the layers that
-   ``METAL_LAYERS`` names (M2 to M4 at both levels), so the masks above
-   stay as they are. The router does not hold a new wire to the corner
-   spacing of a special one, so ``flow/metal_finish.tcl`` runs the
-   router's checker around the change on the finished layout, and each
-   marker on a changed net becomes an obstruction, one minimum spacing
-   larger, for another round of the route (three rounds at most).
+   whatever ``dont_touch`` says. So this scratch session reads a copy of
+   the edited layout's DEF in which every other net's wiring is
+   ``FIXED``: the router checks new wires against it with every rule, and
+   neither takes it up nor writes it back. A net with a port or with
+   wiring above ``METAL_LAYERS`` becomes a special net with its wires and
+   the router's patches as special wires, since the router stops on a
+   routed net with a port above its top layer. Special wires are not used
+   for the rest, because the router keeps no corner spacing to them. The
+   changed nets route on the layers that ``METAL_LAYERS`` names (M2 to M4
+   at both levels), so the masks above stay as they are.
+   ``flow/metal_finish.tcl`` runs the router's checker around the change
+   on the finished layout, and each marker on a changed net becomes an
+   obstruction, one minimum spacing larger, for another round of the
+   route (three rounds at most).
 6. ``flow/metal_finish.tcl`` writes each changed net's new wiring from the
    scratch DEF into the edited database, which keeps the release's
    technology values (the via and layer resistances that extraction and
