@@ -82,7 +82,7 @@ define compare_cones
 	  $(YOSYS) -l $(@D)/$(1).yosys.log -c flow/metal_cones.tcl > $(@D)/$(1).log 2>&1 || \
 	  { tail -5 $(@D)/$(1).log; echo "$(DESIGN): $(1) failed, see $(@D)/$(1).log"; exit 1; }
 	@grep "^Cones:" $(@D)/$(1).txt
-	@grep "^differs " $(@D)/$(1).txt | sed 's/^differs //' > $(@D)/$(1).differ
+	@sed -n 's/^differs //p' $(@D)/$(1).txt > $(@D)/$(1).differ
 	@diff $(4) $(@D)/$(1).differ > /dev/null || { echo "$(DESIGN): $(1): registers differ other than $(4):"; \
 	  diff $(4) $(@D)/$(1).differ; exit 1; }
 endef
@@ -132,8 +132,8 @@ $(SLICE_REV2)/cones_negative.txt: $(SLICE_REV2)/final.v $(SLICE_REV2)/synth.v fl
 	@! cmp -s $(SLICE_REV2)/final.v $(SLICE_REV2)/final_inverted.v || { echo "the copy was not changed"; exit 1; }
 	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(SLICE_REV2)/cones_damaged.txt > $@.log 2>&1; then \
 	  cat $@.log; echo "the comparison passed an inverted gate"; exit 1; fi
-	@grep "registers differ" $@.log && grep "^differs" $(SLICE_REV2)/cones_damaged.txt
-	@cp $(SLICE_REV2)/cones_damaged.txt $@
+	@grep "registers differ" $@.log && grep -x 'sid_punt\[2\].D' $(SLICE_REV2)/cones_damaged.differ
+	@cp $(SLICE_REV2)/cones_damaged.differ $@
 $(SLICE_REV2)/cones_damaged.txt: $(SLICE_REV2)/final_inverted.v
 	$(call compare_cones,cones_damaged,$(SLICE_REV2)/synth.v,$(SLICE_REV2)/final_inverted.v,/dev/null)
 
