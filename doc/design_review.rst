@@ -890,8 +890,9 @@ and only ``u_tap.data_shift[28]`` and ``[29]`` at the top.
        and fails on 1.4's (``shifted IDCODE 15e0e001, expected
        25e0e001``). The gate-level MBIST bench with revision 2's TAP facts
        fails on 1.4's routed netlists (``the register after reset captured
-       ...0001``). Its run on revision 2's netlists is part of
-       ``make signoff`` and not yet done.
+       ...0001``). On revision 2's routed netlists it reads
+       ``00100101111000001110000000000001`` and passes, in the project
+       checks of release 1.5's ``make signoff`` (runs/metal_rev2.rst).
    * - W6. The TAP has no spare cluster
      - The plan's clusters stand at the result stages and the counters.
      - low
@@ -917,7 +918,9 @@ and only ``u_tap.data_shift[28]`` and ``[29]`` at the top.
        run in the folder passed on those files (``flow/base_release.py``).
        The slice's own ``[frozen]`` holds the slice's base layers.
      - ``flow/base_release.py`` passes on 1.4's build folder and fails on a
-       listing with one checksum changed. The signed revision is open.
+       listing with one checksum changed. Release 1.5's ``make signoff``
+       ran on the listed base, and ``frozen`` passed at both levels from
+       1.4's released databases (runs/metal_rev2.rst).
    * - W9. The register comparison needs a null run
      - Scan flops, clock gates and hold buffers could make every register
        differ, or hide one.

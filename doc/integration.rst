@@ -451,6 +451,43 @@ from a random start and with one stuck bit. ``make netsim-tap-negative``
 shows it failing on a BSDL whose MBIST_STATUS opcode is taken by a BYPASS
 code and on a description whose MBIST_STATUS is one bit too long.
 
+Metal revision 2
+----------------
+
+Release 1.5 is metal revision 2 of release 1.4: a key held only in
+entries of behavior 3 punts ``sidoff`` (13) in place of ``sidmiss`` (9),
+and the IDCODE reads 0x25E0E001 (version 2). It is a metal-only change on
+spare cells (doc/eco.rst), with no cell added, removed, resized or moved,
+so only these masks change, at the slice and at the top alike:
+
+====== ======================================================
+layer  polygons and vias that differ, slice / top with slices
+====== ======================================================
+M1     82 / 137
+V1     82 / 137
+M2     676 / 1,033
+V2     371 / 557
+M3     759 / 1,208
+V3     134 / 251
+M4     202 / 380
+====== ======================================================
+
+Every other layer is the same as in 1.4's GDS: the base layers (well, fin,
+Gate, GCut, Active, the selects, LIG, LISD, V0 and the threshold layers),
+V4 and above, M5 and above, the pin and label layers and the boundary
+(``make slice-rev2-layers``, ``make top-rev2-layers``, from
+``flow/metal_layers.py``). No placement differs.
+
+The revision's hand-off views are built by ``make METAL_REVISION=2 views``
+into ``build/handoff_rev2``, with the same files and manifest as 1.4's.
+The slice's LEF and the top's pins are 1.4's. The TAP descriptions are
+1.4's ICL and PDL with the BSDL of ``eco/1.5/handoff.patch``, which
+``make rev2-sources`` applies to a copy in ``build/rev2_sources``: its
+IDCODE_REGISTER version field is ``0010``. The chain files are traced
+again from the revision's netlists (``build/handoff_rev2``). Apart from
+the netlists and checksums named in their header they equal 1.4's, since
+the change touches no scan cell.
+
 Open items
 ----------
 

@@ -90,6 +90,110 @@ route was clean in its first round too (7,650 special, 20,201 FIXED,
 13 nets routed), with the top's worst setup and hold unchanged at
 +21.5 ps (SS) and +5.0 ps (FF) in the flow's own timing.
 
+Release 1.5
+~~~~~~~~~~~
+
+``make signoff`` (release 1.5) then ran in release 1.4's build folder,
+lock beside it, first at bf221d0 and again at d795bbb. Each run held the
+built base to ``eco/1.5/base.sha256`` and to 1.4's passing sign-off runs
+in the folder before it started:
+
+.. code-block:: text
+
+   base: build/sre_top/final.odb c706c56522850957 release 1.4's
+   base: build/signoff/sre_top PASS on build/sre_slice/final.gds, build/sre_top/final.gds, build/sre_top/final.odb
+   base: release 1.4's files, signed in this build folder
+
+The run of bf221d0 built revision 2 at both levels from 1.4's databases
+(the slice's route in one round, 0 markers; the top's in one round,
+0 markers, 13 nets), signed both levels and built the views, and four of
+its project checks failed before they ran: the gate-level benches could
+not be built, because the checks were given ``MAKE="make
+METAL_REVISION=2"``, which Verilator runs as one command for its own
+build. Every other check passed, the layers and the metal cone checks
+among those that had ended. The checks now take ``METAL_REVISION`` from
+the environment (d795bbb), and the four benches passed by hand before the
+second run, the MBIST bench reading the revision's IDCODE through the
+revised BSDL:
+
+.. code-block:: text
+
+   TAP: instruction register 4 bits, IDCODE 00100101111000001110000000000001, 16 opcodes checked for length and capture
+   MBIST PASS: pass 1, 0 of 48 macros failed, 2 status polls
+
+The run of d795bbb, 21:03 to 22:03 UTC, took every stage as built (all
+stamps unchanged), signed both levels again on 6 and 12 threads, and ran
+the project checks:
+
+.. code-block:: text
+
+   SIGNOFF PASS sre_slice_rev2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS sre_top_rev2: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+``frozen`` passed at both levels from 1.4's released databases (base
+layers, ports, pins, pin order, outline, clock tree, and M5, M6, V4, V5,
+with M7 and V6 at the top), with 0 cells added, removed, resized or moved
+and 28 and 13 nets rerouted. ``equiv`` proved 164 and 724 outputs equal to
+the changed RTL's synthesis. ``levels`` at the top read the slice's run
+of the same GDS. Per level and mode, in ps:
+
+============================ ============ ============ ========================
+figure                       1.4          1.5          path
+============================ ============ ============ ========================
+slice, setup SS (func)       +7.3         +7.3         the same
+slice, hold FF               +4.1         +4.1         the same
+slice, setup SS (shift)      +808.5       +808.5       the same
+top, setup SS (func)         +21.5        +21.5        counter snapshot
+top, hold FF (func)          +5.0         +5.0         the same
+top, setup SS (shift)        +340.9       +340.2       ``u_slice7`` to
+                                                       ``scan_out[15]``
+top, hold FF (shift)         +5.0         +4.9         ``scan_in[1]`` into
+                                                       ``count_high[7][17]``
+top, hold SS (shift)         +4.0         +4.8         ``ring_req_ready``
+============================ ============ ============ ========================
+
+The top's shift setup runs from slice 7's ``scan_out[1]`` pin, whose
+clock-to-output comes from the revised slice's view, and the revised
+views differ from 1.4's by fractions of a picosecond there. The shift
+hold at FF moved 0.1 ps on a path of the top alone. Neither was traced
+further. Power, IR drop, clock slew and DRC are 1.4's at both levels.
+
+Nineteen project checks passed: flat timing in every mode (setup +10.1
+ps at SS, hold +2.9 ps at FF in ``func`` and ``mbist``, +4.1 ps in
+``shift``), the clock tree, views, capture, chain lengths, the chain file
+traced again (equal to 1.4's apart from its header), the chain-shift
+benches at both levels and their negative tests, the MBIST bench with the
+revision's IDCODE, the TAP negative tests on the revised BSDL, the
+four-state bench at revision 2, SLVT share, hold share, the bump checks
+and the layer comparison (M1 to M4 and V1 to V3 changed at both levels,
+every base layer, V4 and up and M5 and up the same, no placement moved).
+Two failed, and ``make signoff`` ended with exit 1:
+
+.. code-block:: text
+
+   == metal_cones: FAIL (406 s, build/project_checks_rev2/metal_cones.log)
+   == metal_cones_negative: FAIL (433 s, build/project_checks_rev2/metal_cones_negative.log)
+
+Both Yosys comparisons gave the right answer, and the recipes around them
+failed. On the slice's layout netlist the comparison read ``9282 shared
+points compared, 0 differ, 0 undecided``, and the recipe's ``grep`` for
+differing registers then found none and failed under ``pipefail``. On the
+damaged copy it read ``1 differ`` (``sid_punt[2].D``), and the negative
+test then looked for the list in the report that make had just deleted
+as the failed target. Neither check had run inside make before: the
+earlier trial ran the comparisons by hand. Commit 3472206 reads the list
+with ``sed`` and the negative test reads the comparison's list of
+registers, which make keeps. Release 1.5 needs ``make signoff`` at that
+commit to end with exit 0.
+
+``signoff run --release`` on the revision 2 configurations, each with its
+own ``--out``: the slice's passed (30 passed) beside the first run. The
+top's first release run failed ``record`` alone, since the clone's
+``runs/signoff.csv`` had been reset before it ended and held no row for
+``sre_top_rev2``. It was run again with the rows of the first run's
+``--record``, which equal the second run's.
+
+
 Metal revision 2 (release 1.5) was first tried on the routed slice and top of the
 ``make signoff`` run of 5bd0f0d, the earlier candidate of release 1.4, with
 the changed sources of

@@ -54,13 +54,26 @@ have no setup room for a hold buffer and the trim leaves both late at FF
 were not signed off, 1.2 (`567afd4`) left three project checks open, and
 1.3 (`7ba516d`) one.
 
-Metal revision 2 (release 1.5, doc/eco.rst) is under way on release 1.4's
-layouts: a disabled SID entry punts `sidoff` (13) and the IDCODE version
-becomes 2. The specification, model and bench carry both revisions, the
-RTL change is the patch `eco/1.5/rtl.patch`, and `make signoff` now
-builds release 1.5 on 1.4's databases, checked against the checksums in
-`eco/1.5/base.sha256`, while `make signoff RELEASE=1.4` builds and signs
-release 1.4. It is not signed off yet (runs/metal_rev2.rst).
+Release 1.5 is metal revision 2 of release 1.4 (doc/eco.rst): a key held
+only in entries of behavior 3 punts `sidoff` (13) in place of `sidmiss`
+(9), and the IDCODE reads 0x25E0E001. It is built on 1.4's databases
+with spare cells alone, and changes only M1 to M4 and V1 to V3 at both
+levels. It is signed at both levels but not yet released. One `make
+signoff` on a clone of commit `d795bbb`, with the lock beside it, in
+1.4's build folder, held the base to the checksums of
+`eco/1.5/base.sha256` and to 1.4's passing sign-off runs, applied the
+change at both levels and signed it: SIGNOFF PASS for `sre_slice_rev2`
+(29 passed) and `sre_top_rev2` (30 passed), `frozen` and `equiv`
+included. Nineteen of its 21 project checks passed on the revision's
+layouts, the gate-level TAP bench reading 0x25E0E001 among them, but the
+run ended with exit 1 on the two register-comparison checks of the
+change: their Yosys comparisons read 0 registers apart on the layout
+netlists and 1 (`sid_punt[2]`) on the damaged copy, as they must, and the
+make recipes around them failed (commit `3472206` fixes both). `signoff
+run --release` passes for `sre_slice_rev2` (30 passed); the top's is in
+runs/metal_rev2.rst. Release 1.5 needs `make signoff` at the fixed commit
+with exit 0. `make signoff` builds release 1.5, and
+`make signoff RELEASE=1.4` builds and signs release 1.4 alone.
 
 The figures below come from the run of commit `b250b5f`. Both levels are
 signed on the concurrent MBIST workload, the heavier of the two. The
@@ -106,6 +119,28 @@ runs are listed in [runs/README.rst](runs/README.rst).
 | four-state simulation | no control output unknown after reset | passes | `make fourstate` |
 | chain and TAP descriptions | traced from the routed netlists, driving the benches | 16 chains of 2,396 to 2,397 flops; check-chain-file passes and fails on three bad inputs; a wrong register length in the TAP description fails the MBIST bench | `make check-chain-file`, `make netsim-tap-negative` |
 | hand-off views | the top's Liberty agrees with the routed top | every port group within 0.12 ps at SS, TT and FF, with the output tables measured at the pin | `make views`, `make check-views` |
+
+Metal revision 2 (release 1.5, not yet released) against release 1.4,
+from the `make signoff` run of `d795bbb` (runs/metal_rev2.rst). Every other row above holds for 1.5
+unchanged (cells, outlines, SLVT share, hold buffers, chain lengths,
+clock insertion, capture hold, throughput, latency and the function
+checks).
+
+| target | specification | release 1.5 | release 1.4 |
+|---|---|---|---|
+| frozen base | base layers, ports, pins, outline, clock tree and the masks above M4 unchanged | both levels pass `frozen`; 0 cells added, removed, resized or moved; 28 nets rerouted at the slice, 13 at the top | n/a |
+| changed masks | metal and via only | M1 to M4 and V1 to V3 at both levels; every base layer, V4 and up, M5 and up the same (`make rev2-layers`) | n/a |
+| equivalence | the layout netlist equals the changed RTL's synthesis | `equiv` passes at both levels (164 and 724 outputs); the register comparison reads 0 registers apart at the slice (its make recipe failed at d795bbb, see above) | n/a |
+| setup at SS, slice | met | +7.3 ps (func, mbist), +808.5 ps (shift) | the same |
+| hold, slice | met | +4.1 ps (FF) | the same |
+| setup at SS, top | met | +21.5 ps (func, mbist), +340.2 ps (shift) | +21.5, +340.9 ps |
+| hold, top | met | +4.8 ps worst (SS, shift), +4.9 ps (FF, shift), +5.0 ps (FF, func) | +4.0, +5.0, +5.0 ps |
+| changed endpoints | met | slice `sid_punt[2]` +67.6 ps setup, +52.1 ps hold (flow's timing); top `u_tap.data_shift[28]`, `[29]` +432.7 / +469.3 ps setup, +79.8 / +80.5 ps hold | n/a |
+| clock slew | at most 60 ps | slice 16.1 ps; top 37.4 ps | the same |
+| power, IR, DRC | | slice 18.02 mW, 0.19%, 0; top 155.2 mW, 0.87%, 0 | the same |
+| flat timing, every mode | met | setup +10.1 ps at SS, hold +2.9 ps at FF (func, mbist); +340.5 / +4.1 ps (shift) | +9.7 / +2.7 ps; +340.5 / +3.7 ps |
+| IDCODE through the TAP, routed netlists | 0x25E0E001 | 0x25E0E001 read through the revised BSDL; MBIST passes with 0 of 48 macros failed, and the stuck bit fails its macro alone | 0x15E0E001 |
+| four-state simulation | no control output unknown after reset | passes at revision 2, with IDCODE 0x25E0E001 | passes |
 
 ## Tools
 
