@@ -520,4 +520,5 @@ What a chip team should still know, with figures from that run:
   66 um from its leaf with no other leaf near, at 36.4 ps of clock slew at
   TT (limit 60).
 * Metal revision 2 (release 1.5, doc/eco.rst) is built on these layouts
-  and is not yet signed off.
+  and signed at both levels, but not yet released (see Metal revision 2
+  above and runs/metal_rev2.rst).

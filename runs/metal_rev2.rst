@@ -82,8 +82,8 @@ detailed route now takes about 12 minutes at the slice (11.4 GB) against
    Metal finish: worst setup at ss 7.2 ps, worst hold at ff 4.1 ps
    Metal finish: sid_punt[2]$_SDFF_PN0_/D setup at ss 67.6 ps, hold at ff 52.1 ps
 
-Every FIXED net came back from the router as it went in, and only the 27
-wired changed nets differ from 1.4's DEF. On the trial copy the layer
+On the trial copy every FIXED net came back from the router as it went
+in, and only the 27 wired changed nets differed from 1.4's DEF. There the layer
 comparison showed M1 to M4 and V1 to V3 changed and M5, M6, V4, V5 and
 every base layer the same. At the top, with the base slice's views, the
 route was clean in its first round too (7,650 special, 20,201 FIXED,
