@@ -183,8 +183,14 @@ test then looked for the list in the report that make had just deleted
 as the failed target. Neither check had run inside make before: the
 earlier trial ran the comparisons by hand. Commit 3472206 reads the list
 with ``sed`` and the negative test reads the comparison's list of
-registers, which make keeps. Release 1.5 needs ``make signoff`` at that
-commit to end with exit 0.
+registers, which make keeps. Run by hand at that commit,
+``METAL_REVISION=2 make rev2-check`` passed at both levels (0 registers
+apart of 9,282 and of 11,970). It synthesised the top's revision again
+on the way, with the same ``synth.v`` as the sign-off read (equal
+checksums). The negative test, started beside it, stopped on a stage
+stamp that the other make was rewriting, so the project checks now run
+the revision's checks one after another (c805533). Release 1.5 needs
+``make signoff`` at the current commit to end with exit 0.
 
 ``signoff run --release`` on the revision 2 configurations, each with its
 own ``--out``: the slice's passed (30 passed) beside the first run. The
