@@ -189,7 +189,9 @@ apart of 9,282 and of 11,970). It synthesised the top's revision again
 on the way, with the same ``synth.v`` as the sign-off read (equal
 checksums). The negative test, started beside it, stopped on a stage
 stamp that the other make was rewriting, so the project checks now run
-the revision's checks one after another (c805533). Release 1.5 needs
+the revision's checks one after another (c805533). Run again alone, it
+passed: the comparison of the damaged copy failed and named
+``sid_punt[2].D``. Release 1.5 needs
 ``make signoff`` at the current commit to end with exit 0.
 
 ``signoff run --release`` on the revision 2 configurations, each with its

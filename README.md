@@ -70,7 +70,8 @@ run ended with exit 1 on the two register-comparison checks of the
 change: their Yosys comparisons read 0 registers apart on the layout
 netlists and 1 (`sid_punt[2]`) on the damaged copy, as they must, and the
 make recipes around them failed. Commits `3472206` and `c805533` fix them,
-and by hand `make rev2-check` then passes at both levels. `signoff
+and by hand `make rev2-check` then passes at both levels and its negative
+test fails the damaged copy on `sid_punt[2]`. `signoff
 run --release` passes for `sre_slice_rev2` (30 passed); the top's is in
 runs/metal_rev2.rst. Release 1.5 needs `make signoff` at the fixed commit
 with exit 0. `make signoff` builds release 1.5, and
