@@ -199,7 +199,9 @@ own ``--out``: the slice's passed (30 passed) beside the first run. The
 top's first release run failed ``record`` alone, since the clone's
 ``runs/signoff.csv`` had been reset before it ended and held no row for
 ``sre_top_rev2``. It was run again with the rows of the first run's
-``--record``, which equal the second run's.
+``--record``, which equal the second run's, and had passed every check
+but ``drc`` (30 of them, ``record`` not yet reached) when the session
+stopped it, 74 minutes in. Its verdict is open.
 
 
 Metal revision 2 (release 1.5) was first tried on the routed slice and top of the

@@ -72,8 +72,9 @@ netlists and 1 (`sid_punt[2]`) on the damaged copy, as they must, and the
 make recipes around them failed. Commits `3472206` and `c805533` fix them,
 and by hand `make rev2-check` then passes at both levels and its negative
 test fails the damaged copy on `sid_punt[2]`. `signoff
-run --release` passes for `sre_slice_rev2` (30 passed); the top's is in
-runs/metal_rev2.rst. Release 1.5 needs `make signoff` at the fixed commit
+run --release` passes for `sre_slice_rev2` (30 passed); the top's was
+stopped before its DRC ended, every other check having passed
+(runs/metal_rev2.rst). Release 1.5 needs `make signoff` at the fixed commit
 with exit 0. `make signoff` builds release 1.5, and
 `make signoff RELEASE=1.4` builds and signs release 1.4 alone.
 
