@@ -7,13 +7,15 @@ between the DPU's header parsers and its result consumers, feeds it from
 bumps over its whole area, and reaches it from the host through the table
 ring and from the tester through scan and the TAP.
 
-The views and figures below come from the project's flow, and the
-figures from the ``make signoff`` run of commit 81d39dd unless a later run
-is named. Both levels of commit b250b5f (release 1.4) pass ``signoff`` and
-its release bars, and every project check passes (see Open items at the
-end). Both levels
-carry spare cells for a metal-only change (doc/eco.rst). Every figure that rests on the
-typical-only SRAM views is an estimate.
+The release handed off is 1.5, and the figures below are those of its
+``make signoff`` run on commit acf5ab7 (runs/metal_rev2.rst) unless
+another run is named. Release 1.5 is metal revision 2 of release 1.4
+(commit b250b5f) and keeps 1.4's placement and clock tree, so a figure
+that the revision leaves as it was is taken from 1.4's ``make signoff``
+run (runs/signoff.rst). Both levels of release 1.5 pass ``signoff`` and
+its release bars, and every project check passes. Both levels carry spare
+cells for a metal-only change (doc/eco.rst). Every figure that rests on
+the typical-only SRAM views is an estimate.
 
 Hand-off views
 --------------
@@ -153,31 +155,39 @@ slice's insertion delay at each corner, so the slices' registers and
 the top's share one mean arrival. The top's budgets assume that the chip's
 tree treats the top in the same way and drives its ``clk`` pin early by the
 top's insertion delay, which the top's Liberty gives for each corner.
-``hdr_ready`` had 59.4 ps of setup left at SS in the closing run (slice 5),
-and a late clock at the top breaks it first.
+A clock that reaches the top late costs ``hdr_ready`` setup at SS and the
+header inputs hold at FF, which has the smallest margin across the
+hierarchy (see Open items). The run records of release 1.5 do not give
+``hdr_ready``'s own setup margin.
 
 Clock latency
 -------------
 
-The tables give each level's clock latency from its ``clk`` pin to its
-registers, as sign-off measured it on the routed layouts of commit 81d39dd
-(the mean of each register's early and late arrival), and the minimum and
-maximum clock-tree paths that the Liberty views carry.
+The table gives each level's clock latency from its ``clk`` pin to its
+registers on release 1.5: the mean over the registers, each counted
+midway between its early and late arrival, and the range of the
+registers. The clock tree check (``make check-clocks``) measured them in
+release 1.4's ``make signoff`` run (runs/signoff.rst, and the README's
+table of targets), on the clock tree that release 1.5 keeps unchanged
+(its ``frozen`` check, runs/metal_rev2.rst). The check times SS and FF
+only, and the minimum and maximum clock-tree paths that the Liberty views
+carry are not recorded for this release.
 
-===== ====================== ======================= =======================
-level corner                 mean register arrival   view min / max
-===== ====================== ======================= =======================
-slice SS (0.63 V, 100 C)     193.5 ps                163.0 / 204.1 ps
-slice TT                     146.2 ps                125.8 / 161.9 ps
-slice FF                     119.3 ps                103.8 / 137.6 ps
-top   SS                     414.0 ps                336.8 / 520.0 ps
-top   TT                     324.0 ps                262.5 / 407.2 ps
-top   FF                     274.0 ps                219.1 / 341.7 ps
-===== ====================== ======================= =======================
+===== ================== ===================== ================= ==============
+level corner             mean register arrival registers         view min / max
+===== ================== ===================== ================= ==============
+slice SS (0.63 V, 100 C) 195.3 ps              181.5 to 233.0 ps not measured
+slice TT                 not measured          not measured      not measured
+slice FF                 120.8 ps              111.5 to 148.2 ps not measured
+top   SS                 441.3 ps              411.5 to 468.9 ps not measured
+top   TT                 not measured          not measured      not measured
+top   FF                 291.8 ps              262.1 to 315.4 ps not measured
+===== ================== ===================== ================= ==============
 
 The chip's tree should reach the top's ``clk`` pin earlier than its own
 registers by the top's mean at each corner. The top's registers lie
-within 42 ps of their mean at SS (384.5 to 452.9 ps).
+within 30 ps of their mean at SS and FF, inside the 42 ps that the check
+allows.
 
 Power
 -----
@@ -196,19 +206,20 @@ must therefore put a landing pad of the right rail over each of those
 points.
 
 Power by workload, at TT from the routed layouts and gate-level activity
-of the testbench (macro power from the SRAM estimates in the
-specification):
+of the testbench (the SRAMs' power from their Liberty views):
 
 =================================== ============== ==============
 workload                            slice          top
 =================================== ============== ==============
-concurrent memory BIST (signed)     17.85 mW       153.7 mW
-line-rate End.DT6 traffic           12.23 mW       not run
+concurrent memory BIST (signed)     18.02 mW       155.2 mW
+line-rate End.DT6 traffic           not measured   not measured
 =================================== ============== ==============
 
-The top's run counts each slice with the power of the slice's recorded
-run, which is the MBIST workload, so the top was not run on traffic.
-Eight slices at the traffic figure come to 97.8 mW.
+The MBIST figures are release 1.5's signed runs (``sre_slice_rev2`` and
+``sre_top_rev2`` in runs/signoff.csv), and the top counts each slice with
+the slice's own run. The line-rate workload was not run on release 1.5's
+layouts. On release 1.4's it drew less than MBIST at both levels
+(runs/power_ir.rst).
 
 The static IR budget is 3% per rail at 1.25 times the heavier of two
 workloads (line-rate minimum-size End.DT6 traffic and concurrent memory
@@ -528,10 +539,10 @@ Release 1.6's are given here with its release.
 Open items
 ----------
 
-Both levels of commit b250b5f (release 1.4) pass ``signoff`` and its
-release bars, and every project check passes, flat timing included
-(runs/signoff.rst). Its hand-off views stand in for those of 7ba516d.
-What a chip team should still know, with figures from that run:
+What a chip team should still know about release 1.5 follows. Release
+1.5's own run records give its worst flat timing only (last item), so the
+other figures are release 1.4's, from its ``make signoff`` run
+(runs/signoff.rst) on the layouts that 1.5 keeps:
 
 * Flat hold at FF on the header inputs is the smallest margin across the
   hierarchy: +2.7 ps on ``hdr7_data[5]`` into slice 7 and +4.2 ps on

@@ -35,7 +35,7 @@ hdr_tag            in    16     packet tag, taken from the first beat
 res_valid          out   1      one result, for one cycle
 res_data           out   64     the result word (see Results)
 res_tag            out   16     the tag of the packet's first beat
-ring_clk           in    1      ring clock, 100 MHz
+ring_clk           in    1      ring clock
 ring_rst_n         in    1      ring reset, active low
 ring_in_valid      in    1      a ring frame from the previous node
 ring_in_data       in    80     the frame
@@ -77,7 +77,7 @@ ring_req_data     in    64     write data
 ring_rsp_valid    out   1      the response, for one ``ring_clk`` cycle
 ring_rsp_error    out   1      the request was refused
 ring_rsp_data     out   64     read data, zero for a write or an error
-jtag_tck          in    1      test clock, 25 MHz
+jtag_tck          in    1      test clock
 jtag_tms          in    1      test mode select
 jtag_tdi          in    1      test data in
 jtag_tdo          out   1      test data out
@@ -90,7 +90,8 @@ scan_out          out   16     scan chain outputs
 
 The ``ring_req_*`` and ``ring_rsp_*`` pins are timed on ``ring_clk``, and the
 ``jtag_*`` pins on ``jtag_tck`` (TDO changes on the falling edge, as IEEE
-1149.1 requires).
+1149.1 requires). ``ring_clk`` is 100 MHz at most and ``jtag_tck`` 25 MHz at
+most.
 
 Header port
 -----------
@@ -155,7 +156,8 @@ bits    field  meaning
 25:22   loc    index of the matching locator
 21:6    func   the 16-bit function taken from the outer destination
 5:4     segs   0 without an SRH, else the SRH's last entry plus one
-3:2     level  0 when the next hop is the VRF's default, else the trie level
+3:2     level  0 for End.DX2 and when the next hop is the VRF's default,
+               else the trie level
 1:0     way    1 when SID way 0 matched, 2 when way 1 matched
 ======= ====== =============================================================
 
@@ -290,7 +292,7 @@ table contents      words   word
                             the control word
 1     SID way 0     256     SID entry
 2     SID way 1     256     SID entry
-3     VRF           64      VRF entry, in bits 27:0
+3     VRF           64      VRF entry, in bits 27:0; bits 63:28 read as zero
 4     trie level 1  256     node
 5     trie level 2  256     node
 6     trie level 3  256     node
@@ -345,7 +347,8 @@ bits    field
 Memory contents are unknown after power-up and after memory BIST, and reset
 leaves them as they are. Reset and memory BIST clear every locator's valid
 bit, so packets punt (locator) until the host loads the tables again. The
-locators' other fields are unknown after power-up and kept by reset.
+locators' other fields are unknown after power-up and kept by reset and
+memory BIST.
 
 Ring
 ----
@@ -355,9 +358,9 @@ one request outstanding. ``ring_req_ready`` is high when the master is idle.
 A request is taken with ``ring_req_valid`` and ``ring_req_ready`` both high
 on a ``ring_clk`` edge, and ``ring_req_ready`` stays low until its response
 has been given with ``ring_rsp_valid``. A request to target 9 to 15 is
-answered with an error at once. While ``ring_rsp_valid`` is low,
-``ring_rsp_error`` and ``ring_rsp_data`` are zero, and so is
-``ring_out_data`` of a node while ``ring_out_valid`` is low.
+answered with an error in the ``ring_clk`` cycle after it is taken. While
+``ring_rsp_valid`` is low, ``ring_rsp_error`` and ``ring_rsp_data`` are zero,
+and so is ``ring_out_data`` of a node while ``ring_out_valid`` is low.
 
 Frames run on ``ring_clk`` from the master through slices 0, 1, 2, 3, 7, 6,
 5 and 4 and back to the master, one node a cycle. A frame is 80 bits:
@@ -370,7 +373,8 @@ bits    field
 77:75   hop count
 74:72   table
 71:64   word address
-63:0    data: write data, or read data in a response
+63:0    data: write data in a write request, read data in the response
+        to a read that is not refused, and zero in any other frame
 ======= ============================================================
 
 The master sends a request with the target's position on the ring as its
@@ -407,7 +411,8 @@ when they leave the top's output register. Each counter is 48 bits, cleared
 by core reset, and wraps. A read of target 8 at address 0 to 31 returns the
 counter in bits 47:0, taken in one core cycle between the request and the
 response. A count that is under way in that cycle may or may not be included.
-Writes and addresses from 32 up give an error.
+Writes and addresses from 32 up give an error. A counter read while the
+core domain is in reset gets an error.
 
 Test access port
 ----------------
@@ -449,7 +454,7 @@ is cleared by ``jtag_trst_n`` with TCK stopped.
 Memory BIST
 -----------
 
-Setting the run request starts at-speed March C- on all 48 macros at once:
+Setting the run request starts at-speed March C- on all 48 macros together:
 ``⇕(w0) ⇑(r0,w1) ⇑(r1,w0) ⇓(r0,w1) ⇓(r1,w0) ⇕(r0)``, over addresses 0 to
 255, where a 64-word macro takes part only at addresses 0 to 63. It runs once
 for each of seven data backgrounds. Bit i of background b is 0 for b = 0 and
@@ -458,10 +463,17 @@ ones. "0" is the background and "1" its inverse, and the 28-bit macro uses
 bits 27:0. The March takes 7 x 256 x 10 = 17,920 cycles, and the whole run
 under 18,500.
 
-On entry each slice lowers ``hdr_ready`` at once, ends an open packet as a
-framing punt (see Header port), lets its pipeline drain, finishes a ring
-access that it had accepted, clears its locator valid bits and then raises
-``bist_status_out`` to say that it is idle. The March starts when all eight
+A slice lowers ``hdr_ready`` at the edge after the one that first samples
+``bist_en`` high, and raises it at the edge after the one that first samples
+it low. At the top, ``hdr_ready`` falls within seven ``clk`` cycles of the
+falling TCK edge in the Update-DR that sets the run request, and rises
+within seven of the one that clears it.
+
+On entry each slice ends an open packet as a framing punt (see Header
+port), lets its pipeline drain, finishes a ring access that it had
+accepted, clears its locator valid bits and raises ``bist_status_out`` to
+say that it is idle, within three cycles after its last result has left
+and an accepted ring access is done. The March starts when all eight
 slices are idle. A ring request that reaches a slice in memory BIST gets an
 error. When the March is done, the controller reads every slice's status and
 sets done. Clearing the run request ends memory BIST: the slices raise
@@ -484,7 +496,11 @@ write, bit 11 inverse, bits 10:8 background, bits 7:0 address. Each macro's
 collar compares the data of every read with the expected word. With
 ``bist_status_shift`` high the slice shifts its 54 status bits out on
 ``bist_status_out``, macro 0 first, each as its fail flag then address bit 0
-to 7.
+to 7. ``bist_status_shift`` is registered like ``bist_cmd``, and status bit 0
+appears on ``bist_status_out`` after the edge that follows the first one that
+samples it high, and one bit after each later edge. A slice's status is
+cleared by core reset and whenever the slice is not idle in memory BIST, so
+it starts clear and must be shifted out before ``bist_en`` falls.
 
 Resets
 ------
@@ -506,6 +522,9 @@ jtag_trst_n    10 ns     the TAP and every TCK flop that drives another domain,
                          with TCK running or stopped. It clears the run request,
                          which ends memory BIST
 ============ =========== ==========================================================
+
+With a slower ``ring_clk``, ``rst_n`` and ``ring_rst_n`` are also held low for
+at least five ``ring_clk`` cycles.
 
 In the core domain ``hdr_ready`` falls within three cycles of ``rst_n``
 falling at the pin, and the logic enters reset one cycle after that. On release the logic
