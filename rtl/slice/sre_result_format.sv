@@ -38,7 +38,12 @@ module sre_result_format (
   assign punted_word = {in_punt, 2'd3, 58'd0};
 
   // result flops
-  // Data and tag load every cycle, so they are zero whenever res_valid is low.
+  // Data and tag load every cycle and take reset as res_valid does, so they
+  // are zero whenever res_valid is low.
+  logic take;
+
+  assign take = rst_n & in_valid;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       res_valid <= 1'b0;
@@ -48,14 +53,14 @@ module sre_result_format (
   end
 
   always_ff @(posedge clk) begin
-    if (!in_valid) begin
+    if (!take) begin
       res_data <= 64'd0;
     end else if (in_punt != 4'd0) begin
       res_data <= punted_word;
     end else begin
       res_data <= forwarded_word;
     end
-    res_tag <= in_valid ? tag : 16'd0;
+    res_tag <= take ? tag : 16'd0;
   end
 
   assign busy = res_valid;

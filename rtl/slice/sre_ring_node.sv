@@ -124,10 +124,12 @@ module sre_ring_node (
     end
   end
 
+  // The frame takes reset as ring_out_valid does, so it is zero whenever
+  // ring_out_valid is low.
   always_ff @(posedge ring_clk) begin
-    if (frame_forwarded) begin
+    if (rst_n && frame_forwarded) begin
       ring_out_data <= {ring_in_data[79:78], frame_response ? frame_hops : frame_hops - 3'd1, ring_in_data[74:0]};
-    end else if (response_sent) begin
+    end else if (rst_n && response_sent) begin
       ring_out_data <= {1'b1, response_error_q, 3'd0, mailbox_table, mailbox_address, response_data_q};
     end else begin
       ring_out_data <= 80'd0;
