@@ -528,8 +528,9 @@ at least five ``ring_clk`` cycles.
 
 In the core domain ``hdr_ready`` falls within three cycles of ``rst_n``
 falling at the pin, and the logic enters reset one cycle after that. On release the logic
-leaves reset first and ``hdr_ready`` rises one cycle after it, so no beat is
-accepted while the logic behind it is in reset. Beats accepted before
+leaves reset first and ``hdr_ready`` rises one cycle after it, at the fourth
+or fifth ``clk`` edge after ``rst_n`` rises at the pin, so that the first beat
+is taken at the fifth or sixth and none while the logic behind it is in reset. Beats accepted before
 ``hdr_ready`` falls are dropped with their packet. ``ring_req_ready`` behaves
 in the same way in the ring domain, counted in ``ring_clk`` cycles, and a
 response can still be given until the ring logic enters reset. A packet whose ending beat was accepted
