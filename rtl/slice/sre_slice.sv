@@ -383,4 +383,37 @@ module sre_slice #(
     end
   end
 
+  // output rules
+  // Each domain's checks start once its logic reset has been seen low, since
+  // from a random start the output flops hold random state until then. They
+  // stay on in reset, because a data flop that loads at the reset edge shows
+  // only in the cycle after it. Synthesis drops the assertions and with them
+  // the two arming flops.
+  logic core_asserts_armed = 1'b0;
+  logic ring_asserts_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      core_asserts_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_logic_rst_n) begin
+      ring_asserts_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_asserts_armed && !res_valid) begin
+      result_zero_while_invalid: assert (res_data == 64'd0 && res_tag == 16'd0);
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_asserts_armed && !ring_out_valid) begin
+      ring_frame_zero_while_invalid: assert (ring_out_data == 80'd0);
+    end
+  end
+
 endmodule
