@@ -280,6 +280,47 @@ gating-equiv-negative: gating-base
 
 PROJECT_CHECKS += gating_equiv:gating-equiv gating_equiv_negative:gating-equiv-negative
 
+# Slice outputs zero while invalid, before the mend
+# Copies of the result formatter and the ring node are taken back to data flops that load at the reset edge
+# (tests/cases/reset_zero_unmended.patch), and the top's bench is built on them with Verilator, as sign-off builds
+# it. The reset_all run at seed 1 must fail on both result_zero_while_invalid and ring_frame_zero_while_invalid,
+# and the reset_core run on result_zero_while_invalid. The runs go on past the first failed assertion, so each log
+# lists every firing, and a run counts only if the bench reached its closing line.
+RESET_ZERO_DIR ?= build/reset_zero_negative
+RESET_ZERO_PATCH := tests/cases/reset_zero_unmended.patch
+RESET_ZERO_FILES := rtl/slice/sre_result_format.sv rtl/slice/sre_ring_node.sv
+RESET_ZERO_SOURCES = tb/cells/ICGx1_ASAP7_75t_R.v $(sort $(wildcard rtl/macros/*.sv)) \
+  $(filter-out $(RESET_ZERO_FILES),$(FOURSTATE_RTL)) $(addprefix $(RESET_ZERO_DIR)/,$(RESET_ZERO_FILES)) \
+  model/sre_model_pkg.sv tb/sre_tb_pkg.sv tb/sre_top_tb.sv
+RESET_ZERO_THREADS := 4
+
+# One run: log name, plusargs, the assertions that must fail in it
+define reset_zero_run
+	@nice -n 19 $(RESET_ZERO_DIR)/sim/sre_top_tb $(2) +period_ns=0.84 +verilator+error+limit+1000 \
+	  > $(RESET_ZERO_DIR)/$(1).log 2>&1 || true
+	@grep -q "^run [a-z_]*: .* results" $(RESET_ZERO_DIR)/$(1).log || \
+	  { tail -20 $(RESET_ZERO_DIR)/$(1).log; echo "reset_zero: FAIL: the $(1) run did not finish"; exit 1; }
+	@$(foreach assertion,$(3),grep -m1 -E "Assertion failed in sre_top_tb\.dut\.u_slice[0-7]\.$(assertion):" \
+	  $(RESET_ZERO_DIR)/$(1).log || { echo "reset_zero: FAIL: $(1) passed $(assertion)"; exit 1; } &&) true
+endef
+
+.PHONY: reset-zero-negative
+reset-zero-negative:
+	@rm -rf $(RESET_ZERO_DIR) && mkdir -p $(RESET_ZERO_DIR)/rtl/slice
+	@cp $(RESET_ZERO_FILES) $(RESET_ZERO_DIR)/rtl/slice/
+	patch -s -p1 -d $(RESET_ZERO_DIR) < $(RESET_ZERO_PATCH)
+	@for file in $(RESET_ZERO_FILES); do \
+	  ! cmp -s $(RESET_ZERO_DIR)/$$file $$file || { echo "the $$file copy was not changed"; exit 1; }; \
+	done
+	nice -n 19 verilator --binary --timing -j $(RESET_ZERO_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique -DSRE_METAL_REVISION=$(FUNCTION_REVISION) -Itb -Imodel \
+	  --top-module sre_top_tb --Mdir $(RESET_ZERO_DIR)/sim -o sre_top_tb $(RESET_ZERO_SOURCES) \
+	  > $(RESET_ZERO_DIR)/build.log 2>&1 || { tail -20 $(RESET_ZERO_DIR)/build.log; exit 1; }
+	$(call reset_zero_run,reset_all_seed1,+test=reset_all +seed=1,result_zero_while_invalid ring_frame_zero_while_invalid)
+	$(call reset_zero_run,reset_core,+test=reset_core,result_zero_while_invalid)
+
+PROJECT_CHECKS += reset_zero_negative:reset-zero-negative
+
 # Slice boundary timing: copies of the views in which one header pin asks 20 ps less hold at FF and one result
 # leaves 20 ps earlier at SS must fail at those pins in func, and a missing view must stop the run.
 CHECK_BOUNDARY_NEGATIVE := $(CHECK_NEGATIVE)/boundary
