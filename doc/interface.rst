@@ -10,11 +10,14 @@ on the wire, and bit 0 of a field is its least significant bit.
 
 The function has two revisions. Revision 1 is that of every release up to
 1.4. Revision 2 is that of release 1.5, made as a metal revision on 1.4's
-base layers, and of release 1.6, synthesized from the same RTL on new
-layouts. The revisions differ in two places only: the punt of a SID entry
-that is disabled (see Punt reasons) and the IDCODE (see Test access port),
-whose version field gives the revision. Everything else on this page holds
-for both.
+base layers, of release 1.5.1, a metal change on 1.5's slice, and of release
+1.6, synthesized from the same RTL on new layouts. The revisions differ in two
+places only: the punt of a SID entry that is disabled (see Punt reasons) and
+the IDCODE (see Test access port), whose version field gives the revision.
+Everything else on this page holds for both, and for every release from 1.5.1
+on. Release 1.5 and earlier keep the slice's result word and ring frame for
+one cycle at the slice's pins when the slice's logic enters reset (see
+Results and Ring).
 
 Slice ports
 -----------
@@ -438,12 +441,13 @@ fields are the same at both revisions:
 revision releases       IDCODE
 ======== ============== ============
 1        up to 1.4      0x15E0E001
-2        1.5 and 1.6    0x25E0E001
+2        1.5 to 1.6     0x25E0E001
 ======== ============== ============
 
-Releases 1.5 and 1.6 behave alike at every port and share the IDCODE, so
-no port or register tells them apart. They differ only in their layouts,
-which the integration notes identify by the checksums of their GDS.
+Releases 1.5, 1.5.1 and 1.6 share the IDCODE, and behave alike at every
+port of the top. At the slice's pins 1.5 differs from the other two at reset
+entry only, as stated above. No register tells the three apart, and the
+integration notes identify them by the checksums of their GDS.
 
 The design has no boundary register, so EXTEST and SAMPLE are not provided.
 ``jtag_tdo`` is 0 outside Shift-IR and Shift-DR, since the block has no

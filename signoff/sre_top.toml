@@ -98,9 +98,9 @@ reason = "pass and status are held from before done rises until the run request 
 
 [[crossing]]
 scheme = "static"
-from = ["u_slice*.res_data"]
+from = ["u_slice*.res_data[50]", "u_slice*.res_data[51]", "u_slice*.res_data[52]"]
 to = ["u_result_stage*.near_data"]
-reason = "result bits 50 to 52 are tied low inside the slice, so its timing view has no arc for them; the other bits are timed on clk"
+reason = "result bits 50 to 52 are tied low inside the slice, so its timing view has no arc for them"
 
 # Scan
 # In func and mbist the slices' scan inputs are unselected, and in shift both ends run on the core clock.
