@@ -1059,3 +1059,58 @@ netlists.
      - The check counts every flavour: the top of 1.4 reads 3.18%, not
        3.16% (found by the power breakdown).
      - ``make check-hold``.
+
+Findings at the slice's pins and in the hand-off views
+------------------------------------------------------
+
+These were found on the signed layouts of release 1.5, by a check of the
+interface specification's rules at every slice's own pins and by reading
+the views flow against the sign-off configuration. Release 1.5.1 carries the
+mends (metal revision 2.1, eco/1.5.1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 8 28 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1. The result word is not zero at core reset entry
+     - A one-beat packet offered every cycle, and ``rst_n`` low for
+       50 ns: at the edge where the slice's logic enters reset,
+       ``res_valid`` falls but ``res_data`` and ``res_tag`` keep the word
+       that was about to leave, for one cycle. The top's result stages
+       hide it at the top's pins.
+     - medium
+     - ``res_data`` and ``res_tag`` load only on ``rst_n & in_valid``,
+       the term that clears ``res_valid``.
+     - The slice's assertion ``result_zero_while_invalid``;
+       ``make reset-zero-negative``; the ``[[fault]]`` of the revision
+       2.1 configurations.
+   * - R2. The ring frame is not zero at ring reset entry
+     - A read request to the node, with ``ring_rst_n`` falling so that the
+       ring logic enters reset at the edge at which the response would
+       leave: ``ring_out_valid`` is 0 while ``ring_out_data`` carries the
+       response for one ``ring_clk`` cycle.
+     - medium
+     - ``ring_out_data`` loads a frame only while the ring logic's reset
+       is high. No other register had the same cause.
+     - The slice's assertion ``ring_frame_zero_while_invalid``
+       (``+test=reset_all`` and ``+test=reset_ring``);
+       ``make reset-zero-negative``.
+   * - R3. The top's timing models leave out the top's OCV
+     - The top's Liberty is written by ``write_timing_model``, which
+       drops the SDC's derates, and ``make check-views`` timed the routed
+       top without them, so its agreement says nothing of the signed top.
+     - medium
+     - Not mended in release 1.5.1. The models' kindness against the
+       derated top is measured and listed as a miss.
+     - ``make views-ocv-gap`` (runs/views.rst); a row in signoff/pending.
+   * - R4. The top's static crossing waiver covers every result bit
+     - The entry named ``u_slice*.res_data`` for three tied bits, so a
+       bit that lost its clock arc in a slice view would pass unreported.
+     - low
+     - The entry names ``res_data[50]``, ``[51]`` and ``[52]``.
+     - Sign-off ``crossings`` of the top.
