@@ -532,6 +532,7 @@ power-workloads:
 PROJECT_CHECKS += four_state_sim:fourstate capture_hold:check-capture scan_shift:netsim-slice-scan
 PROJECT_CHECKS += scan_shift_negative:netsim-scan-negative scan_shift_top:netsim-top-scan mbist_netlist:netsim-top-mbist
 PROJECT_CHECKS += views:check-views views_negative:check-views-negative
+PROJECT_CHECKS += views_ocv_gap:views-ocv-gap views_ocv_gap_negative:views-ocv-gap-negative
 
 clean-slice:
 	rm -rf $(SLICE)/*

@@ -34,7 +34,7 @@ for check in "$@"; do
   case $target in
     netsim-*|check-chain-file*) group=netsim ;;
     check-bumps*) group=bumps ;;
-    check-views*) group=views ;;
+    check-views*|views-ocv-gap*) group=views ;;
     rev2-*|slice-rev2-*|top-rev2-*) group=metal ;;
     *) group=${check%%:*} ;;
   esac

@@ -18,7 +18,7 @@ VIEWS_FILES := $(foreach level,$(VIEWS_LEVELS),$(addprefix $(VIEWS_OUT)/$(level)
   $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib) $(foreach mode,$(VIEWS_MODES),_$(mode).sdc))) \
   $(foreach level,$(VIEWS_LEVELS),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/$(level)_$(corner)_min.lib))
 
-.PHONY: views check-views check-views-negative
+.PHONY: views check-views check-views-negative views-ocv-gap views-ocv-gap-negative
 
 views: $(VIEWS_OUT)/MANIFEST.txt
 
@@ -152,6 +152,8 @@ $(VIEWS_OUT)/MANIFEST.txt: $(VIEWS_FILES)
 # Check of the top's timing models against the routed top: the top's netlist with the slice's pair of models and
 # the hand-off SPEF on one side, and one instance of the model on the other, read as a max and min pair and timed
 # alike in sta at each corner. flow/views_compare.tcl gives the tolerance and its reason.
+# Both sides are timed without derates or uncertainty, so the check shows that the models match the routed top
+# without OCV, not the top as signed. views-ocv-gap measures the difference.
 VIEWS_CHECK := $(VIEWS_WORK)/check
 VIEWS_CHECK_LIB ?= $(VIEWS_OUT)/sre_top_CORNER.lib
 VIEWS_CHECK_MIN_LIB ?= $(VIEWS_OUT)/sre_top_CORNER_min.lib
@@ -203,3 +205,58 @@ check-views-negative: $(VIEWS_CHECK)/routed_ss.txt $(VIEWS_OUT)/sre_top_ss.lib $
 	$(call views_negative,output,$(VIEWS_OUT)/sre_top_ss.lib,$(VIEWS_NEGATIVE)/output.lib,^clock_to_output_min +clk +res .*res5_valid FAIL)
 	$(call views_negative,missing,$(VIEWS_NEGATIVE)/missing.lib,$(VIEWS_OUT)/sre_top_ss_min.lib,FAIL.+cannot read .*/missing\.lib)
 	$(call views_negative,missing_min,$(VIEWS_OUT)/sre_top_ss.lib,$(VIEWS_NEGATIVE)/missing_min.lib,FAIL.+cannot read .*/missing_min\.lib)
+
+# How much kinder the top's timing models read than the top as signed
+# The routed top is timed again with the set_timing_derate commands of its sign-off constraints, every other
+# condition as in check-views, and the models' side is timed as in check-views. The models carry no OCV, so the
+# gap is a known miss: the target prints it for every port group and corner and exits 0 once all are measured.
+# A missing or damaged input, an unparsed line or a group missing on any side fails it.
+VIEWS_GAP := $(VIEWS_CHECK)/ocv_gap
+VIEWS_DERATE_SDC := constraints/sre_top.sdc
+
+$(VIEWS_CHECK)/routed_derated_%.txt: $(VIEWS_TOP)/final.v $(VIEWS_OUT)/sre_top_ss.spef $(VIEWS_SLICE)/sre_slice_%.lib \
+  $(VIEWS_SLICE)/sre_slice_%_min.lib flow/views_check.tcl $(VIEWS_DERATE_SDC)
+	$(call views_run,check_routed_derated_$*,$(VIEWS_STA_ENV) VIEWS_SIDE=routed VIEWS_CORNER=$* \
+	  VIEWS_DERATE_SDC=$(VIEWS_DERATE_SDC) \
+	  VIEWS_SLICE_LIB=$(VIEWS_SLICE)/sre_slice_$*.lib VIEWS_SLICE_MIN_LIB=$(VIEWS_SLICE)/sre_slice_$*_min.lib \
+	  VIEWS_NETLIST=$(VIEWS_TOP)/final.v \
+	  VIEWS_SPEF=$(VIEWS_OUT)/sre_top_ss.spef VIEWS_RESULT=$@ $(VIEWS_STA) flow/views_check.tcl)
+
+$(VIEWS_GAP)/model_%.txt: $(VIEWS_OUT)/sre_top_%.lib $(VIEWS_OUT)/sre_top_%_min.lib flow/views_check.tcl
+	$(call views_run,check_model_$*,$(VIEWS_STA_ENV) VIEWS_SIDE=model VIEWS_CORNER=$* \
+	  VIEWS_LIB=$(VIEWS_OUT)/sre_top_$*.lib VIEWS_MIN_LIB=$(VIEWS_OUT)/sre_top_$*_min.lib \
+	  VIEWS_RESULT=$@ $(VIEWS_STA) flow/views_check.tcl)
+
+views-ocv-gap: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_GAP)/model_$(corner).txt $(VIEWS_CHECK)/routed_$(corner).txt \
+  $(VIEWS_CHECK)/routed_derated_$(corner).txt) flow/views_gap.tcl
+	@tclsh flow/views_gap.tcl $(foreach corner,$(VIEWS_CORNERS),$(corner) $(VIEWS_GAP)/model_$(corner).txt \
+	  $(VIEWS_CHECK)/routed_$(corner).txt $(VIEWS_CHECK)/routed_derated_$(corner).txt) | tee $(VIEWS_GAP)/gap.txt
+
+# The measurement must fail on a derated report cut in the middle of a line or after a whole line, on the routed
+# report without derates given as the derated one, and on a missing model's side.
+VIEWS_GAP_NEGATIVE := $(VIEWS_GAP)/negative
+
+# One negative run. Arguments: name of the run, model's, routed and derated figures, what its log must show.
+define views_gap_negative
+	@if tclsh flow/views_gap.tcl ss $(2) $(3) $(4) > $(VIEWS_GAP_NEGATIVE)/$(1).log 2>&1; then \
+	  cat $(VIEWS_GAP_NEGATIVE)/$(1).log; echo "views-ocv-gap passed negative/$(1)"; exit 1; fi
+	@grep -E "$(5)" $(VIEWS_GAP_NEGATIVE)/$(1).log || \
+	  { cat $(VIEWS_GAP_NEGATIVE)/$(1).log; echo "views-ocv-gap failed negative/$(1), but not as expected"; exit 1; }
+endef
+
+views-ocv-gap-negative: $(VIEWS_GAP)/model_ss.txt $(VIEWS_CHECK)/routed_ss.txt $(VIEWS_CHECK)/routed_derated_ss.txt \
+  flow/views_gap.tcl
+	@mkdir -p $(VIEWS_GAP_NEGATIVE)
+	@derated=$(VIEWS_CHECK)/routed_derated_ss.txt; half=$$(( $$(wc -l < $$derated) / 2 )); \
+	head -n $$half $$derated > $(VIEWS_GAP_NEGATIVE)/cut_line.txt; \
+	{ cat $(VIEWS_GAP_NEGATIVE)/cut_line.txt; sed -n "$$((half + 1))p" $$derated | cut -c1-24 | tr -d '\n'; } \
+	  > $(VIEWS_GAP_NEGATIVE)/cut_mid_line.txt; \
+	[ -n "$$(tail -c 1 $(VIEWS_GAP_NEGATIVE)/cut_mid_line.txt)" ] || { echo "the cut copy ends in a whole line"; exit 1; }
+	$(call views_gap_negative,cut_mid_line,$(VIEWS_GAP)/model_ss.txt,$(VIEWS_CHECK)/routed_ss.txt,\
+	  $(VIEWS_GAP_NEGATIVE)/cut_mid_line.txt,FAIL.+cut_mid_line\.txt does not end in a whole line)
+	$(call views_gap_negative,cut_line,$(VIEWS_GAP)/model_ss.txt,$(VIEWS_CHECK)/routed_ss.txt,\
+	  $(VIEWS_GAP_NEGATIVE)/cut_line.txt,FAIL.+ss: the derated side has no figure for)
+	$(call views_gap_negative,no_derate,$(VIEWS_GAP)/model_ss.txt,$(VIEWS_CHECK)/routed_ss.txt,\
+	  $(VIEWS_CHECK)/routed_ss.txt,FAIL.+routed_ss\.txt carries no derate)
+	$(call views_gap_negative,missing_model,$(VIEWS_GAP_NEGATIVE)/missing_model.txt,$(VIEWS_CHECK)/routed_ss.txt,\
+	  $(VIEWS_CHECK)/routed_derated_ss.txt,FAIL.+cannot read .*/missing_model\.txt)

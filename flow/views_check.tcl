@@ -2,6 +2,9 @@
 set side $::env(VIEWS_SIDE)
 set corner $::env(VIEWS_CORNER)
 set tag "$side $corner"
+if {[info exists ::env(VIEWS_DERATE_SDC)] && $::env(VIEWS_DERATE_SDC) ne ""} {
+  set tag "$side derated $corner"
+}
 
 proc fail {message} {
   puts "check_views $::tag: FAIL, $message"
@@ -109,9 +112,37 @@ set groups {
 }
 set periods {clk 840.0 ring_clk 10000.0 jtag_tck 40000.0}
 
+set results {}
+
+# Derated routed top, for the gap that the models leave
+# VIEWS_DERATE_SDC names the top's constraints, and their set_timing_derate commands are applied as sign-off
+# applies them. Clock uncertainty stays out on both sides, because a chip's STA puts its own clock's uncertainty
+# on every check that the model's arcs meet, as sign-off did at the top's ports.
+if {[info exists ::env(VIEWS_DERATE_SDC)] && $::env(VIEWS_DERATE_SDC) ne ""} {
+  if {$side ne "routed"} {
+    fail "derates are applied to the routed top only"
+  }
+  set handle [open [need $::env(VIEWS_DERATE_SDC)]]
+  set derates {}
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*set_timing_derate\s} $line]} {
+      lappend derates [string trim $line]
+    }
+  }
+  close $handle
+  if {![llength $derates]} {
+    fail "$::env(VIEWS_DERATE_SDC) holds no set_timing_derate"
+  }
+  foreach derate $derates {
+    eval $derate
+    lappend results [list derate $derate]
+  }
+}
+
 # Same conditions as the model was written in: propagated clocks with no driver on the clock ports, the
-# constraints' BUFx4 on every other input, no derate or uncertainty, and the constraints' 4 fF on the outputs.
-# Each clock is timed alone with zero port delays, so a port's slack holds only its arcs to that clock.
+# constraints' BUFx4 on every other input, no uncertainty, no derate apart from the one above, and the
+# constraints' 4 fF on the outputs. Each clock is timed alone with zero port delays, so a port's slack holds only
+# its arcs to that clock.
 set data_inputs {}
 foreach port [all_inputs] {
   if {[get_name $port] ni [dict keys $periods]} {
@@ -123,7 +154,6 @@ if {$side eq "routed"} {
 }
 set_load 4.0 [all_outputs]
 
-set results {}
 dict for {clock clock_groups} $groups {
   create_clock -name $clock -period [dict get $periods $clock] [get_ports $clock]
   set_propagated_clock [get_clocks $clock]

@@ -1,4 +1,5 @@
-# The top's timing model against the routed top at one corner: one row for each port group and arc class
+# The top's timing model against the routed top timed without derates or uncertainty, at one corner: one row for
+# each port group and arc class
 lassign $argv routed_file model_file corner
 
 set periods {clk 840.0 ring_clk 10000.0 jtag_tck 40000.0}
@@ -123,7 +124,7 @@ foreach row [lsort -index 0 [lsort -index 1 [dict keys $rows]]] {
 }
 
 if {$failed} {
-  puts "check_views $corner: FAIL, the model is more than $tolerance ps from the routed top"
+  puts "check_views $corner: FAIL, the model is more than $tolerance ps from the routed top without OCV"
   exit 1
 }
-puts "check_views $corner: pass, within $tolerance ps"
+puts "check_views $corner: pass, within $tolerance ps of the routed top without OCV (no derate or uncertainty)"
