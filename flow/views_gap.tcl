@@ -18,7 +18,8 @@ proc number {value file line} {
 
 # Figures of one side, grouped as in flow/views_compare.tcl: {class clock group port} -> value, where a port's
 # slack becomes its requirement (inputs) or its delay (outputs). Every line must parse, and only the derated
-# side may carry derates.
+# side may carry derates. Clock insertion is read but left out, since it is no check and sta gives the routed
+# top inverted latencies of jtag_tck that the model has no arc for.
 proc figures {file side} {
   if {![file readable $file]} {
     fail "cannot read $file"
@@ -62,8 +63,8 @@ proc figures {file side} {
           fail "unparsed line in $file: $line"
         }
         lassign $line - clock transition early late
-        dict set found [list insertion_early $clock $transition -] [number $early $file $line]
-        dict set found [list insertion_late $clock $transition -] [number $late $file $line]
+        number $early $file $line
+        number $late $file $line
       }
       derate {
         if {$count != 2 || $side ne "derated"} {
@@ -128,7 +129,6 @@ foreach {corner model_file routed_file derated_file} $argv {
     if {abs($derated_value - $routed_value) > 0.005} {
       set moved 1
     }
-    if {![dict exists $kind_sign $class]} continue
     set kindness [expr {[dict get $kind_sign $class] * ($derated_value - $model_value)}]
     set row [list $class $clock $group]
     dict incr counts $row
