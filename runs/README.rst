@@ -129,7 +129,8 @@ of the top's. The records:
 * ``clock_balance.rst``: the lockup latches and slices balanced at SS and
   FF together, with the insertion tables before and after.
 * ``views.rst``: why the top model's ``scan_out[8]`` missed the routed top,
-  and the measured output tables.
+  the measured output tables, and how much kinder the top's models read
+  than the top with its sign-off derates.
 * ``metal_rev2.rst``: metal revision 2 tried on the tenth slice and the
   ninth top (the 5bd0f0d candidate's), its cones, spares, held-net route,
   layers and sign-off.

@@ -81,3 +81,112 @@ not changed. On the 1.2 slice its step from 0 to 4 fF is up to 1.20 ps short
 on ``ring_out_data[70]``. The view check cannot see this, since both of its
 sides use the slice's model, and the port buffer move now shortens those
 wires.
+
+The top's models against the top as signed
+==========================================
+
+The top's Liberty models are written by ``write_timing_model``, which sets
+the constraints' derates aside, and ``make check-views`` times the model and
+the routed top alike with no derate or uncertainty. That check therefore
+shows that the models match the routed top without OCV. It says nothing of
+the top as signed, which ``constraints/sre_top.sdc`` derates by 0.95 early
+and 1.05 late.
+
+``make views-ocv-gap`` measures the difference. It times the routed top a
+third time with the ``set_timing_derate`` commands read from
+``constraints/sre_top.sdc`` (``routed_derated_<corner>.txt``), every other
+condition as in the view check, and compares the model's figures with it
+port by port in the view check's port groups. As the constraints set it, the
+derate covers cell and net delays on clock and data paths, the slices' model arcs
+included, and no timing check. The slices' own setup and hold arcs carry no
+OCV in either session (finding V1 of the design review). Clock uncertainty
+is left out of both sides, because a chip's STA puts its own clock's
+uncertainty on each check that the model's arcs meet, as sign-off did at
+the top's ports. Put on the routed side alone, it would make every setup
+figure 25 ps kinder and every hold figure 8 ps kinder still.
+
+A group's kindness is how much less setup or hold the model asks than the
+derated top, or how much earlier (setup) or later (hold) it says an output
+leaves. The target prints each group's worst port at each corner and exits
+0 once every group is measured. It fails on a missing input, an unparsed
+or cut line, a figure missing on any side, a derated report without
+derates, or derates that moved no figure.
+
+Run
+---
+
+The layouts are release 1.4's levels rebuilt from a checkout of
+``acf5ab7`` and copied under ``build/r17``. Their netlists
+match ``eco/1.5/base.sha256`` byte for byte, but their ``final.odb`` and
+``final.gds`` do not (slice ``final.odb`` ``cef2507c``, top ``final.odb``
+``876623f2``). The views and the measurement were made at ``34ae16a`` on
+4 threads. The copies are named by the build folder's absolute path, because a folder given as
+``build/...`` matches the flow's own stage rules (``build/%/final.odb``),
+which would rebuild it::
+
+  make views-ocv-gap VIEWS_SLICE=/var/cache/anhydrite-h-ocv/build/r17/sre_slice \
+    VIEWS_TOP=/var/cache/anhydrite-h-ocv/build/r17/sre_top \
+    VIEWS_OUT=build/r17/handoff VIEWS_WORK=build/r17/views VIEWS_THREADS=4
+
+::
+
+  views_ocv_gap ff: worst kindness 36.01 ps in setup (clock_to_output_max clk scan_out scan_out[15]),
+    32.58 ps in hold (clock_to_output_min clk scan_out scan_out[15]), 24 port groups
+  views_ocv_gap: measured at ss, tt, ff; the top's models read up to 54.88 ps kinder in setup
+    (ss, setup clk scan scan_en) and 47.68 ps kinder in hold (ss, clock_to_output_min clk scan_out
+    scan_out[15]) than the routed top with its sign-off derates
+
+Worst kindness over all 24 port groups, in ps:
+
+====== ============ =========================== =========== ===============================
+corner setup        group and port              hold        group and port
+====== ============ =========================== =========== ===============================
+SS     54.88        ``scan`` input ``scan_en``  47.68       ``scan_out[15]``, earliest out
+TT     42.75        ``scan`` input ``scan_en``  37.88       ``scan_out[15]``, earliest out
+FF     36.01        ``scan_out[15]``, latest    32.58       ``scan_out[15]``, earliest out
+====== ============ =========================== =========== ===============================
+
+At FF ``scan_en`` reads 36.01 ps in setup as well. The functional ports on
+``clk`` read less, and at every corner the worst header port is
+``hdr7_data[168]``:
+
+=============================== ============= ============= =============
+group (setup / hold), ps        SS            TT            FF
+=============================== ============= ============= =============
+``hdr`` inputs                  16.22 / 16.15 12.59 / 12.93 10.59 / 10.96
+``hdr_ready``                   32.21 / 31.10 24.43 / 23.46 20.21 / 19.35
+``res`` outputs                 35.06 / 33.17 26.09 / 24.89 20.99 / 20.12
+``ring_req`` inputs             47.66 / 33.77 34.63 / 24.59 27.29 / 19.92
+=============================== ============= ============= =============
+
+The model and the routed top without OCV agree within 0.12 ps at SS,
+0.09 ps at TT and 0.05 ps at FF on these layouts (``make check-views``), so
+the kindness is the OCV alone. The outputs read 5% of their
+clock-to-output delay kind. The header inputs read only the top's own
+share, because the slice's hold arc is not derated. Their 10.96 ps of hold
+at FF comes from the top's clock path to the slice pin and the input path,
+against about 15 ps for 5% of the whole 292 ps register insertion. The slice view's own missing derate
+(8.7 to 9.7 ps of header hold at FF on release 1.4, runs/flat_timing.rst)
+comes on top of it. The sum of about 20 ps is arithmetic, not a
+measurement.
+
+The first run failed at SS with ``the model side has no figure for
+insertion_early jtag_tck rise-fall``. sta gives the routed top inverted
+``jtag_tck`` latencies that the model has no arc for, and
+``flow/views_compare.tcl`` already passes over them. Clock insertion is no
+check, so the measurement now reads those lines and compares only the
+ports. The figures above are from the run after that fix.
+
+``make views-ocv-gap-negative`` failed each damaged input as it should: the
+derated report cut in the middle of a line (``does not end in a whole
+line``), cut after a whole line (``the derated side has no figure for setup
+clk hdr hdr6_data[218]``), the report without derates given as the derated
+one (``carries no derate``), and a missing model side (``cannot read``).
+``make views-ocv-gap`` with the derated SS report cut at 120,000 bytes
+exited 2 with ``routed_derated_ss.txt does not end in a whole line``.
+
+Not checked: the model's side is timed as ``check-views`` times it, with
+no derate. A chip STA that derates every cell delay would also derate the
+model's clock-to-output arcs, which covers most of the output figures, but
+by default not its setup and hold constraints, so the input figures
+remain. This was read from sta's ``set_timing_derate``, not run.
