@@ -185,8 +185,13 @@ one (``carries no derate``), and a missing model side (``cannot read``).
 ``make views-ocv-gap`` with the derated SS report cut at 120,000 bytes
 exited 2 with ``routed_derated_ss.txt does not end in a whole line``.
 
-Not checked: the model's side is timed as ``check-views`` times it, with
-no derate. A chip STA that derates every cell delay would also derate the
-model's clock-to-output arcs, which covers most of the output figures, but
-by default not its setup and hold constraints, so the input figures
-remain. This was read from sta's ``set_timing_derate``, not run.
+The target times the model's side with no derate, as ``check-views``
+does. A chip's STA with a 5% derate of its own also derates the model's
+clock-to-output arcs, but not its setup and hold arcs, since a global
+``set_timing_derate`` leaves timing checks alone. A trial by hand at SS and
+FF, with a copy of ``flow/views_check.tcl`` that applied the same derates
+to the model's side, showed this. Every output group then agreed with the
+derated top within 0.06 ps, and every input group read exactly as kind as
+above (SS: ``scan_en`` 54.88 ps in setup, ``scan_in[6]`` 37.88 ps in hold,
+the header inputs 16.22 and 16.15 ps). So the input figures stand whatever
+the chip derates, and the output figures stand where it derates nothing.
