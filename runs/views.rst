@@ -159,6 +159,13 @@ group (setup / hold), ps        SS            TT            FF
 ``ring_req`` inputs             47.66 / 33.77 34.63 / 24.59 27.29 / 19.92
 =============================== ============= ============= =============
 
+Metal revision 2 (release 1.5), built on these levels in the same folder
+and copied the same way (top ``final.odb`` ``448db996``), gives the same
+worst figures at every corner and the same figures in every group on
+``clk``. Only the TAP's groups moved by more than 0.01 ps, by at most 0.22 ps
+(``jtag_tms`` setup at SS, 29.08 against 28.86 ps). The revision's
+negative runs and view check gave the same results as the base's.
+
 The model and the routed top without OCV agree within 0.12 ps at SS,
 0.09 ps at TT and 0.05 ps at FF on these layouts (``make check-views``), so
 the kindness is the OCV alone. The outputs read 5% of their
