@@ -96,9 +96,9 @@ and 1.05 late.
 third time with the ``set_timing_derate`` commands read from
 ``constraints/sre_top.sdc`` (``routed_derated_<corner>.txt``), every other
 condition as in the view check, and compares the model's figures with it
-port by port in the view check's port groups. As the constraints set it, the
-derate covers cell and net delays on clock and data paths, the slices' model arcs
-included, and no timing check. The slices' own setup and hold arcs carry no
+port by port in the view check's port groups. As the constraints set it,
+the derate covers cell and net delays on clock and data paths, the slices'
+model arcs included, and no timing check. The slices' own setup and hold arcs carry no
 OCV in either session (finding V1 of the design review). Clock uncertainty
 is left out of both sides, because a chip's STA puts its own clock's
 uncertainty on each check that the model's arcs meet, as sign-off did at
@@ -119,10 +119,11 @@ The layouts are release 1.4's levels rebuilt from a checkout of
 ``acf5ab7`` and copied under ``build/r17``. Their netlists
 match ``eco/1.5/base.sha256`` byte for byte, but their ``final.odb`` and
 ``final.gds`` do not (slice ``final.odb`` ``cef2507c``, top ``final.odb``
-``876623f2``). The views and the measurement were made at ``34ae16a`` on
-4 threads. The copies are named by the build folder's absolute path, because a folder given as
-``build/...`` matches the flow's own stage rules (``build/%/final.odb``),
-which would rebuild it::
+``876623f2``). The views and the three sides' reports were made at
+``8a6913a`` on 4 threads, and the comparison at ``34ae16a``, which changed
+``flow/views_gap.tcl`` alone. The copies are named by the build folder's
+absolute path, because a folder given as ``build/...`` matches the flow's
+own stage rules (``build/%/final.odb``), which would rebuild it::
 
   make views-ocv-gap VIEWS_SLICE=/var/cache/anhydrite-h-ocv/build/r17/sre_slice \
     VIEWS_TOP=/var/cache/anhydrite-h-ocv/build/r17/sre_top \
