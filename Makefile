@@ -369,13 +369,16 @@ pictures: slice-image top-image $(SLICE)/final.png $(TOP)/final.png
 	convert $(TOP)/placed_spares.png -resize 1000x1000 runs/pictures/sre_top_spares.png
 
 # Four-state simulation of the top: no control output unknown after reset, TRST with TCK stopped too.
-# FOURSTATE_REVISION = 2 runs it on metal revision 2's sources (make rev2-sources), with its IDCODE.
+# FOURSTATE_REVISION = 2 runs it on metal revision 2's sources (make rev2-sources), with its IDCODE, and
+# FOURSTATE_SET = 2.1 on revision 2.1's (make rev2_1-sources), which keep revision 2's IDCODE.
 FOURSTATE_REVISION ?= 1
-FOURSTATE_DIR = build/fourstate$(if $(filter 2,$(FOURSTATE_REVISION)),_rev2)
+FOURSTATE_SET ?= $(FOURSTATE_REVISION)
+FOURSTATE_DIR = build/fourstate$(if $(filter 2 2.1,$(FOURSTATE_SET)),_rev$(subst .,_,$(FOURSTATE_SET)))
 FOURSTATE_RTL = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv)) $(sort $(wildcard rtl/top/*.sv))
-FOURSTATE_SOURCES = $(if $(filter 2,$(FOURSTATE_REVISION)),$(call rev2_sources,$(FOURSTATE_RTL)),$(FOURSTATE_RTL))
+FOURSTATE_SOURCES = $(if $(filter 2,$(FOURSTATE_SET)),$(call rev2_sources,$(FOURSTATE_RTL)),$(if $(filter 2.1,$(FOURSTATE_SET)),$(call rev2_1_sources,$(FOURSTATE_RTL)),$(FOURSTATE_RTL)))
 fourstate:
-	$(if $(filter 2,$(FOURSTATE_REVISION)),$(MAKE) --no-print-directory rev2-sources)
+	$(if $(filter 2,$(FOURSTATE_SET)),$(MAKE) --no-print-directory rev2-sources)
+	$(if $(filter 2.1,$(FOURSTATE_SET)),$(MAKE) --no-print-directory rev2_1-sources)
 	@mkdir -p $(FOURSTATE_DIR)
 	iverilog -g2012 -DSRE_METAL_REVISION=$(FOURSTATE_REVISION) -o $(FOURSTATE_DIR)/sre_top_fourstate.vvp \
 	  -s sre_top_fourstate_tb tb/cells/ICGx1_ASAP7_75t_R.v $(FOURSTATE_SOURCES) rtl/macros/*.sv \
@@ -420,10 +423,11 @@ ci:
 # the top's levels check reads its report. Both runs renew runs/signoff.csv (--record), which is committed with
 # the layout it describes. Each step's time goes to build/signoff_times.txt, and each level's stages to its
 # times.txt.
-# Releases: make signoff builds and signs release 1.5, metal revision 2 on release 1.4's levels;
-# make signoff RELEASE=1.4 (or make signoff-1.4) builds and signs release 1.4 alone.
-RELEASE ?= 1.5
-.PHONY: signoff-1.4 signoff-1.5
+# Releases: make signoff builds and signs release 1.5.1, metal revision 2.1 on release 1.5's slice;
+# make signoff RELEASE=1.5 builds and signs release 1.5 (metal revision 2 on release 1.4's levels), and
+# RELEASE=1.4 release 1.4 alone.
+RELEASE ?= 1.5.1
+.PHONY: signoff-1.4 signoff-1.5 signoff-1.5.1
 signoff: signoff-$(RELEASE)
 
 SIGNOFF_TIMES ?= build/signoff_times.txt
@@ -474,11 +478,45 @@ signoff-1.5:
 	@cat $(SIGNOFF_TIMES)
 	@test ! -f build/signoff-failed
 
+# Release 1.5.1: metal revision 2.1 on release 1.5's slice. Release 1.4's levels and revision 2's are built (or
+# taken as built), and the built levels' layout netlists must be release 1.4's byte for byte (eco/1.5/base.sha256).
+# Their databases and GDS are not compared: the GDS carries the time it was written, and a rebuild's database
+# has not been seen to equal the signed one. Revision 2's edits start from sign-off's extraction of each base level,
+# made here by a parasitics run where no sign-off run has left one. Both earlier releases are signed by their own
+# runs, so this one
+# signs only revision 2.1. Then revision 2.1 at the slice, its sign-off beside the top's GDS, the top's sign-off,
+# and the hand-off views and project checks of revision 2.1 (METAL_REVISION = 2.1), with its own checks of the
+# cones and the slice's layers.
+REV2_1_CHECKS := metal_cones:rev2_1-check metal_cones_negative:slice-rev2_1-check-negative \
+  metal_layers:slice-rev2_1-layers
+signoff-1.5.1:
+	@rm -f build/signoff-failed
+	@mkdir -p build && echo "make signoff (release 1.5.1) at $$(git rev-parse HEAD), started $$(date -u +%FT%TZ)" > $(SIGNOFF_TIMES)
+	@$(call timed,base to GDS and views,$(MAKE) slice-gds slice-abstract top-gds)
+	grep " build/sre_.*/final.v$$" eco/1.5/base.sha256 | sha256sum -c
+	@for level in slice top; do [ -f build/signoff/sre_$$level/parasitics/SS.spef ] || \
+	  signoff run signoff/sre_$$level.toml --only parasitics -j $(NUM_THREADS) --out build/signoff/sre_$$level \
+	  > build/parasitics_$$level.log || { tail -5 build/parasitics_$$level.log; exit 1; }; done
+	@$(call timed,revision 2 to GDS,$(MAKE) slice-rev2-gds top-rev2-gds)
+	@$(call timed,revision 2.1 slice to GDS and views,$(MAKE) slice-rev2_1-gds slice-rev2_1-abstract)
+	{ ( $(call timed,revision 2.1 slice signoff,signoff run signoff/sre_slice_rev2_1.toml --record -j $(REV2_SLICE_JOBS) \
+	  > build/signoff-slice-rev2_1.log 2>&1) ) || touch build/signoff-failed; } & \
+	( $(call timed,revision 2.1 top to GDS,$(MAKE) top-rev2_1-gds) ) || { wait; exit 1; }; \
+	wait; tail -3 build/signoff-slice-rev2_1.log
+	( $(call timed,revision 2.1 top signoff,signoff run signoff/sre_top_rev2_1.toml --record -j $(REV2_TOP_JOBS)) ) \
+	  || touch build/signoff-failed
+	( $(call timed,revision 2.1 hand-off views,$(MAKE) METAL_REVISION=2.1 views) ) || touch build/signoff-failed
+	( $(call timed,revision 2.1 project checks,METAL_REVISION=2.1 PROJECT_CHECK_DIR=build/project_checks_rev2_1 \
+	  MAKE="$(MAKE)" checks/project_checks.sh $(PROJECT_CHECKS) $(REV2_1_CHECKS)) ) || touch build/signoff-failed
+	@cat $(SIGNOFF_TIMES)
+	@test ! -f build/signoff-failed
+
 # Gate-level simulations of the layout netlists, and the project's own checks of the layouts
 include netsim/netsim.mk
 include checks/checks.mk
 include flow/views.mk
 include flow/metal.mk
+include flow/metal_rev2_1.mk
 
 # Scan capture between the core and ring trees on each final layout, built tree, on sign-off's extraction.
 # CAPTURE_SLICE and CAPTURE_TOP name the layouts' folders, and CAPTURE_SIGNOFF the sign-off runs' folders with

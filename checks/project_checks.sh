@@ -35,7 +35,7 @@ for check in "$@"; do
     netsim-*|check-chain-file*) group=netsim ;;
     check-bumps*) group=bumps ;;
     check-views*) group=views ;;
-    rev2-*|slice-rev2-*|top-rev2-*) group=metal ;;
+    rev2-*|slice-rev2-*|top-rev2-*|rev2_1-*|slice-rev2_1-*|top-rev2_1-*) group=metal ;;
     *) group=${check%%:*} ;;
   esac
   groups[$group]="${groups[$group]:-} $check"

@@ -46,7 +46,7 @@ define views_copy
 endef
 
 # Slice views of a layout outside the flow's build folder, one corner a session as in slice-abstract
-ifeq ($(filter $(abspath $(VIEWS_SLICE)),$(abspath $(SLICE) $(SLICE_REV2))),)
+ifeq ($(filter $(abspath $(VIEWS_SLICE)),$(abspath $(SLICE) $(SLICE_REV2) $(SLICE_REV2_1))),)
 $(VIEWS_SLICE)/sre_slice_%.lib: $(VIEWS_SLICE)/final.odb flow/abstract.tcl flow/libraries.tcl $(SDC_FILES)
 	$(call views_run,abstract_sre_slice_$*,$(VIEWS_ENV) BLOCK_LIBS= CORNERS=$* DESIGN=sre_slice \
 	  OUT_DIR=$(abspath $(VIEWS_SLICE)) SDC=$(abspath $(SLICE_SDC)) $(VIEWS_OPENROAD) flow/abstract.tcl)

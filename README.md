@@ -20,6 +20,15 @@ A metal-only change on the spare cells follows [doc/eco.rst](doc/eco.rst).
 
 ## Status
 
+`make signoff` at this commit builds release 1.5.1: metal revision 2.1
+(eco/1.5.1) on release 1.5's slice, which clears the slice's result word
+and ring frame at reset entry, with release 1.5's top around it. It
+rebuilds releases 1.4 and 1.5 first where they are not built, and signs
+revision 2.1 at both levels. `make signoff RELEASE=1.5` and `RELEASE=1.4`
+build the earlier releases. The run of release 1.5.1 and its figures are
+recorded in runs/metal_rev2_1.rst of the main line, which also holds the
+project's state after it. What follows is release 1.4's and 1.5's.
+
 Release 1.4 is the layout of commit `b250b5f`, and it is signed off with
 nothing open. One `make signoff RELEASE=1.4` on a clean clone of that
 commit, with the lock beside it, in the build folder of the `2661c90`
