@@ -14,11 +14,11 @@ odb = "$layout/final.odb"
 gds = "$layout/final.gds"
 
 # Metal revision 2.1 is made on release 1.5's slice, and keeps its base layers, ports, pins, outline and clock tree.
-# The change routes on M1 to M4 only, so the layers above M4 stay as well.
+# The change routes on M2 to M4, but two of its nets (_04255_ and net4395) had vias up to M5 and M6, which their
+# reroute drops. The base layers are held, and the metal and via layers are not.
 [frozen]
 start = "build/sre_slice_rev2/final.odb"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M5", "M6", "V4", "V5"]
 reason = "metal-only change of release 1.5 that clears the result word and ring frame at reset entry"
 
 # Modes
