@@ -32,12 +32,14 @@ name = "mbist"
 sdc = ["constraints/sre_top_mbist.sdc"]
 
 # Macros
-# Metal revision 2.1 changes no cell or wire of the top: its layout is release 1.5's, with the revised slice.
+# Metal revision 2.1 changes no cell or wire of the top, whose database is release 1.5's byte for byte, so the top
+# is held to release 1.4's base as revision 2 is: base layers, ports, pins, outline, clock tree and the layers above
+# M4, with revision 2's edits on M1 to M4.
 [frozen]
-start = "build/sre_top_rev2/final.odb"
+start = "build/sre_top/final.odb"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
-reason = "release 1.5's top with metal revision 2.1's slice in its eight instances"
+layers = ["M5", "M6", "M7", "V4", "V5", "V6"]
+reason = "release 1.5's top (metal revision 2 of release 1.4 on spare_counters_1) with metal revision 2.1's slices"
 
 [[macro]]
 name = "sre_slice"
