@@ -457,8 +457,8 @@ ci:
 # the layout it describes. Each step's time goes to build/signoff_times.txt, and each level's stages to its
 # times.txt.
 # Release 1.6 is this checkout's: make signoff builds and signs it.
-# Earlier releases are built from their own commits (release-1.4, release-1.5), each in a tree beside this
-# checkout, so that the lock beside it serves, and with a build folder of its own.
+# Earlier releases are built from their own commits (release-1.4, release-1.5, release-1.5.1), each in a tree
+# beside this checkout, so that the lock beside it serves, and with a build folder of its own.
 
 SIGNOFF_TIMES ?= build/signoff_times.txt
 timed = start=$$(date +%s); $(2); status=$$?; echo "$(1) $$(( $$(date +%s) - start )) s" >> $(SIGNOFF_TIMES); exit $$status
@@ -479,13 +479,16 @@ signoff:
 
 RELEASE_COMMIT_1.4 := b250b5f
 RELEASE_COMMIT_1.5 := acf5ab7
+RELEASE_COMMIT_1.5.1 := aadddad
 # The commit of release 1.4 already held release 1.5's recipe, and built 1.4 with RELEASE=1.4.
 RELEASE_GOAL_1.4 := signoff RELEASE=1.4
 RELEASE_GOAL_1.5 := signoff
+# Release 1.5.1's commit builds 1.4's and 1.5's levels first where its build folder lacks them, and signs 1.5.1.
+RELEASE_GOAL_1.5.1 := signoff
 RELEASE_TREES ?= $(abspath ..)
 RELEASE_BUILDS ?= $(CURDIR)/build/releases
-.PHONY: release-1.4 release-1.5
-release-1.4 release-1.5: release-%:
+.PHONY: release-1.4 release-1.5 release-1.5.1
+release-1.4 release-1.5 release-1.5.1: release-%:
 	@tree=$(RELEASE_TREES)/anhydrite-sre-$*; \
 	[ -d $$tree ] || git worktree add --detach $$tree $(RELEASE_COMMIT_$*); \
 	[ "$$(git -C $$tree rev-parse HEAD)" = "$$(git rev-parse $(RELEASE_COMMIT_$*))" ] || \

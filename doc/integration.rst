@@ -7,14 +7,15 @@ between the DPU's header parsers and its result consumers, feeds it from
 bumps over its whole area, and reaches it from the host through the table
 ring and from the tester through scan and the TAP.
 
-The release handed off is 1.5, and the figures below are those of its
-``make signoff`` run on commit acf5ab7 (runs/metal_rev2.rst) unless
-another run is named. Release 1.5 is metal revision 2 of release 1.4
-(commit b250b5f) and keeps 1.4's placement and clock tree, so a figure
-that the revision leaves as it was is taken from 1.4's ``make signoff``
-run (runs/signoff.rst). Both levels of release 1.5 pass ``signoff`` and
-its release bars, and every project check passes. Both levels carry spare
-cells for a metal-only change (doc/eco.rst). Every figure that rests on
+The release handed off is 1.5.1, and the figures below are those of its
+sign-off runs at the release line's commits 96876ed (slice) and 91c5368
+(top), in the build folder of its ``make signoff`` run on commit 271a22e
+(runs/metal_rev2_1.rst), unless another run is named. Release 1.5.1 is
+metal revision 2.1 on release 1.5's slice, which is metal revision 2 of
+release 1.4 (commit b250b5f). It keeps 1.4's placement and clock tree, so
+a figure that no later run measured is taken from 1.4's ``make signoff``
+run (runs/signoff.rst). Both levels carry spare cells for a metal-only
+change (doc/eco.rst). Every figure that rests on
 the typical-only SRAM views is an estimate.
 
 Hand-off views
@@ -164,24 +165,23 @@ Clock latency
 -------------
 
 The table gives each level's clock latency from its ``clk`` pin to its
-registers on release 1.5: the mean over the registers, each counted
-midway between its early and late arrival, and the range of the
-registers. The clock tree check (``make check-clocks``) measured them in
-release 1.4's ``make signoff`` run (runs/signoff.rst, and the README's
-table of targets), on the clock tree that release 1.5 keeps unchanged
-(its ``frozen`` check, runs/metal_rev2.rst). The check times SS and FF
-only, and the minimum and maximum clock-tree paths that the Liberty views
-carry are not recorded for this release.
+registers: the mean over the registers, each counted midway between its
+early and late arrival, from the sign-off runs of release 1.5.1 (``clocks``,
+func mode), and the range of the registers from release 1.4's clock tree
+check (``make check-clocks``, runs/signoff.rst), which times SS and FF only,
+on the clock tree that 1.5 and 1.5.1 keep (their ``frozen`` checks). The
+minimum and maximum clock-tree paths that the Liberty views carry are not
+recorded for this release.
 
 ===== ================== ===================== ================= ==============
 level corner             mean register arrival registers         view min / max
 ===== ================== ===================== ================= ==============
 slice SS (0.63 V, 100 C) 195.3 ps              181.5 to 233.0 ps not measured
-slice TT                 not measured          not measured      not measured
+slice TT                 147.8 ps              not measured      not measured
 slice FF                 120.8 ps              111.5 to 148.2 ps not measured
-top   SS                 441.3 ps              411.5 to 468.9 ps not measured
-top   TT                 not measured          not measured      not measured
-top   FF                 291.8 ps              262.1 to 315.4 ps not measured
+top   SS                 441.4 ps              411.5 to 468.9 ps not measured
+top   TT                 345.3 ps              not measured      not measured
+top   FF                 291.9 ps              262.1 to 315.4 ps not measured
 ===== ================== ===================== ================= ==============
 
 The chip's tree should reach the top's ``clk`` pin earlier than its own
@@ -215,10 +215,10 @@ concurrent memory BIST (signed)     18.02 mW       155.2 mW
 line-rate End.DT6 traffic           not measured   not measured
 =================================== ============== ==============
 
-The MBIST figures are release 1.5's signed runs (``sre_slice_rev2`` and
-``sre_top_rev2`` in runs/signoff.csv), and the top counts each slice with
-the slice's own run. The line-rate workload was not run on release 1.5's
-layouts. On release 1.4's it drew less than MBIST at both levels
+The MBIST figures are release 1.5.1's signed runs (``sre_slice_rev2_1``
+and ``sre_top_rev2_1`` in runs/signoff.csv, 18.02 and 155.18 mW, as 1.5's),
+and the top counts each slice with the slice's own run. The line-rate
+workload was not run on release 1.5 or 1.5.1. On release 1.4's it drew less than MBIST at both levels
 (runs/power_ir.rst).
 
 The static IR budget is 3% per rail at 1.25 times the heavier of two
@@ -517,21 +517,38 @@ again from the revision's netlists (``build/handoff_rev2``). Apart from
 the netlists and checksums named in their header they equal 1.4's, since
 the change touches no scan cell.
 
-Releases 1.5 and 1.6
---------------------
+Metal revision 2.1
+------------------
 
-Release 1.6 is synthesized from the RTL of revision 2, so it has the
-function and the IDCODE (0x25E0E001) of release 1.5, and the same BSDL,
-ICL and PDL. Its layouts are new: the register banks that hold their value
-in most cycles are clock-gated, and every cell, wire and mask differs from
-1.5's. Nothing at the ports tells the two apart, so a chip team tells them
-apart by the layout it was given. The GDS checksums (sha256) are:
+Release 1.5.1 is metal revision 2.1 on release 1.5's slice (eco/1.5.1,
+runs/metal_rev2_1.rst). The slice's ``res_data``, ``res_tag`` and
+``ring_out_data`` are zero at its pins in the cycle in which its logic
+enters reset, as the interface specification asks; in 1.5 they kept the
+word about to leave for that cycle. Seven spare cells of the formatter's
+cluster take over the result and frame selects, with no cell added,
+removed, resized or moved. The top's netlist and wiring are 1.5's, and
+its GDS differs only by the slices' layout. The IDCODE, BSDL, ICL, PDL
+and chain files are 1.5's, and the revision's views are built by ``make
+METAL_REVISION=2.1 views`` at the release line's commit.
+
+Releases 1.5, 1.5.1 and 1.6
+---------------------------
+
+Release 1.6 is synthesized from the RTL of revision 2 with 1.5.1's mend, so
+it has the function and the IDCODE (0x25E0E001) of release 1.5.1, and the
+same BSDL, ICL and PDL. Its layouts are new: the register banks that hold
+their value in most cycles are clock-gated, and every cell, wire and mask
+differs from 1.5's. Nothing at the top's ports tells the three apart, so a
+chip team tells them apart by the layout it was given. The GDS checksums
+(sha256) are:
 
 ======= ============= ========================================================
 release level         ``final.gds``
 ======= ============= ========================================================
 1.5     ``sre_slice`` eb39da707fb9e26243e8e3ee73496a1b76eb0adb87ac876b99c256e09e9663f7
 1.5     ``sre_top``   b97ddda11314f29657b400522f8b5fb65970fd582dcac2c13cb80de1969baed1
+1.5.1   ``sre_slice`` a54d35cff53f16e31026e27d3cae06901ee70e754533138194f0c6a76df0aa81
+1.5.1   ``sre_top``   41c6e5e7b3afdada3c6cc721ecc7f8b36576763db7bfe651d610bb9f6017ac5a
 ======= ============= ========================================================
 
 Release 1.6's are given here with its release.
@@ -562,6 +579,19 @@ other figures are release 1.4's, from its ``make signoff`` run
   view inherits this at its ``hdr*`` ports. A chip-level hold analysis on
   the views should ask about 10 ps more hold at the header inputs than
   the arcs give, or time the header inputs flat.
+* The top's Liberty models carry none of the 5% OCV that the top is
+  signed with, since ``write_timing_model`` drops the SDC's derates.
+  Against the routed top with its 0.95 and 1.05 sign-off derates they read
+  up to 54.9 ps kind in setup (SS, ``scan_en``) and 47.7 ps in hold (SS,
+  ``scan_out[15]``), 16.2 ps of hold at the header inputs at SS and
+  11.0 ps at FF, and 35.1 and 33.2 ps at the result outputs at SS
+  (``make views-ocv-gap``, runs/views.rst, on release 1.4's rebuilt
+  levels and revision 2's top, which read the same). A chip STA that
+  derates the model's arcs covers the outputs but not the input checks,
+  so a chip-level analysis should add these figures at the top's inputs,
+  on top of the slice view's own share above, or time the top flat. The
+  views section above describes the slice models of the 1.6 line; those
+  of releases 1.5 and 1.5.1 carry no OCV either.
 * The top's clock tree builder can make a leaf that spans registers far
   apart in the spine, and the tree stage moves such pins to a nearer leaf
   after it. One register, ``u_mbist_ctrl.collected_next[377]``, stays

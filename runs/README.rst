@@ -123,6 +123,11 @@ top, gated tree (trial 6)    top     clock tree   -8.3     -8.4       -25.7 (FF)
 slice, gated tree            slice   clock tree   +0.9     0          -9.3 (FF)    n/a      n/a    3,617
 slice, gated, 1.6 trial      slice   clock tree   +0.2     0          -7.7 (FF)    n/a      n/r    n/r
 slice, gated, 1.6 trial      slice   routed ECO   +3.5     0          -2.1 (FF)    n/a      n/r    n/r
+slice, rev. 2.1 route        slice   routed       +7.2     0          +4.1 (FF)    n/a      0      n/r
+slice, rev. 2.1, first run   slice   sign-off     +7.3     0          +4.1 (FF)    n/a      0      3,912
+top, rev. 2.1, first run     top     sign-off     +21.5    0          +4.8 (SS)    n/a      0      3,399
+slice, rev. 2.1, 1.5.1       slice   sign-off     +7.3     0          +4.1 (FF)    n/a      0      3,912
+top, rev. 2.1, 1.5.1         top     sign-off     +21.5    0          +4.8 (SS)    n/a      0      3,399
 ============================ ======= ============ ======== ========== ============ ======== ====== ============
 
 n/r means not recorded in the run's logs, and n/a not applicable. The area
@@ -149,6 +154,9 @@ of the top's. The records:
 * ``metal_rev2.rst``: metal revision 2 tried on the tenth slice and the
   ninth top (the 5bd0f0d candidate's), its cones, spares, held-net route,
   layers and sign-off.
+* ``metal_rev2_1.rst``: metal revision 2.1 (release 1.5.1), the rebuilt
+  base of releases 1.4 and 1.5, the change on the slice's select trees,
+  its cone comparisons before and after the route, and its sign-off.
 * ``power_ir.rst``: the top's starved spine rails, the rail jumpers,
   both workloads' power and IR at both levels, release 1.4's power by
   group of cells, threshold flavour and clock-gating state, and the trial

@@ -20,9 +20,37 @@ A metal-only change on the spare cells follows [doc/eco.rst](doc/eco.rst).
 
 ## Status
 
+Release 1.5.1 is the latest release: metal revision 2.1 on release 1.5's
+slice, built and signed at commit `aadddad` of the release line (`make
+release-1.5.1` builds it; runs/metal_rev2_1.rst). The slice's `res_data`,
+`res_tag` and `ring_out_data` kept the word about to leave for one cycle
+at the slice's pins when its logic entered reset; they are now zero there,
+as the interface specification asks. The change uses seven spare cells of
+the formatter's cluster and moves 28 pins, with no cell added, removed,
+resized or moved; the top's netlist and wiring are 1.5's, and the IDCODE
+stays 0x25E0E001.
+
+The machine had no earlier build, so `make signoff` at the release line's
+commit 271a22e rebuilt releases 1.4 and 1.5 from acf5ab7's flow: their
+layout netlists equal release 1.4's byte for byte (`eco/1.5/base.sha256`)
+and revision 2's figures equal 1.5's records, but their databases and GDS
+are not byte for byte 1.5's (the GDS carries its write time; the database
+difference was not traced), so the masks under 1.5.1 are those of the
+rebuild. That run failed both revised levels' `frozen` checks on their
+configuration (the slice lost two via stacks to M5 and M6 in the reroute,
+and the top's start was its own final file) and the top's `levels`; every
+other check passed, and all 24 project checks passed, among them the
+register comparisons and their negative test, the layer comparison and
+the new `views-ocv-gap`. With the `[frozen]` tables mended (96876ed,
+91c5368), a whole `signoff run` of each level gave SIGNOFF PASS for
+`sre_slice_rev2_1` (30 passed) and `sre_top_rev2_1` (31 passed, `frozen` and `levels` included). The top's timing models
+still carry no OCV: they read up to 54.9 ps kinder in setup and 47.7 ps in
+hold at SS than the top with its sign-off derates (`make views-ocv-gap`),
+which is listed in signoff/pending. `signoff run --release` gives SIGNOFF PASS for `sre_slice_rev2_1` (31 passed, own `--out`); it was not run on the top.
+
 This checkout is the line of release 1.6, which is not yet built to a
-signed layout; release 1.5 (`acf5ab7`, below) is the latest release, and
-`make release-1.5` builds it. Release 1.6 keeps 1.4's clock, corners,
+signed layout, and `make signoff` builds it; its RTL carries 1.5.1's
+mend and the slice's output assertions. Release 1.6 keeps 1.4's clock, corners,
 uncertainty, outlines and limits, takes revision 2 of the function (as
 1.5, synthesized from the RTL), and recovers power from the breakdown of
 1.4's (runs/power_ir.rst): at line rate the clock tree and the registers'
@@ -183,6 +211,25 @@ checks).
 | flat timing, every mode | met | setup +10.1 ps at SS, hold +2.9 ps at FF (func, mbist); +340.5 / +4.1 ps (shift) | +9.7 / +2.7 ps; +340.5 / +3.7 ps |
 | IDCODE through the TAP, routed netlists | 0x25E0E001 | 0x25E0E001 read through the revised BSDL; MBIST passes with 0 of 48 macros failed, and the stuck bit fails its macro alone | 0x15E0E001 |
 | four-state simulation | no control output unknown after reset | passes at revision 2, with IDCODE 0x25E0E001 | passes |
+
+Release 1.5.1 against release 1.5, from its sign-off runs (runs/metal_rev2_1.rst). Every row of the two tables
+above that this one does not name holds for 1.5.1 unchanged at the top, whose database is 1.5's.
+
+| target | specification | release 1.5.1 | release 1.5 |
+|---|---|---|---|
+| slice's outputs at reset entry | `res_data`, `res_tag` zero while `res_valid` is low, `ring_out_data` zero while `ring_out_valid` is low | the slice's assertions pass in every bench run; on the unmended sources `+test=reset_core` fails `result_zero_while_invalid` (sign-off `faults`) | one cycle of the word about to leave at each reset entry |
+| frozen base | base layers, ports, pins, outline and clock tree unchanged | slice: `frozen` passes against 1.5's rebuilt slice, 0 cells added, removed, resized or moved, 17 nets rerouted on M2 to M4, two of them losing vias to M5 and M6; top: 1.5's database byte for byte, `frozen` passes against 1.4's base | as 1.4's base |
+| equivalence | the layout netlist equals the changed RTL's synthesis | `equiv` passes at both levels; the register comparison reads 0 points apart at both levels, and 154 registers on 1.5's netlist (eco/1.5.1/sre_slice_cones.txt) | the same, revision 2 |
+| setup at SS, slice | met | +7.3 ps (func, mbist), +808.6 ps (shift) | +7.3, +808.5 ps |
+| hold, slice | met | +4.1 ps (FF) | +4.1 ps |
+| changed endpoints, slice | met | `res_data[63]` +224.4 ps setup, +21.9 ps hold; `res_tag[15]` +261.5 / +22.0 ps; `ring_out_data[63]` +3,090.3 / +7.9 ps (flow's timing) | n/a |
+| setup and hold, top | met | setup +21.5 ps at SS (func, mbist), +340.2 ps (shift); hold +4.8 ps (SS, shift), +4.9 ps (FF, shift), +5.0 ps (FF, func) | +21.5 ps; +4.8 ps (SS, shift) |
+| power, IR, DRC, slice | | 18.02 mW, 0.19%, 0 | the same |
+| power, IR, DRC, top | | 155.2 mW, 0.87%, 0 | the same |
+| top's crossing waiver of the result word | the three tied bits | `res_data[50]` to `[52]` of each slice; `crossings` passes | every bit |
+| hand-off views | the top's Liberty agrees with the routed top as signed, with 5% OCV | every port group within 2 ps of the routed top without OCV at SS, TT and FF (`make check-views`); the models carry no OCV and read up to 54.9 ps kinder in setup and 47.7 ps in hold at SS than the top with its sign-off derates (headers 16.2 / 16.2 ps at SS, 10.6 / 11.0 ps at FF; results 35.1 / 33.2 ps at SS, on 1.4's rebuilt levels), listed in signoff/pending | within 0.12 ps of the top without OCV |
+| project checks | pass | 24 of 24, the register comparisons and their negative test, the layer comparison and `views-ocv-gap` among them | 22 of 22 |
+| `signoff run --release` | SIGNOFF PASS | slice PASS (31 passed); top not run | PASS at both levels |
 
 ## Tools
 
