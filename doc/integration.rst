@@ -556,7 +556,7 @@ Release 1.6's are given here with its release.
 Open items
 ----------
 
-What a chip team should still know about release 1.5 follows. Release
+What a chip team should still know about release 1.5.1 follows. Release
 1.5's own run records give its worst flat timing only (last item), so the
 other figures are release 1.4's, from its ``make signoff`` run
 (runs/signoff.rst) on the layouts that 1.5 keeps:

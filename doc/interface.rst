@@ -476,8 +476,9 @@ within seven of the one that clears it.
 On entry each slice ends an open packet as a framing punt (see Header
 port), lets its pipeline drain, finishes a ring access that it had
 accepted, clears its locator valid bits and raises ``bist_status_out`` to
-say that it is idle, within three cycles after its last result has left
-and an accepted ring access is done. The March starts when all eight
+say that it is idle, at most three cycles after the last of these: the edge
+that first samples ``bist_en`` high, its last result leaving, and an
+accepted ring access ending. The March starts when all eight
 slices are idle. A ring request that reaches a slice in memory BIST gets an
 error. When the March is done, the controller reads every slice's status and
 sets done. Clearing the run request ends memory BIST: the slices raise

@@ -22,31 +22,23 @@ A metal-only change on the spare cells follows [doc/eco.rst](doc/eco.rst).
 
 Release 1.5.1 is the latest release: metal revision 2.1 on release 1.5's
 slice, built and signed at commit `aadddad` of the release line (`make
-release-1.5.1` builds it; runs/metal_rev2_1.rst). The slice's `res_data`,
-`res_tag` and `ring_out_data` kept the word about to leave for one cycle
-at the slice's pins when its logic entered reset; they are now zero there,
-as the interface specification asks. The change uses seven spare cells of
-the formatter's cluster and moves 28 pins, with no cell added, removed,
-resized or moved; the top's netlist and wiring are 1.5's, and the IDCODE
-stays 0x25E0E001.
+release-1.5.1` builds it). It keeps `res_data`, `res_tag` and
+`ring_out_data` at zero at the slice's pins while the slice's logic is in
+reset, as the interface specification asks, using seven spare cells of the
+formatter's cluster with no cell added, removed, resized or moved; the
+top's netlist and wiring are 1.5's, and the IDCODE stays 0x25E0E001.
 
-The machine had no earlier build, so `make signoff` at the release line's
-commit 271a22e rebuilt releases 1.4 and 1.5 from acf5ab7's flow: their
-layout netlists equal release 1.4's byte for byte (`eco/1.5/base.sha256`)
-and revision 2's figures equal 1.5's records, but their databases and GDS
-are not byte for byte 1.5's (the GDS carries its write time; the database
-difference was not traced), so the masks under 1.5.1 are those of the
-rebuild. That run failed both revised levels' `frozen` checks on their
-configuration (the slice lost two via stacks to M5 and M6 in the reroute,
-and the top's start was its own final file) and the top's `levels`; every
-other check passed, and all 24 project checks passed, among them the
-register comparisons and their negative test, the layer comparison and
-the new `views-ocv-gap`. With the `[frozen]` tables mended (96876ed,
-91c5368), a whole `signoff run` of each level gave SIGNOFF PASS for
-`sre_slice_rev2_1` (30 passed) and `sre_top_rev2_1` (31 passed, `frozen` and `levels` included). The top's timing models
-still carry no OCV: they read up to 54.9 ps kinder in setup and 47.7 ps in
-hold at SS than the top with its sign-off derates (`make views-ocv-gap`),
-which is listed in signoff/pending. `signoff run --release` gives SIGNOFF PASS for `sre_slice_rev2_1` (31 passed, own `--out`); it was not run on the top.
+A whole `signoff run` of each level gives SIGNOFF PASS for
+`sre_slice_rev2_1` (30 passed) and `sre_top_rev2_1` (31 passed), and all 24
+project checks of `make signoff` pass. Its masks come from a rebuild of
+release 1.5 whose layout netlists equal release 1.4's, on which 1.5 is
+built, byte for byte (`eco/1.5/base.sha256`), but whose GDS is not 1.5's
+byte for byte. `signoff run --release` gives SIGNOFF PASS for
+`sre_slice_rev2_1` (31 passed) and was not run on the top. The top's
+timing models carry no OCV: they read up to 54.9 ps kinder in setup and
+47.7 ps in hold at SS than the top with its sign-off derates (`make
+views-ocv-gap`), listed in signoff/pending. The run record is
+runs/metal_rev2_1.rst.
 
 This checkout is the line of release 1.6, which is not yet built to a
 signed layout, and `make signoff` builds it; its RTL carries 1.5.1's
