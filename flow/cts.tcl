@@ -89,6 +89,32 @@ if {$::env(LEVEL) eq "top"} {
     }
   }
   puts "Tree: [llength $::loose_latches] lockup latches taken off clk"
+
+  # A lockup latch after a register behind a bank's clock gate is on that gate's clock. At a chain's end it
+  # stands by the slices' scan ports, far from the bank, where the builder would hang it on one of the bank's
+  # leaves. These latches are taken off too and hang on clk like the others. In shift the gate passes every
+  # edge, so the latch still opens after its launching flop, and outside test mode the chain's output is held low.
+  set gated_latches {}
+  foreach iterm [$clock_net getITerms] {
+    set gate [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set gated_net [[$gate findITerm GCLK] getNet]
+    if {$gated_net eq "NULL"} {
+      continue
+    }
+    foreach load [$gated_net getITerms] {
+      if {[$load isInputSignal] && [string match DLL* [[[$load getInst] getMaster] getName]]} {
+        lappend gated_latches $load
+      }
+    }
+  }
+  foreach iterm $gated_latches {
+    puts "Tree: lockup latch [[$iterm getInst] getName] taken off [[$iterm getNet] getName]"
+    lappend ::loose_latches $iterm
+    $iterm disconnect
+  }
 }
 
 # Lone registers
