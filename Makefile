@@ -28,7 +28,7 @@ SLICE_SDC := constraints/sre_slice_func.sdc
 TOP_SDC := constraints/sre_top_func.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: all ci ci-flow ci-function ci-early model fourstate pictures clean-slice clean-top FORCE
+.PHONY: all ci ci-flow ci-function ci-early model fourstate ring-bench pictures clean-slice clean-top FORCE
 .PHONY: slice-synth slice-floorplan slice-scan slice-pdn slice-taps slice-global-place slice-place slice-image
 .PHONY: slice-check-floorplan slice-check-floorplan-negative slice-abstract slice-cts
 .PHONY: slice-stitch slice-capture slice-global-route slice-route slice-eco slice-hold-eco slice-final slice-gds
@@ -418,6 +418,25 @@ fourstate:
 	  tb/sre_top_fourstate_tb.sv 2> $(FOURSTATE_DIR)/compile.log
 	vvp -n $(FOURSTATE_DIR)/sre_top_fourstate.vvp | tee $(FOURSTATE_DIR)/run.log | tail -3
 	grep -q "^FOURSTATE PASS" $(FOURSTATE_DIR)/run.log
+
+# The slice's ring bench alone, built as sign-off builds it, from a random start; each run must end in BENCH PASS.
+# Sign-off runs it for coverage and mutants, and the ring_out_valid_reset fault runs this target.
+RING_BENCH_DIR = build/ring_bench
+RING_BENCH_SEEDS := 1 2
+ring-bench:
+	@rm -rf $(RING_BENCH_DIR) && mkdir -p $(RING_BENCH_DIR)
+	nice -n 19 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique --top-module sre_slice_ring_tb --Mdir $(RING_BENCH_DIR)/sim \
+	  -o sre_slice_ring_tb tb/cells/ICGx1_ASAP7_75t_R.v $(sort $(wildcard rtl/macros/*.sv)) $(SLICE_SOURCES) \
+	  tests/sre_slice_ring_tb.sv > $(RING_BENCH_DIR)/build.log 2>&1 || { tail -20 $(RING_BENCH_DIR)/build.log; exit 1; }
+	@for seed in $(RING_BENCH_SEEDS); do \
+	  log=$(RING_BENCH_DIR)/seed$$seed.log; \
+	  nice -n 19 $(RING_BENCH_DIR)/sim/sre_slice_ring_tb +verilator+seed+$$seed +verilator+rand+reset+2 \
+	    +seed=$$seed +period_ns=0.84 > $$log 2>&1; \
+	  grep "^BENCH FAIL" $$log | head -5; \
+	  grep -v "^- " $$log | tail -1 | grep -q "^BENCH PASS$$" || { echo "ring-bench: seed $$seed failed"; exit 1; }; \
+	  echo "ring-bench: seed $$seed passed"; \
+	done
 
 # Reference model self-tests
 model:

@@ -87,6 +87,13 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# Benches
+# The top's bench sees the ring only at the master, so this one drives the slice's own ring pins.
+[[extra_bench]]
+top = "sre_slice_ring_tb"
+files = ["tests/sre_slice_ring_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 # Macros
 [[macro]]
 name = "fakeram_256x64"
@@ -149,3 +156,11 @@ reason = "scan flops are swapped in and the chains stitched after synthesis"
 
 [power]
 workload = "$workload"
+
+# Faults
+# Sign-off's bench check runs only the design's own bench, and a failing extra bench stops coverage and mutants
+# as an error rather than a failed item, so the ring bench is run here through its own target.
+[[fault]]
+patch = "tests/faults/ring_out_valid_reset.patch"
+command = "make ring-bench"
+says = "ring_out_valid high in the ring logic's reset"

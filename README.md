@@ -256,6 +256,7 @@ the repository.
 | `make power-breakdown` | a sign-off power run broken down by group of cells, kind, threshold flavour and clock-gating state (`POWER_RUN`, `POWER_LAYOUT`, `POWER_SLICE_RUN`; runs/power_ir.rst) |
 | `make clock-power` | the clock network's power at the tree stage on placement parasitics, with each clock gate at its enable rate in the line-rate run |
 | `make gating-equiv` | each clock-gated module proved equal, register by register, to its mux-enabled form; `make gating-equiv-negative` must fail on two wrong gates |
+| `make ring-bench` | the slice's ring bench (tests/sre_slice_ring_tb.sv) alone, from a random start; sign-off runs it for coverage and mutants, and the slice's `[[fault]]` that loses the ring node's reset of `ring_out_valid` runs it through this target |
 | `make reset-zero-negative` | the top bench on copies of the result formatter and ring node taken back to data flops that load at the reset edge (tests/cases/reset_zero_unmended.patch); its reset_all and reset_core runs must fail the slice's assertions that res_data, res_tag and ring_out_data are zero while their valid is low |
 
 The test command is `make ci`, which `.ci/run` calls.
@@ -271,6 +272,7 @@ The test command is `make ci`, which `.ci/run` calls.
 | model | the reference model and its self-tests |
 | tb | the top-level testbench and the four-state bench |
 | tests/cases | test inputs written for the project, such as the patch that takes the result and ring frame reset terms out for `make reset-zero-negative` |
+| tests | the slice's ring bench, which sweeps a ring reset across frame exchanges at the slice's own ring pins, and in tests/faults the patches of sign-off's `[[fault]]` entries |
 | netsim | the gate-level scan shift and MBIST benches of the layout netlists |
 | handoff | the chain file and TAP fact generators, and the TAP's BSDL, ICL and PDL descriptions |
 | checks | the project's own checks of the layouts, each with a negative test |
