@@ -443,7 +443,7 @@ model:
 	$(MAKE) -C model test
 
 # Sign-off of the sources at both levels, each --only run in its own folder
-SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
+SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants,faults
 
 ci-function:
 	signoff run signoff/sre_slice.toml --only $(SIGNOFF_FUNCTION) -j $(NUM_THREADS) --out build/ci/slice-function

@@ -61,3 +61,46 @@ times as before. The slice's survivor 29 (its ring reset's logic stage,
 inverted) is of the same kind as 3 and 27. The ring nodes' own ports and the
 SRAM enables stay unchecked by simulation, and only sign-off power, from the
 workload's activity, reflects an enable that is left on.
+
+The ring node's output valid without its reset
+----------------------------------------------
+
+A mutant drawn outside sign-off's draw takes the reset off the ring node's
+``ring_out_valid`` register (``sre_ring_node.sv``, the ``ring_out_valid <=
+1'b0`` branch left empty). It passed every bench. The node's port closes one
+ring cycle before its logic enters reset, so the only frame that can sit in
+the output register at that edge is the node's own response, sent in the
+last cycle before reset. With the mutant that frame's valid then stays high
+for the whole reset, with a zero frame.
+
+No pin of ``sre_top`` shows this in functional mode. Every node and the
+ring master share the same synchronizer timing, and a port stage falls
+before its logic stage and rises after it, so the next node's port is closed
+in every cycle in which the stuck valid reaches it. We read this from
+``sre_reset_sync`` and the ring node and did not simulate it at the top.
+
+The slice's pins do show it, so the slice now has a bench of its own,
+tests/sre_slice_ring_tb.sv. It holds the core in reset and sweeps a ring
+reset of the least length (five ring cycles) across every ring cycle of a
+forwarded request, a forwarded response and a refused request, and fails
+when ``ring_out_valid`` is high while the ring logic is in reset. It runs as
+an extra bench of the slice in sign-off's bench, coverage and mutants checks,
+and alone as ``make ring-bench``. The slice's ``[[fault]]`` plants the mutant
+and runs that target. From ``signoff run signoff/sre_slice.toml --only
+lock,design,bench,coverage,mutants,faults`` at ``2c2d5e4``::
+
+    PASS  faults       1 of 1 items passed, 16 s
+    PASS  mutants      2 of 2 items passed, 935 s
+            note: all: 93.3% by the design's own bench alone, which is what binds at a release
+
+The bench fails the mutant at the refused request whose ring reset falls
+one edge before the request is sampled, at every seed tried (1 to 4)::
+
+    BENCH FAIL 6912.200 ns: request refused, ring reset after edge -1: edge 3: ring_out_valid high in the ring logic's reset, 4 edges after ring_rst_n fell
+
+It also catches survivor 28 of the slice's draw (``synced`` inverted in the
+ring reset's logic stage), so the draw reads 29 of 30 and 19 of 20 with both
+benches, against 28 of 30 and 19 of 20 with the top's bench alone, which is
+what counts at ``--release``. The two left are survivor 30 (a table select
+bit of the ring read data) and survivor 100 (an enable of the parser's third
+beat gate).

@@ -238,7 +238,7 @@ the repository.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks: model self-tests, the four-state simulation, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice's flow through placement with its floorplan check, `signoff run --early` on the placed slice and on the top's synthesized netlist (without slice views, so paths through the slices are left to `make signoff`) |
+| `make ci` | the landing checks: model self-tests, the four-state simulation, `signoff run --only lock,design,bench,coverage,mutants,faults` at both levels (the slice's ring bench among the benches, and its fault that loses the ring node's reset of `ring_out_valid`), the slice's flow through placement with its floorplan check, `signoff run --early` on the placed slice and on the top's synthesized netlist (without slice views, so paths through the slices are left to `make signoff`) |
 | `make signoff` | release 1.6 from this checkout: both levels to GDS, the slice's views, a whole `signoff run` of each level, the hand-off views and every project check side by side; times each step in build/signoff_times.txt; fails on a miss that is not in signoff/pending (outside CI) |
 | `make release-1.5`, `make release-1.4` | an earlier release from its own commit (acf5ab7, b250b5f) in a tree beside this checkout (`../anhydrite-sre-1.5`, `RELEASE_TREES`) with a build folder of its own (`build/releases/1.5`, `RELEASE_BUILDS`), by that commit's `make signoff`; 1.5 builds and signs 1.4's levels first where its build folder lacks them |
 | `make model` | the reference model's self-tests |
