@@ -128,6 +128,8 @@ slice, rev. 2.1, first run   slice   sign-off     +7.3     0          +4.1 (FF) 
 top, rev. 2.1, first run     top     sign-off     +21.5    0          +4.8 (SS)    n/a      0      3,399
 slice, rev. 2.1, 1.5.1       slice   sign-off     +7.3     0          +4.1 (FF)    n/a      0      3,912
 top, rev. 2.1, 1.5.1         top     sign-off     +21.5    0          +4.8 (SS)    n/a      0      3,399
+slice, 1.6 line, first run   slice   sign-off     +3.1     0          +3.1 (FF)    0        0      3,659
+top, 1.6 line, first run     top     sign-off     n/r      0          -20.3 (FF)   0        n/r    n/r
 ============================ ======= ============ ======== ========== ============ ======== ====== ============
 
 n/r means not recorded in the run's logs, and n/a not applicable. The area
@@ -170,6 +172,9 @@ of the top's. The records:
 * ``function_rev2.rst``: the function checks of metal revision 2 and of
   release 1.4 with the bench of the change, the mutants on the new SID
   condition, and revision 2's bench failing on release 1.4's RTL.
+* ``signoff_1_6.rst``: the first ``make signoff`` of the 1.6 line, the
+  lockup latches on the bank gates' clocks that stopped its tree stage, and
+  both levels' sign-off with the top's hold, clock and slew misses.
 * ``tree_builder.rst``: the top's tree from the builder's own clustering,
   the test clock mux built in test mode, the leaf check, release 1.4's
   tree stage, two trials of the whole tree stage on 1.4's stitched top

@@ -80,8 +80,25 @@ hold guard and the second views, 6 threads) synthesized 21,474 cells
 (1.4: 24,661), filled 1.4's outline to 50.6%, and read +0.2 ps of setup
 at SS at the tree stage and +3.5 ps after the routed ECO, under the +5 ps
 that the release needs. Its hold ECO, still under the old allowance,
-chose 68 endpoints to buffer and had not ended its reroute when this was
-written, so no power of a 1.6 layout has been measured by sign-off yet.
+chose 68 endpoints to buffer and had not ended its reroute.
+
+One `make signoff` of this line from an empty build folder, with the tree
+stage of `e2e5508`, runs to the end of both sign-offs
+(runs/signoff_1_6.rst). Before that commit it stopped at the top's tree
+stage on the leaf check, where a lockup latch on a counter bank's gated
+clock stood 53.0 um from its leaf, and such latches now hang on `clk` like
+the others. The slice gives SIGNOFF PASS (28 passed) with 21,336 cells,
++3.1 ps of setup at SS, +3.1 ps of hold at FF and 14.16 mW on the MBIST
+workload (1.4: 18.02 mW). The top gives SIGNOFF FAIL (26 passed) on three
+checks, each now in signoff/pending with its figure: hold misses by up to
+20.3 ps at FF on slice 7's header pins, the result port registers spread
+up to 65.4 ps from their mean against 42 ps and one register reads
+191.6 ps of clock slew, and three signal pins exceed the 320 ps slew
+limit (377.1 ps worst). `make signoff` therefore still fails on this
+line. Of its 25 project checks, 24 ended before the run was stopped: 20
+passed, and the top's capture hold, clock window and hold-buffer share and
+flat timing (setup -24.2 ps at SS, hold -7.6 ps at FF) failed, also listed
+in signoff/pending.
 
 Release 1.5 is the layout of commit `acf5ab7`, and it is signed off with
 nothing open. It is metal revision 2 of release 1.4 (doc/eco.rst): a key
@@ -239,8 +256,8 @@ the repository.
 | command | what it does |
 |---|---|
 | `make ci` | the landing checks: model self-tests, the four-state simulation, `signoff run --only lock,design,bench,coverage,mutants,faults` at both levels (the slice's ring bench among the benches, and its fault that loses the ring node's reset of `ring_out_valid`), the slice's flow through placement with its floorplan check, `signoff run --early` on the placed slice and on the top's synthesized netlist (without slice views, so paths through the slices are left to `make signoff`) |
-| `make signoff` | release 1.6 from this checkout: both levels to GDS, the slice's views, a whole `signoff run` of each level, the hand-off views and every project check side by side; times each step in build/signoff_times.txt; fails on a miss that is not in signoff/pending (outside CI) |
-| `make release-1.5`, `make release-1.4` | an earlier release from its own commit (acf5ab7, b250b5f) in a tree beside this checkout (`../anhydrite-sre-1.5`, `RELEASE_TREES`) with a build folder of its own (`build/releases/1.5`, `RELEASE_BUILDS`), by that commit's `make signoff`; 1.5 builds and signs 1.4's levels first where its build folder lacks them |
+| `make signoff` | release 1.6 from this checkout: both levels to GDS, the slice's views, a whole `signoff run` of each level, the hand-off views and every project check side by side; times each step in build/signoff_times.txt; fails on a miss that is not in signoff/pending (outside CI); its `--record` renews the `sre_slice` and `sre_top` rows of runs/signoff.csv, which hold release 1.4's figures until a 1.6 layout is signed |
+| `make release-1.5.1`, `make release-1.5`, `make release-1.4` | an earlier release from its own commit (aadddad, acf5ab7, b250b5f), which signs its own levels (`sre_slice_rev2_1` and `sre_top_rev2_1`, `sre_slice_rev2` and `sre_top_rev2`, `sre_slice` and `sre_top`) in a tree beside this checkout (`../anhydrite-sre-1.5`, `RELEASE_TREES`) with a build folder of its own (`build/releases/1.5`, `RELEASE_BUILDS`), by that commit's `make signoff`; 1.5 builds and signs 1.4's levels first where its build folder lacks them |
 | `make model` | the reference model's self-tests |
 | `make slice-place`, `make top-place` | synthesis, scan flop swap, floorplan, power grid, taps, global and detailed placement of a level |
 | `make slice-gds`, `make top-gds` | a level through scan stitching, clock tree, capture repair, routing and fill to GDS |
